@@ -1,0 +1,276 @@
+hamartia-fbc interface
+======================
+
+hamartia-fbc sits between one render backend on its west edge and the L2
+write port on its east edge. Pixel tiles come in on core_clk, compressed
+tiles leave on core_clk, and the register ring on the south edge runs on its
+own clock, ring_clk. This page gives everything that can be seen at the ports
+and in the registers. The coding itself is defined in the specification
+(doc/plan.rst).
+
+Ports
+-----
+
+=================  ===  =====  ========  ==========================================
+port               dir  width  clock     function
+=================  ===  =====  ========  ==========================================
+core_clk           in   1                core clock, 680 ps
+core_rst_n         in   1      async     core reset, active low
+pix_valid          in   1      core_clk  a beat is offered
+pix_ready          out  1      core_clk  the block takes the beat
+pix_data           in   128    core_clk  one quad of pixels
+pix_tag            in   24     core_clk  tile tag, sampled with the first beat
+pix_last           in   1      core_clk  last beat of a tile
+cmp_valid          out  1      core_clk  an output beat is offered
+cmp_ready          in   1      core_clk  the L2 takes the beat
+cmp_data           out  128    core_clk  one word of a compressed tile
+cmp_tag            out  24     core_clk  the tile's tag, on every beat
+ring_clk           in   1                register ring clock, 5 ns
+ring_rst_n         in   1      async     ring reset, active low
+ring_in_data       in   8      ring_clk  ring byte from the previous node
+ring_in_frame      in   1      ring_clk  high for every byte of a packet
+ring_out_data      out  8      ring_clk  ring byte to the next node
+ring_out_frame     out  1      ring_clk  high for every byte of a packet
+scan_en            in   1      static    0 in functional mode, 1 in scan shift
+scan_in            in   9      see Scan  chain inputs
+scan_out           out  9      see Scan  chain outputs
+=================  ===  =====  ========  ==========================================
+
+A transfer on either core_clk port takes place at a rising edge of core_clk at
+which valid and ready are both high. Every output is driven from a register,
+and pix_ready, cmp_valid and ring_out_frame are also gated by their domain's
+reset, so they fall as soon as the reset is asserted, between clock edges.
+
+Pixel input
+-----------
+
+A beat holds one quad. Bits 31:0 are the top left pixel, 63:32 the top right,
+95:64 the bottom left and 127:96 the bottom right. Each pixel holds R in bits
+7:0, G in 15:8, B in 23:16 and A in 31:24. A tile is 64 beats, in the order
+given in the specification (eight blocks of eight quads). pix_tag is taken
+with the first beat of a tile and ignored on the others. pix_last must be high
+on beat 63 and low on every other beat.
+
+pix_ready is high at the start of a tile when the block is enabled, holds its
+configuration copy (see `Enable and configuration`_) and has a free tile
+slot. Once the first beat of a tile has been taken, pix_ready stays high until
+the last beat, unless core_rst_n is asserted. A new tile can start on the clock
+after the last beat of the previous one.
+
+The input checks pix_last on every beat, counting beats from the first beat
+after a reset or after the end of the previous tile:
+
+==========================  ===============================================
+case                        outcome
+==========================  ===============================================
+pix_last high on beat 63    the tile is kept, TILES_IN counts it
+pix_last high on an         the tile is discarded and its slot freed. The
+earlier beat                beat with pix_last ends it, and the next beat
+                            starts a new tile.
+pix_last low on beat 63     the tile is discarded and its slot freed. The
+                            following beats are taken and dropped up to and
+                            including the next one with pix_last high, and
+                            the beat after that starts a new tile.
+==========================  ===============================================
+
+A discarded tile counts once in PIX_LAST_ERRORS and sets STATUS.PIX_LAST_ERROR.
+It produces no output and no step count. While beats are being dropped,
+pix_ready is high whatever the configuration and the slots. This also
+realigns the input after a core reset in the middle of a tile: the rest of
+the interrupted tile ends with an early pix_last and is discarded.
+
+Compressed output
+-----------------
+
+Tiles leave in the order in which they arrived, as 32 beats each. Beat ``w``
+carries bits ``128w + 127`` to ``128w`` of the compressed tile, bit 0 in
+cmp_data[0]. cmp_tag carries the tile's pix_tag on all 32 beats. The words
+after the end of the tile's code are zero. While cmp_valid is high and
+cmp_ready low, cmp_data and cmp_tag hold. cmp_valid may be low between the
+beats of a tile. There is no other framing: beat 32 of the output stream is
+beat 0 of the next tile.
+
+The latency of a tile is counted from the rising edge that takes its last
+input beat to the rising edge at which its first output beat is first offered
+(cmp_valid high). With both buffers empty, enable set and cmp_ready high, it
+is at most 26 clocks. The measured figure is in the specification.
+
+A sustained stream with cmp_ready high runs at 80 clocks a tile. Back-pressure
+on cmp_ready fills the four-tile output buffer and then the 16 tile slots,
+after which pix_ready stays low at the next tile start. No data is ever lost
+or reordered by back-pressure on either port.
+
+Register ring
+-------------
+
+Bytes move on the rising edge of ring_clk. A packet is a run of bytes with
+ring_in_frame high, and at least one byte with the frame low separates two
+packets. A packet starts only on a rising frame, at a byte with the frame high
+after one with the frame low. A packet has seven bytes:
+
+====  ========  ========================================================
+byte  name      contents
+====  ========  ========================================================
+B0    hop       hop count
+B1    command   bit 7: 1 write, 0 read; bits 6:0 register address
+B2    data 0    register bits 7:0
+B3    data 1    register bits 15:8
+B4    data 2    register bits 23:16
+B5    data 3    register bits 31:24
+B6    status    0 from the sender, the status code on return
+====  ========  ========================================================
+
+Every node passes every byte on with a fixed delay of five ring_clk cycles: a
+byte that the node samples at one rising edge is sampled by the next node
+five edges later. ring_out_data is zero whenever ring_out_frame is low.
+
+Every node decrements B0 by one (modulo 256). A node takes the packet if B0
+arrives as zero. It then answers in line. For a read it replaces B2 to B5 with
+the register's value, and for a write it leaves them as they are. It replaces
+B6 with the status code. A node that does not take the packet leaves B1 to B6
+as they are. Because the taking node decrements the count too, the packet
+leaves it with a count of 255 and no node further on takes it. The sender
+addresses the node ``h`` places downstream with ``B0 = h``.
+
+A write takes effect when B6 arrives with the frame still high. A packet whose
+frame falls before B6 has no effect, and a node passes it on cut short as it
+came. Bytes after B6 in a longer frame are passed on unchanged and ignored.
+
+Status codes:
+
+=====  ===========  =========================================================
+code   name         meaning
+=====  ===========  =========================================================
+0x00   none         no node took the packet (the sender's value)
+0x01   ok           read or write done
+0x02   core reset   a core register was accessed while the core was in reset
+                    or before its answer came back; read data is zero and a
+                    write is dropped
+0x03   locked       a step table write while locked (see below), dropped and
+                    counted in LOCKED_WRITES
+0x04   read only    a write to a read-only register, dropped
+0x05   no register  no register at this address; read data is zero
+=====  ===========  =========================================================
+
+Registers
+---------
+
+All registers are 32 bits. Bits not listed read zero and ignore writes.
+Ring registers live on ring_clk and survive a core reset. Core registers live
+on core_clk and are read through a crossing that the fixed node delay covers.
+
+=====================  ==========  =======  ======  ==================================
+address                name        domain   access  contents
+=====================  ==========  =======  ======  ==================================
+0x00                   CONTROL     ring     RW      bit 0 ENABLE, reset 0
+0x01 + i,              STEP[i]     ring     RW      bits 7:0 scale, 10:8 k luma,
+i < NUM_STEPS - 1                                   14:12 k alpha, 18:16 k chroma;
+                                                    reset to the specification's defaults
+0x01 + NUM_STEPS - 1   STEP[last]  -        RO      the constant coarsest entry, 0x00000001
+0x08                   LOCKED      ring     RO      LOCKED_WRITES, dropped step table writes
+0x10                   STATUS      core     RO      bit 0 IDLE, bit 1 ACTIVE,
+                                                    bit 2 PIX_LAST_ERROR (sticky)
+0x11                   TILES_IN    core     RO      tiles taken without error
+0x12                   TILES_OUT   core     RO      tiles whose beat 31 was taken
+0x13                   IN_STALLS   core     RO      clocks with pix_valid high and pix_ready low
+0x14                   OUT_STALLS  core     RO      clocks with cmp_valid high and cmp_ready low
+0x15                   PIX_ERRORS  core     RO      PIX_LAST_ERRORS, discarded tiles
+0x18 + i,              STEP_COUNT  core     RO      tiles coded at step i
+i < NUM_STEPS
+=====================  ==========  =======  ======  ==================================
+
+Counters are 32 bits, count up from zero after their domain's reset and wrap
+at 2^32. Reading never changes a register. A core register is read as a
+snapshot taken between B1 and B2 of the packet. STATUS.IDLE is high when the
+core holds no tile and no configuration copy (ACTIVE low). STATUS.ACTIVE is
+high while the core holds its copy of the step table.
+
+Enable and configuration
+------------------------
+
+CONTROL.ENABLE can be written at any time. The core follows it through a
+synchronizer. When the synchronized ENABLE is high, ACTIVE is low and the core
+holds no complete or partial tile, the core copies STEP[0] to
+STEP[NUM_STEPS - 2] into its own registers and sets ACTIVE. New tiles start
+only while ACTIVE and the synchronized ENABLE are both high.
+
+When the synchronized ENABLE falls, a tile in progress at the input is
+completed, and no new tile starts. The tiles already taken are coded with the
+copy and sent. When the core holds no tile, ACTIVE falls. If ENABLE rises again
+before that, the core still drains first, then takes a fresh copy, and only
+then raises pix_ready. A tile is therefore always coded with the table that
+was in force when the core was last enabled from idle.
+
+A write to STEP[i] is locked, and dropped with status 0x03, while
+CONTROL.ENABLE is set or while the core is not idle as seen through its
+synchronizer. A core in reset counts as idle.
+
+Resets
+------
+
+Both resets are active low, asserted asynchronously and released through a
+synchronizer in their own domain. The registers behind them reset on the clock,
+so a reset must last long enough for the clock edges that clear them.
+
+==========================  ==============================================
+reset                       effect
+==========================  ==============================================
+core_rst_n alone            pix_ready and cmp_valid fall at once. Every tile
+                            in flight, the slots, the output buffer, the core
+                            counters, STATUS and ACTIVE are cleared. The
+                            configuration, CONTROL and the ring node are kept.
+                            Ring accesses to core registers answer 0x02.
+ring_rst_n alone            ring_out_frame falls at once. The ring node,
+                            CONTROL, the step table (to its defaults) and
+                            LOCKED_WRITES are cleared. The core sees ENABLE
+                            fall and finishes the tiles it holds with its copy.
+both                        both of the above; the block is empty and disabled
+==========================  ==============================================
+
+core_rst_n must stay low for at least 16 core_clk cycles and ring_rst_n for
+at least 8 ring_clk cycles, with the clocks running. That covers the
+two-stage release synchronizer, the clock gates, which are held open during
+reset so that gated registers see it, and the handshake flags on the reset
+side of each crossing.
+
+A ring node that leaves reset in the middle of a packet ignores the rest of
+it and passes it on with the frame low, because its frame history resets high
+and a packet must start on a rising frame. A core that leaves reset takes
+beats again once it has been enabled, and a tile that was interrupted by the
+reset is realigned at its pix_last as described under `Pixel input`_.
+
+After scan shift the state is arbitrary, and both resets must be applied
+before functional use.
+
+Requests that meet
+------------------
+
+=====================================  ======================================
+case                                   outcome
+=====================================  ======================================
+ring access to a core register during  status 0x02, read data zero, write
+core reset                             dropped
+step table write while ENABLE is set   status 0x03, dropped, LOCKED_WRITES
+or the core is not idle                counts it
+ENABLE written while tiles are held    takes effect at the next tile start;
+                                       accepted tiles are coded and sent
+pix_last on a wrong beat               the tile is discarded (see above)
+back-pressure on cmp_ready             the output holds; buffers fill; input
+                                       stops at a tile start
+pix_valid low within a tile            the tile waits; no time limit
+ring reset while the core is busy      the core drains with its copy
+core reset during a ring read of a     status 0x02, read data zero
+core register
+=====================================  ======================================
+
+Scan
+----
+
+Every register except the reset synchronizers' is a scan register. There are
+nine chains: chains 0 to 7 on core_clk, of about equal length, and chain 8 on
+ring_clk. scan_in[i] and scan_out[i] are the ends of chain i. In scan shift
+(scan_en high, both clocks at 10 ns) the chains shift by one on each rising
+edge. The scan registers have only an inverted output, so every register
+inverts the value that it passes on. scan_en also holds every clock gate open.
+In functional mode scan_en must be low, and scan_in is ignored. The chain order
+is written by the layout flow into build/fbc/scan_chains.txt.

@@ -1,0 +1,317 @@
+hamartia-fbc specification
+==========================
+
+hamartia-fbc compresses the render output of one GPU render backend at a
+fixed 2:1 ratio. It takes 16x16 RGBA8 tiles at one 2x2 pixel quad per clock,
+converts them to YCoCg-R with 4:2:0 chroma, splits each tile into 80 groups of
+eight samples and codes every group as a point of the E8 lattice. While a tile
+streams in, a trial quantizer counts the tile's code length at every
+candidate step. A coder then rereads the tile from a 16-slot tile buffer and
+codes it at the finest step that fits in 4,096 bits. The block is one flat
+level on ASAP7 with 34 SRAM macros, clocked at 680 ps at the slow corner.
+
+The ports, registers, the register ring and the reset behaviour are in the
+interface specification (doc/interface.rst). This document defines the coding
+arithmetic, the pipeline and the physical plan. The Python reference model in
+``model/`` follows it bit for bit.
+
+Sizing parameter
+----------------
+
+``NUM_STEPS`` in ``fbc_pkg`` is the number of candidate steps. It sets the
+number of trial quantizers and so most of the area. It is accepted from 2 to
+6. The value in use and how it was chosen are given under `Sizes and
+margins`_.
+
+Tile and beat order
+-------------------
+
+A tile is 16x16 pixels, sent as 64 beats. Each beat is one quad (2x2 pixels).
+The tile is divided into eight blocks of 4 pixels across and 8 down, in raster
+order: block ``b`` has its top left pixel at ``x = 4*(b % 4)``, ``y = 8*(b / 4)``.
+A block is sent as its eight quads in raster order, so quad ``q`` of block
+``b`` (beat ``8*b + q`` of the tile) covers the pixels at
+``x = 4*(b % 4) + 2*(q % 2)`` and ``y = 8*(b / 4) + 2*(q / 2)``, two across and
+two down. The beat layout of the pixels is in the interface specification.
+
+Color transform
+---------------
+
+Every pixel is converted with the reversible YCoCg-R transform. All
+operations are on two's complement integers, and ``>>`` is an arithmetic
+shift (floor division by a power of two)::
+
+    Co = R - B                 9 bits signed
+    t  = B + (Co >> 1)
+    Cg = G - t                 9 bits signed
+    Y  = t + (Cg >> 1)         8 bits, 0 to 255
+
+Alpha passes unchanged. The chroma sample of a quad is the sum of the four
+pixels' Co (and of their Cg), 11 bits signed from -1,020 to 1,020. It is the
+quad's average with two fraction bits, so the 4:2:0 step loses nothing before
+quantization.
+
+Groups
+------
+
+A group is eight samples of one component. Each block gives ten groups, in
+this order, which is also the order of the tile's code:
+
+====  =======  ===========================================================
+k     group    samples ``s0`` to ``s7``
+====  =======  ===========================================================
+0     Y0       luma of quads 0 and 1: top row left to right, then bottom row
+1     A0       alpha, the same pixels
+2     Y1       luma of quads 2 and 3
+3     A1       alpha of quads 2 and 3
+4     Y2       luma of quads 4 and 5
+5     A2       alpha of quads 4 and 5
+6     Y3       luma of quads 6 and 7
+7     A3       alpha of quads 6 and 7
+8     Co       chroma samples of quads 0 to 7
+9     Cg       chroma samples of quads 0 to 7
+====  =======  ===========================================================
+
+Within a luma or alpha group, ``s0`` to ``s3`` are the top row of the two quads
+(quad ``2j`` top left, top right, quad ``2j+1`` top left, top right) and ``s4``
+to ``s7`` the bottom row in the same order. Group ``g = 10*b + k`` is the g-th
+of the tile's 80 groups. Luma and alpha group ``j`` of a block is complete at
+the block's beat ``2j + 1``, and both chroma groups at its beat 7.
+
+The component class of a group is luma (Y), alpha (A) or chroma (Co and Cg).
+Luma and alpha share the arithmetic below, and chroma differs only in the
+widths and the shift.
+
+Group mean and residual
+-----------------------
+
+The mean is coded with six bits. For luma and alpha::
+
+    S    = s0 + ... + s7              0 to 2,040
+    m    = S >> 5                     0 to 63
+    base = 4*m + 2
+    r_i  = s_i - base                 -254 to 253
+
+For chroma::
+
+    S    = s0 + ... + s7              -8,160 to 8,160
+    m    = S >> 8                     -32 to 31
+    base = 32*m + 16
+    r_i  = s_i - base                 -2,028 to 2,028
+
+The field ``m`` is sent as six bits (two's complement for chroma), and the
+decoder rebuilds ``base`` from it.
+
+Scaling
+-------
+
+Each step table entry holds an 8-bit scale ``c`` (0 to 255), the reciprocal
+of the step in fixed point, and a Rice parameter ``k`` (0 to 7) for each class.
+A residual is scaled to a value ``y_i`` in units of 1/16::
+
+    luma, alpha:  y_i = (r_i * c) >> 4
+    chroma:       y_i = (r_i * c) >> 7
+
+Both give at most 4,048 in magnitude (13 bits signed). For luma, ``c / 256``
+is the reciprocal step, so ``c = 64`` means a step of 4. Chroma samples carry
+two fraction bits and Co and Cg span twice the range of Y, so the chroma
+shift is three bits larger and a chroma step is twice the luma step in Co
+and Cg units. The extra shift is also what makes the coarsest entry fit for
+every chroma group (see `Coarsest entry`_).
+
+Nearest E8 point
+----------------
+
+E8 is the union of two cosets of D8, the integer vectors whose coordinate
+sum is even. Coset 0 is D8 itself, and coset 1 is D8 shifted by 1/2 in every
+coordinate. A point of coset 1 is written ``n + 1/2`` with integer ``n``, and
+``n`` then also has an even sum. For each coset the scaled vector ``y`` is
+rounded coordinate by coordinate, in units of 1/16::
+
+    coset 0:  n_i = (y_i + 8) >> 4     e_i = y_i - 16*n_i          (-8 to 7)
+    coset 1:  n_i = y_i >> 4           e_i = y_i - 8 - 16*n_i      (-8 to 7)
+
+If the sum of ``n`` is odd, one coordinate is rounded the other way. It is the
+coordinate with the largest ``|e_i|``, and the lowest index among equals. If
+its ``e_i`` is 0 or more, ``n_i`` is raised by one and ``e_i`` lowered by 16,
+otherwise ``n_i`` is lowered by one and ``e_i`` raised by 16. The squared
+distance of the coset is then ``d = e_0^2 + ... + e_7^2``. The group takes
+coset 1 if ``d1 < d0`` and coset 0 otherwise, so a tie goes to coset 0.
+
+Example: ``y = (24, 0, 0, 0, 0, 0, 0, 0)``, which is 1.5 in the first
+coordinate. Coset 0 rounds to ``n = (2, 0, ..., 0)`` with ``e_0 = -8`` and the
+other errors 0. The sum is even, so ``d0 = 64``. Coset 1 rounds to
+``n = (1, 0, ..., 0)`` with ``e = (0, -8, ..., -8)``. The sum is odd, and the
+first coordinate with the largest error is ``n_1``, which goes to -1 with
+``e_1 = 8``. Then ``d1 = 7*64 = 448``, and coset 0 wins with the point
+(2, 0, ..., 0).
+
+Group code
+----------
+
+The coded values are ``v_i = n_i`` for ``i = 0`` to 6, and ``v_7 = n_7 >> 1``.
+The least significant bit of ``n_7`` is not sent, because it equals the parity
+of ``n_0 + ... + n_6``. Each value is mapped to an unsigned ``u`` by
+``u = 2v`` for ``v >= 0`` and ``u = -2v - 1`` otherwise.
+
+Each ``u`` is written as a length-limited Rice code with the class's
+parameter ``k``. With ``q = u >> k``:
+
+- if ``q < 5``: ``q`` one bits, a zero bit, then the ``k`` low bits of ``u``,
+  ``q + 1 + k`` bits in all;
+- otherwise (the escape): five one bits, then ``u`` in ten bits, 15 bits in
+  all.
+
+``u`` stays below 1,024 at every scale (it is at most 508), so ten bits always
+hold it. A group's code is, in stream order::
+
+    m (6 bits)   coset (1 bit)   code(u_0) ... code(u_7)
+
+Its length is ``7 + len(u_0) + ... + len(u_7)``. The longest is
+``7 + 8*15 = 127`` bits, since ``q + 1 + k`` is at most ``4 + 1 + 7 = 12``.
+
+Multi-bit fields (``m``, the remainder bits, the escape value and the header)
+are written least significant bit first.
+
+Compressed tile
+---------------
+
+A compressed tile is exactly 4,096 bits. It is a bit stream in which bit
+``p`` is bit ``p % 128`` of word ``p / 128``, and words 0 to 31 leave the block
+as beats 0 to 31. The stream holds:
+
+1. a 4-bit header: the index of the chosen step;
+2. groups 0, 1 and 2;
+3. zeros up to bit 128, if the stream is shorter than 128 bits at this point
+   (word 0 is closed after group 2, so that the first beat never waits for a
+   run of short groups);
+4. groups 3 to 79;
+5. zeros to bit 4,096.
+
+The length of a tile at step ``j`` is therefore
+``max(4 + L0 + L1 + L2, 128) + L3 + ... + L79`` with ``Lg`` the code length of
+group ``g`` at that step.
+
+Step decision
+-------------
+
+The step table has ``NUM_STEPS`` entries, finest first. Entries 0 to
+``NUM_STEPS - 2`` are registers of the register ring, and the last entry is
+the constant ``c = 1``, ``k = 0`` for every class. The trial quantizer measures
+the tile's length at every entry and takes the lowest index whose length is
+4,096 or less. The last entry always fits (below), so a decision always
+exists.
+
+After a ring reset the programmable entries hold these defaults (entry ``i``
+exists only if ``i < NUM_STEPS - 1``):
+
+=====  =====  ======  =======  ========
+entry  scale  k luma  k alpha  k chroma
+=====  =====  ======  =======  ========
+0      128    3       2        3
+1      64     2       1        2
+2      32     1       1        1
+3      16     1       0        1
+4      8      0       0        0
+=====  =====  ======  =======  ========
+
+Coarsest entry
+--------------
+
+With ``c = 1`` the scaled value is ``y_i = r_i >> 4`` for luma and alpha and
+``r_i >> 7`` for chroma. The residual bounds above give ``-16 <= y_i <= 15`` in
+both cases. Coset 0 then rounds to ``n_i`` in -1 to 1 and coset 1 to -1 to 0,
+and the parity fix moves one coordinate by one, so ``|n_i| <= 2`` and
+``|v_7| <= 1``. With ``k = 0`` that is ``u_i <= 4``, or at most 5 bits, for
+``i < 7``, and ``u_7 <= 2``, or at most 3 bits. A group is at most
+``7 + 7*5 + 3 = 45`` bits. The longest tile is then
+``max(4 + 3*45, 128) + 77*45 = 139 + 3,465 = 3,604`` bits, which fits in 4,096
+with 492 bits to spare, whatever the tile holds.
+
+Pipeline
+--------
+
+.. the clock-by-clock table is filled from the RTL below
+
+The data flows west to east through these units:
+
+==================  =========================================================
+unit                job
+==================  =========================================================
+fbc_in_port         skid buffer at the west edge, beat count, pix_last check,
+                    tag capture, tile discard
+fbc_color           YCoCg-R per pixel, chroma sums per quad
+fbc_grouper         builds groups and their means, writes the tile buffer,
+                    feeds the trial lanes
+fbc_trial           two trial lanes of ``NUM_STEPS`` candidates, tile length
+                    counters, step decision
+fbc_e8_quant        scale and nearest E8 point of one group
+fbc_code_len        code length of one point
+fbc_slot_ctrl       the 16 slots in arrival order, with tag, step and state
+fbc_tile_buffer     32 macros, write decode, read select in the read cycle
+fbc_coder           rereads a slot one group per clock, quantizes, Rice-codes
+fbc_packer          packs codes into 128-bit words
+fbc_out_buffer      two output macros, a four-tile table, the east port
+fbc_ring_node       register ring node on ring_clk
+fbc_regs            configuration, counters, crossings
+==================  =========================================================
+
+The trial quantizer has two lanes, and each takes one whole group a clock.
+The luma and alpha lane is busy on every clock of a sustained stream, since a
+luma and an alpha group complete every two beats. The chroma lane takes the
+Co and Cg groups of a block in the two clocks after the block's last beat. The
+last beat of a tile completes four groups at once, and the lanes take them in
+two clocks. Each lane holds ``NUM_STEPS`` quantizers and code length units, one
+for each entry. The coder uses the same two modules, so its code length equals
+the trial count by construction, and an assertion in the coder checks it on
+every tile.
+
+The trial count of the luma and alpha lane starts at 4 (the header), and the
+lane applies the pad to 128 after its third group of the tile, which is
+group 2. The tile's length at each entry is the sum of the two lanes' counts.
+
+Throughput
+----------
+
+The coder takes 80 clocks for 80 groups, and starts the next tile on the clock
+after the last group of the previous one, so a sustained stream runs at 80
+clocks a tile. Input takes 64 beats a tile and output 32, so both have slack.
+The packer holds up to two words plus the longest group code and writes at most
+one word a clock. A group adds at most 127 bits, so the packer never holds up
+the coder. Only the words that a tile's code occupies are written into the
+output buffer, and the port sends zero words for the rest.
+
+Memories
+--------
+
+All 34 macros are fakeregfile macros with a read port and a write port, both
+clocked by core_clk. A read returns the word one clock after its address, 218
+ps after the clock edge in the typical view. A read and a write of one address
+in one clock return X in the project's macro model, and the design never makes
+one.
+
+===========  ===================  =====  ======================================
+instances    macro                count  contents
+===========  ===================  =====  ======================================
+L0 to L7     fakeregfile_64x64    8      bank b: slots 2b and 2b+1, one luma
+                                         group a word
+A0 to A7     fakeregfile_64x64    8      the same for alpha
+C0a to C7b   fakeregfile_32x46    16     bank b: four chroma samples a word,
+                                         44 of 46 bits used
+O0, O1       fakeregfile_128x64   2      four compressed tiles of 32 words,
+                                         O0 bits 63:0, O1 bits 127:64
+===========  ===================  =====  ======================================
+
+Slot ``s`` lives in bank ``s / 2`` at half ``s % 2``. A luma or alpha word holds
+sample ``s_i`` in bits ``8i+7:8i`` at address ``32*(s % 2) + 4*b + j``. A chroma
+word holds four samples of 11 bits at address ``16*(s % 2) + 2*b + h``. Macro
+``Cba`` holds Co samples 0 to 3 at ``h = 0`` and Cg samples 4 to 7 at ``h = 1``,
+and ``Cbb`` the other halves. The Co and Cg halves that complete together (after
+quad rows 1 and 3 of a block) therefore go to different macros, and no macro
+ever sees two writes in a clock. The coder reads a chroma group from both
+macros of a bank at one address.
+
+The input writes slot ``w`` while the coder reads slot ``r`` on the other port.
+A slot is read only after it is complete, so the two never touch one
+address. The read data passes an 8:1 bank select and a component select inside
+the read cycle, before the coder's first register.

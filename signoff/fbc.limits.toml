@@ -1,0 +1,81 @@
+# hamartia-fbc: the specification's limits for the flat block
+
+kind = "block"
+kit = "asap7"
+
+# ceiling, twice the planned 85,000 cells
+cells = 170000
+
+[limits]
+ir_drop_pct = 3.0
+
+# macro power for static drop, the requirements' estimates
+[power.macro_mw]
+fakeregfile_64x64 = 1.2
+fakeregfile_32x46 = 0.8
+fakeregfile_128x64 = 1.6
+
+[routing]
+top_layer = "M7"
+top_supply_layer = "M9"
+
+[timing]
+# crossings between ring_clk and core_clk, and the asynchronous resets
+max_delay_ns = 0.68
+
+# clocks by mode
+[[timing.clock]]
+name = ["core_clk"]
+modes = ["func"]
+period_ns = 0.68
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = ["ring_clk"]
+modes = ["func"]
+period_ns = 5.0
+uncertainty_ns = [0.008, 0.020]
+
+[[timing.clock]]
+name = ["core_clk", "ring_clk"]
+modes = ["shift"]
+period_ns = 10.0
+uncertainty_ns = [0.008, 0.020]
+
+# pixel interface, 270 ps outside the block each way
+[[timing.port]]
+name = ["pix_*"]
+modes = ["func"]
+input_ns = [0.0, 0.270]
+output_ns = [0.0, 0.270]
+
+# compressed interface, 340 ps outside the block each way
+[[timing.port]]
+name = ["cmp_*"]
+modes = ["func"]
+input_ns = [0.0, 0.340]
+output_ns = [0.0, 0.340]
+
+# register ring, 2.2 ns each way
+[[timing.port]]
+name = ["ring_in_*", "ring_out_*"]
+modes = ["func"]
+input_ns = [0.0, 2.2]
+output_ns = [0.0, 2.2]
+
+# scan ports in both modes, and every port in scan shift
+[[timing.port]]
+name = ["*"]
+input_pct = [0.0, 30.0]
+output_pct = [0.0, 30.0]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+# sustained throughput and empty-buffer latency from the workload run
+[[goal]]
+figure = "bench_cycles_per_tile"
+max = 80.0
+
+[[goal]]
+figure = "bench_latency_cycles"
+max = 26.0
