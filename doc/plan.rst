@@ -72,7 +72,8 @@ k     group    samples ``s0`` to ``s7``
 9     Cg       chroma samples of quads 0 to 7
 ====  =======  ===========================================================
 
-Within a luma or alpha group, ``s0`` to ``s3`` are the top row of the two quads
+In a chroma group, ``s_i`` is the sample of quad ``i`` of the block, in beat
+order. Within a luma or alpha group, ``s0`` to ``s3`` are the top row of the two quads
 (quad ``2j`` top left, top right, quad ``2j+1`` top left, top right) and ``s4``
 to ``s7`` the bottom row in the same order. Group ``g = 10*b + k`` is the g-th
 of the tile's 80 groups. Luma and alpha group ``j`` of a block is complete at
@@ -99,8 +100,11 @@ For chroma::
     base = 32*m + 16
     r_i  = s_i - base                 -2,028 to 2,028
 
-The field ``m`` is sent as six bits (two's complement for chroma), and the
-decoder rebuilds ``base`` from it.
+The field ``m`` is sent as six bits, unsigned for luma and alpha and two's
+complement for chroma, and the decoder rebuilds ``base`` from it. The residual
+ranges above are bounds. Since the mean comes from the group's own samples,
+the residuals that occur are narrower (-222 to 225 for luma and alpha,
+-1,780 to 1,779 for chroma, by exhaustive search in the model).
 
 Scaling
 -------
@@ -112,7 +116,7 @@ A residual is scaled to a value ``y_i`` in units of 1/16::
     luma, alpha:  y_i = (r_i * c) >> 4
     chroma:       y_i = (r_i * c) >> 7
 
-Both give at most 4,048 in magnitude (13 bits signed). For luma, ``c / 256``
+Both stay within 4,049 in magnitude (13 bits signed). For luma, ``c / 256``
 is the reciprocal step, so ``c = 64`` means a step of 4. Chroma samples carry
 two fraction bits and Co and Cg span twice the range of Y, so the chroma
 shift is three bits larger and a chroma step is twice the luma step in Co
@@ -167,6 +171,9 @@ hold it. A group's code is, in stream order::
 
     m (6 bits)   coset (1 bit)   code(u_0) ... code(u_7)
 
+The coset bit is 1 for coset 1. In the escape the five ones come first and the
+ten bits of ``u`` follow.
+
 Its length is ``7 + len(u_0) + ... + len(u_7)``. The longest is
 ``7 + 8*15 = 127`` bits, since ``q + 1 + k`` is at most ``4 + 1 + 7 = 12``.
 
@@ -183,6 +190,7 @@ as beats 0 to 31. The stream holds:
 1. a 4-bit header: the index of the chosen step;
 2. groups 0, 1 and 2;
 3. zeros up to bit 128, if the stream is shorter than 128 bits at this point
+   (nothing is added if it already reaches 128)
    (word 0 is closed after group 2, so that the first beat never waits for a
    run of short groups);
 4. groups 3 to 79;
@@ -202,7 +210,9 @@ the tile's length at every entry and takes the lowest index whose length is
 4,096 or less. The last entry always fits (below), so a decision always
 exists.
 
-After a ring reset the programmable entries hold these defaults (entry ``i``
+A scale of 0 is accepted and sets every scaled value to 0. The entries need
+not be ordered by length, and the lowest index that fits is taken whatever the
+others give. After a ring reset the programmable entries hold these defaults (entry ``i``
 exists only if ``i < NUM_STEPS - 1``):
 
 =====  =====  ======  =======  ========

@@ -1,0 +1,127 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. They worked concrete cases through it and reported
+the faults they could show. A second reading of the plan and the requirements
+added S1 and S2. Every finding is below with the fix now in the specification
+and the bench run or flow step that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 37 30 20
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - R1
+     - serious
+     - The last beat of a tile completes the last luma, alpha, Co and Cg
+       groups together. A chroma lane that took four samples a clock could not
+       start before the group mean, so the Cg length came 3 clocks late and the
+       latency reached 27 or more.
+     - Both trial lanes take one whole group a clock. The chroma lane takes Co
+       and Cg in the two clocks after the block's last beat.
+     - bench runs workload and latency (latency_cycles, limit 26)
+   * - R2
+     - serious
+     - A cleared tile at Rice k = 0 has 15-bit groups, so word 0 needed nine
+       groups and the first beat left 30 to 35 clocks after the last input beat.
+     - Word 0 is closed after group 2 and padded with zeros, and the trial
+       counts include the pad. The first word passes an empty output buffer
+       straight into the port register.
+     - bench run latency on a cleared tile and a tile with a flat top-left
+       block, at k = 0 and k = 1
+   * - R3
+     - serious
+     - The tile buffer holds raw samples, so the coder must rebuild the mean
+       and residual before scaling. The plan counted that only in the grouper,
+       and the coder needed 8 clocks after the decision, not 6.
+     - The coder's read, mean and residual run while the step is decided, and
+       only scale, rounding and coding come after the decision.
+     - bench run latency; the clock-by-clock count in the specification
+   * - R4
+     - minor
+     - The Co and Cg halves of a block complete together after each quad row,
+       and both went to one chroma macro, two writes in one clock on one port.
+     - Macro a holds Co samples 0-3 and Cg samples 4-7, macro b the other
+       halves.
+     - assertion of one write per macro a clock in the tile buffer, and the
+       bit-exact compare of every chroma group
+   * - R5
+     - serious
+     - A packet for hop 2 was taken by node 2 and forwarded with a count of 0,
+       so nodes 3 to 7 took it too, and a read returned node 7's data.
+     - Every node decrements the count, the taking node too, so an answered
+       packet never matches again.
+     - bench run ring: hop counts 0 to 7 and an answered packet sent in again
+   * - R6
+     - serious
+     - A node leaving ring reset just after a hop byte read the register byte
+       as a hop count and could take a write meant for another node.
+     - Packets are separated by a frame-low byte and start only on a rising
+       frame, the frame history resets high, and a packet cut short has no
+       effect.
+     - bench run ring, releasing ring_rst_n in each byte of a packet
+   * - R7
+     - serious
+     - With synchronous resets, pix_ready and cmp_valid stayed high until the
+       next edge after core_rst_n fell, so one transfer completed into logic in
+       reset (ring_out_frame likewise for up to 5 ns).
+     - pix_ready, cmp_valid and ring_out_frame are gated by their domain's
+       asynchronously asserted reset.
+     - bench run resets, asserting each reset between edges in each cycle of a
+       transfer, on RTL and on the netlists
+   * - R8
+     - serious
+     - Clock gates that are closed while no tile is ready stay closed through a
+       synchronous reset, so gated registers keep random values that can reach
+       cmp_valid.
+     - Every clock gate is held open while its domain is in reset, and that
+       edge counts in the minimum reset length.
+     - gate-level runs from random starts, and the four-state run with no
+       unknown control output after reset
+   * - R9
+     - minor
+     - Configuration writes were refused while enabled, so enable itself
+       could not be cleared without a ring reset.
+     - CONTROL.ENABLE can be written at any time. The step table stays locked
+       while enabled or busy.
+     - bench run enable, clearing ENABLE in the middle of a tile
+   * - R10
+     - serious
+     - At about 4.3 W/mm2, bumps at 50 um pitch drop about 3.5% even with
+       source points across each pad, over the 3% limit.
+     - The integration notes assume 16 um bump pads at 40 um pitch for each
+       rail, and the grid is sized to that feed.
+     - sign-off power and static drop on the first full layout
+   * - R11
+     - minor
+     - The read path budget assumed 60 ps of select and 50 ps of wire. An AND
+       gate, a 24-input OR tree and the row wire take about 210 ps, so the
+       slack is about 190 ps, not 290.
+     - Budget corrected. The path still passes.
+     - placed timing at the slow corner, worst read path in runs/
+   * - S1
+     - serious
+     - After a ring reset pulse alone, software may set ENABLE again while the
+       core still holds tiles counted with the programmed table. A copy taken
+       at that rising edge would code those tiles with the default table, and
+       a tile could overrun its 4,096 bits.
+     - The core takes its copy only when the synchronized ENABLE is high and
+       it holds no complete or partial tile. pix_ready stays low until then.
+     - bench run enable: ring reset with tiles held, ENABLE set again at once,
+       every held tile checked against the programmed table
+   * - S2
+     - serious
+     - A core reset in the middle of a tile restarts the beat count while the
+       backend goes on with the rest of the tile, so pix_last arrives early.
+       Nothing said what happens to that tile or to the ones after it.
+     - A tile with an early or missing pix_last is discarded and its slot
+       freed. After a missing pix_last the input drops beats up to the next
+       pix_last, and the following beat starts a new tile. The model does the
+       same.
+     - bench run pixlast: early and missing pix_last, and a core reset after
+       30 beats with the driver continuing the tile
