@@ -1,7 +1,7 @@
 package fbc_pkg;
 
   // sizing
-  parameter int NUM_STEPS = 5;
+  parameter int NUM_STEPS = 6;
   localparam int STEP_W = 3;
   localparam int NUM_PROG = NUM_STEPS - 1;
 
