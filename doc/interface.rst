@@ -192,7 +192,10 @@ CONTROL.ENABLE can be written at any time. The core follows it through a
 synchronizer. When the synchronized ENABLE is high, ACTIVE is low and the core
 holds no complete or partial tile, the core copies STEP[0] to
 STEP[NUM_STEPS - 2] into its own registers and sets ACTIVE. New tiles start
-only while ACTIVE and the synchronized ENABLE are both high.
+only while ACTIVE and the synchronized ENABLE are both high, and only once the
+copy is at least four core clocks old. A ring reset that lands while the copy
+is taken clears ENABLE too, and the synchronized ENABLE falls within those four
+clocks, so no tile ever starts with a copy that mixes old and default entries.
 
 When the synchronized ENABLE falls, a tile in progress at the input is
 completed, and no new tile starts. The tiles already taken are coded with the

@@ -241,8 +241,6 @@ with 492 bits to spare, whatever the tile holds.
 Pipeline
 --------
 
-.. the clock-by-clock table is filled from the RTL below
-
 The data flows west to east through these units:
 
 ==================  =========================================================
@@ -279,6 +277,42 @@ every tile.
 The trial count of the luma and alpha lane starts at 4 (the header), and the
 lane applies the pad to 128 after its third group of the tile, which is
 group 2. The tile's length at each entry is the sum of the two lanes' counts.
+
+Latency
+-------
+
+The latency is counted from the rising edge T that takes a tile's last input
+beat to the edge at which its first output beat is first seen with cmp_valid
+high, with both buffers empty and cmp_ready high. The table gives the edge at
+which each step is taken, as the bench's latency run measured it on the RTL
+(the same count at Rice k = 0 and k = 1).
+
+=====================================================  ======  ======
+step                                                   edge    clocks
+=====================================================  ======  ======
+input register, color transform, group sums and
+residuals, last luma, alpha and chroma groups taken
+by the trial lanes                                     T+5     5
+quantizers, code lengths, lane counts, tile sums and
+step decision                                          T+13    8
+coder: scale, round and code group 0 (its read, mean
+and residual ran during the decision)                  T+21    8
+groups 1 and 2                                         T+23    2
+packer closes word 0 and writes it                     T+24    1
+port register loaded in the write clock, cmp_valid
+seen high                                              T+25    1
+total                                                          25
+=====================================================  ======  ======
+
+The limit is 26 clocks, so one clock is spare. The coder starts reading its
+slot at T+9, five clocks before the decision, when the trial raises its early
+signal, so that the mean and residual of group 0 are ready when the step is.
+
+The pipeline differs from the first budget (22 clocks) in two places. The
+front end needs five clocks, because the chroma sums, the group mean and the
+residual each take most of a clock at 680 ps. The coder needs eight clocks
+after the decision, since it carries the quantizer (four clocks), the code
+length (two) and the assembly of the code bits (two).
 
 Throughput
 ----------
