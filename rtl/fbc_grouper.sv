@@ -142,10 +142,18 @@ module fbc_grouper
   assign co_total = co_sum + quad_co_wide;
   assign cg_total = cg_sum + quad_cg_wide;
 
+  // each quad's samples into their own field, by a constant select
+  for (genvar q = 0; q < 8; q++) begin : g_store
+    always_ff @(posedge clk) begin
+      if (quad_valid & (quad == 3'(q))) begin
+        co_store[11*q +: 11] <= quad_co;
+        cg_store[11*q +: 11] <= quad_cg;
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (quad_valid) begin
-      co_store[11*quad +: 11] <= quad_co;
-      cg_store[11*quad +: 11] <= quad_cg;
       if (quad == 3'd0) begin
         co_sum <= quad_co_wide;
         cg_sum <= quad_cg_wide;
