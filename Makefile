@@ -1,0 +1,95 @@
+# hamartia-fbc: synthesis to GDS
+#
+#   make synth | floorplan | place | cts | route | final     one stage and those before it
+#   make gds | lef | lib | netlist | spef | sdc              hand-off views of the final layout
+#   make check-floorplan                                     floorplan and scan targets on the placed design
+#   make clean-STAGE                                         drop STAGE and every later result
+#
+# A stage reruns only when the content of one of its inputs changes (see the key files).
+
+include tools/tools.mk
+
+B := $(FBC_BUILD)
+export FBC_BUILD
+OPENROAD ?= openroad
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
+LAYOUT = $(PNR) -threads $(TOOL_THREADS) -exit
+PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(TOOL_THREADS) -exit
+
+FLOW_COMMON := flow/settings.tcl constraints/fbc_func.sdc constraints/fbc_common.tcl
+STAGES := floorplan place cts route final
+
+.PHONY: all $(STAGES) gds lef lib netlist spef sdc pictures
+all: final gds
+
+# one stage: name, result, script, inputs
+define stage
+$(1): $(B)/$(2).odb
+
+$(B)/$(1).key: fbc-content-check $(4)
+	$$(call fbc_key,$(3) $(4) $(FLOW_COMMON))
+
+$(B)/$(2).odb: $(B)/$(1).key
+	$(LAYOUT) $(3) > $(B)/$(1).log 2>&1 || { tail -n 30 $(B)/$(1).log; exit 1; }
+	@grep -E '^(outline|floorplan|scan):' $(B)/$(1).log || true
+endef
+
+$(eval $(call stage,floorplan,2_floorplan,flow/floorplan.tcl,$(B)/synth.v flow/pdn.tcl flow/scan.tcl))
+$(eval $(call stage,place,3_place,flow/place.tcl,$(B)/2_floorplan.odb flow/scan.tcl))
+$(eval $(call stage,cts,4_cts,flow/cts.tcl,$(B)/3_place.odb))
+$(eval $(call stage,route,5_route,flow/route.tcl,$(B)/4_cts.odb))
+$(eval $(call stage,final,6_final,flow/final.tcl,$(B)/5_route.odb))
+
+$(B)/synth.v: | $(B)
+$(B):
+	mkdir -p $@
+
+# pictures of the placed design
+place: $(B)/3_place.png $(B)/3_place_congestion.png
+pictures: $(B)/3_place.png $(B)/3_place_congestion.png $(B)/6_final.png
+
+$(B)/%.png: $(B)/%.odb scripts/layout_picture.tcl
+	PICTURE_DEF=$(B)/$*.def PICTURE_PNG=$@ $(PICTURE) scripts/layout_picture.tcl > $(B)/$*_picture.log 2>&1 \
+		|| { tail -n 20 $(B)/$*_picture.log; exit 1; }
+
+$(B)/3_place_congestion.png: $(B)/3_place.odb scripts/congestion_picture.py
+	$(KLAYOUT_PYTHON) scripts/congestion_picture.py $(B)/3_place.guide $(B)/3_place.def $@ \
+		$(foreach macro,$(shell $(FBC_DESIGN) macros),--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
+		--adjust M2=0.5 --adjust M3=0.3 --adjust M4=0.2 --adjust M5=0.15 --adjust M6=0.15 --adjust M7=0.15
+
+# floorplan and scan targets on the placed design
+.PHONY: check-floorplan
+check-floorplan: $(B)/3_place.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(B)/3_place.def
+
+# hand-off views, written by the final stage
+gds: $(B)/6_final.gds
+netlist sdc: final
+spef: $(B)/6_final.spef
+lef: $(B)/fbc_top.lef
+lib: $(B)/fbc_top_slow.lib $(B)/fbc_top_fast.lib
+
+$(B)/6_final.gds: $(B)/6_final.odb scripts/merge_gds.py
+	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(B)/6_final.def --out $@ \
+		--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
+		$(foreach vt,L R SL,--gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) \
+		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+		$(foreach vt,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+		$(foreach macro,$(shell $(FBC_DESIGN) macros),--lef $(PLATFORM_DIR)/lef/$(macro).lef --empty $(macro))
+
+$(B)/6_final.spef $(B)/fbc_top.lef $(B)/fbc_top_slow.lib $(B)/fbc_top_fast.lib: $(B)/6_final.odb flow/views.tcl
+	$(LAYOUT) flow/views.tcl > $(B)/views.log 2>&1 || { tail -n 30 $(B)/views.log; exit 1; }
+
+# restart from a stage
+define clean_from
+.PHONY: clean-$(1)
+clean-$(1):
+	rm -f $(foreach later,$(wordlist $(2),5,$(STAGES)),$(B)/$(later).key) \
+		$(foreach number,$(wordlist $(2),5,2 3 4 5 6),$(B)/$(number)_*)
+endef
+$(eval $(call clean_from,floorplan,1))
+$(eval $(call clean_from,place,2))
+$(eval $(call clean_from,cts,3))
+$(eval $(call clean_from,route,4))
+$(eval $(call clean_from,final,5))

@@ -1,0 +1,144 @@
+# Layout settings for fbc_top, by stage
+
+# Paths
+set flow_dir [file dirname [file normalize [info script]]]
+set root_dir [file dirname $flow_dir]
+set build_dir [file normalize [expr {[info exists ::env(FBC_BUILD)] ? $::env(FBC_BUILD) : "$root_dir/build/fbc"}]]
+set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
+set top fbc_top
+set netlist [expr {[info exists ::env(FBC_NETLIST)] ? $::env(FBC_NETLIST) : "$build_dir/synth.v"}]
+set sdc_func [expr {[info exists ::env(FBC_SDC)] ? $::env(FBC_SDC) : "$root_dir/constraints/fbc_func.sdc"}]
+set threads 8
+
+# Libraries
+set vt_flavors {L SL R}
+set vt_names {L LVT SL SLVT R RVT}
+set tech_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs {}
+foreach vt $vt_flavors {
+  lappend cell_lefs $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+set macro_masters {fakeregfile_64x64 fakeregfile_32x46 fakeregfile_128x64}
+set macro_lefs {}
+set macro_libs {}
+foreach master $macro_masters {
+  lappend macro_lefs $platform_dir/lef/$master.lef
+  lappend macro_libs $platform_dir/lib/NLDM/$master.lib
+}
+
+# Corners, slow first
+set corners {slow fast}
+set corner_tag(slow) SS
+set corner_tag(fast) FF
+foreach corner $corners {
+  set tag $corner_tag($corner)
+  set corner_libs($corner) {}
+  foreach vt $vt_flavors {
+    set name [dict get $vt_names $vt]
+    set dir $platform_dir/lib/NLDM
+    foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+      lappend corner_libs($corner) $dir/asap7sc7p5t_${group}_${name}_${tag}_nldm_$release
+    }
+  }
+  # The macros have a single view, used at both corners
+  lappend corner_libs($corner) {*}$macro_libs
+}
+set dont_use {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_* DFFLQx4_*}
+
+# Layers
+set site asap7sc7p5t
+set signal_layers M2-M7
+set clock_layers M4-M7
+set top_signal_layer M7
+# The platform's estimates stop at M7; these are the extraction rules' sheet values for the mesh
+set mesh_layer_rc {M8 8.4e-3 M9 8.9e-3}
+
+# Floorplan
+set target_utilization 0.63
+set aspect_ratio 1.6
+set core_margin 2.16
+# Core height in pairs of rows, width in steps of sites and M5 tracks
+set core_step_y 0.54
+set core_step_x 0.432
+# Macro origins on these steps keep their M4 pins on tracks and their edges on sites
+set macro_grid_y 0.048
+set macro_grid_x 0.054
+set macro_halo 1.0
+set row_min_width 3.0
+set luma_alpha_channel 6.0
+set tile_row_gap 3.0
+set output_gap 1.2
+set output_edge_strip 10.0
+set tap_master TAPCELL_ASAP7_75t_L
+set tap_distance 25
+set tap_reach 30.0
+set pin_hor_layers {M4 M6}
+set pin_ver_layers {M5 M7}
+set clock_pin_layer M7
+set clock_pin_offset 2.0
+set south_control_span 40.0
+
+# Power grid
+set rail_width 0.018
+set m5_strap {width 0.12 spacing 0.072 pitch 10.8 offset 1.2}
+set m6_strap {width 0.288 spacing 0.096 pitch 10.8 offset 2.0}
+set macro_m5_strap {width 0.12 spacing 0.4 pitch 2.0 offset 0.5}
+set mesh_m8 {width 1.6 spacing 4.4 pitch 12.0 offset 2.0}
+set mesh_m9 {width 1.6 spacing 4.4 pitch 12.0 offset 2.0}
+set via_cut_pitch {M6 {0.34 0.08} M8 0.114}
+
+# Scan
+set scan_core_chains 8
+set scan_band_rows 4
+
+# Placement
+set place_density 0.62
+set setup_margin 20.0
+
+# Clock tree
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_root_buffer BUFx16f_ASAP7_75t_L
+set macro_clock_lead 30.0
+set hold_margin 5.0
+
+# Routing
+set layer_adjustment {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
+set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+
+# Session
+proc open_stage {previous} {
+  global tech_lef cell_lefs macro_lefs corners corner_libs build_dir netlist top threads dont_use
+  set_thread_count $threads
+  define_corners {*}$corners
+  foreach corner $corners {
+    foreach lib $corner_libs($corner) {
+      read_liberty -corner $corner $lib
+    }
+  }
+  if {$previous eq ""} {
+    read_lef $tech_lef
+    foreach lef [concat $cell_lefs $macro_lefs] {
+      read_lef $lef
+    }
+    read_verilog $netlist
+    link_design $top
+  } else {
+    read_db $build_dir/$previous.odb
+  }
+  set_dont_use $dont_use
+}
+
+proc read_constraints {} {
+  global sdc_func platform_dir mesh_layer_rc
+  read_sdc $sdc_func
+  source $platform_dir/setRC.tcl
+  foreach {layer resistance} $mesh_layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance 0.15
+  }
+}
+
+proc save_stage {name} {
+  global build_dir
+  write_db $build_dir/$name.odb
+  write_def $build_dir/$name.def
+}
