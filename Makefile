@@ -3,6 +3,7 @@
 #   make synth | floorplan | place | cts | route | final     one stage and those before it
 #   make gds | lef | lib | netlist | spef | sdc              hand-off views of the final layout
 #   make check-floorplan                                     floorplan and scan targets on the placed design
+#   make ci                                                  the checks of every landing (scripts/ci.sh)
 #   make clean-STAGE                                         drop STAGE and every later result
 #
 # A stage reruns only when the content of one of its inputs changes (see the key files).
@@ -40,6 +41,9 @@ $(eval $(call stage,place,3_place,flow/place.tcl,$(B)/2_floorplan.odb flow/scan.
 $(eval $(call stage,cts,4_cts,flow/cts.tcl,$(B)/3_place.odb))
 $(eval $(call stage,route,5_route,flow/route.tcl,$(B)/4_cts.odb))
 $(eval $(call stage,final,6_final,flow/final.tcl,$(B)/5_route.odb))
+
+# each stage writes its netlist beside its database
+$(B)/%.v: $(B)/%.odb ;
 
 $(B)/synth.v: | $(B)
 $(B):
@@ -93,3 +97,8 @@ $(eval $(call clean_from,place,2))
 $(eval $(call clean_from,cts,3))
 $(eval $(call clean_from,route,4))
 $(eval $(call clean_from,final,5))
+
+# checks of every landing
+.PHONY: ci
+ci:
+	scripts/ci.sh

@@ -96,8 +96,20 @@ set place_density 0.62
 set setup_margin 20.0
 
 # Clock tree
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
-set clock_root_buffer BUFx16f_ASAP7_75t_L
+# SLVT clock buffers keep the insertion under budget at SS
+set clock_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL}
+set clock_root_buffer BUFx16f_ASAP7_75t_SL
+set clock_trunk_buffer BUFx16f_ASAP7_75t_SL
+set clock_trunk_step 75.0
+set clock_trunk_layers M6-M7
+set clock_wire_layer M5
+set clock_max_skew 50.0
+set clock_max_slew 60.0
+set macro_clock_names {rclk wclk}
+set macro_clock_buffer BUFx6f_ASAP7_75t_L
+set macro_clock_buffer_delay 20.0
+set macro_clock_reach 150.0
+set macro_clock_tolerance 8.0
 set macro_clock_lead 30.0
 set hold_margin 5.0
 
@@ -138,7 +150,8 @@ proc read_constraints {} {
 }
 
 proc save_stage {name} {
-  global build_dir
+  global build_dir tap_master fill_cells
   write_db $build_dir/$name.odb
   write_def $build_dir/$name.def
+  write_verilog -remove_cells [concat $tap_master $fill_cells] $build_dir/$name.v
 }

@@ -1,0 +1,61 @@
+Runs
+====
+
+One row for each run that decided something. Slack and hold are at the slow
+and fast corners with 5% OCV, in ps. Overflow is the global router's total, and
+DRC the detailed router's violation count. Area is standard-cell area in um2
+(macros aside). Each run has a short record beside this file.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - cells
+     - area
+   * - 001-first-synthesis
+     - 833e9dd
+     - synthesis, 5 steps
+     - -25 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 50,808
+     - 12,849
+   * - 002-six-steps
+     - 16e40d2
+     - synthesis, 6 steps
+     - -69 (estimate)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 58,381
+     - 13,896
+   * - 003-first-placement
+     - 7ed8c7e
+     - placement
+     - -23.4
+     - -120.7
+     - not timed
+     - 57 edges (estimate)
+     - n/a
+     - 64,136 placed
+     - 15,689 with macros
+   * - 004-synthesis-reading
+     - 001e65b
+     - bench and mutants
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
