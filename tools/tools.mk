@@ -60,9 +60,10 @@ FBC_REAL := $(shell readlink -f $(FBC_BUILD))
 FBC_EQUIV_JOB = $(PYTHON) tools/equiv_job.py --top $(FBC_TOP) $(foreach lib,$(FBC_LIBS),--lib $(lib)) \
 	--clock core_clk --clock ring_clk --hints synth_stages --threads $(TOOL_THREADS)
 
-.PHONY: equiv equiv-final
+.PHONY: equiv equiv-final equiv-placed
 equiv: $(FBC_BUILD)/equiv_synth/pass
-equiv-final: $(FBC_BUILD)/equiv_final/pass
+equiv-final: $(FBC_BUILD)/equiv_6_final/pass
+equiv-placed: $(FBC_BUILD)/equiv_3_place/pass
 
 $(FBC_BUILD)/equiv_synth/pass: $(FBC_BUILD)/synth.v
 	rm -rf $(FBC_REAL)/equiv_synth
@@ -77,20 +78,20 @@ $(FBC_BUILD)/equiv_synth/pass: $(FBC_BUILD)/synth.v
 	tail -n 3 $(FBC_REAL)/equiv_synth/run.log
 	touch $@
 
-# The final netlist carries the stitched chains: scan_en is held at 0 and the scan outputs are compared on
+# A layout netlist (3_place, 6_final) carries the stitched chains: scan_en is held at 0 and the scan outputs are compared on
 # neither side.
-$(FBC_BUILD)/equiv_final/pass: $(FBC_BUILD)/6_final.v $(FBC_BUILD)/synth.v
-	rm -rf $(FBC_REAL)/equiv_final
-	mkdir -p $(FBC_REAL)/equiv_final
+$(FBC_BUILD)/equiv_%/pass: $(FBC_BUILD)/%.v $(FBC_BUILD)/synth.v
+	rm -rf $(FBC_REAL)/equiv_$*
+	mkdir -p $(FBC_REAL)/equiv_$*
 	$(SYNTH) ref --top $(FBC_TOP) $(foreach lib,$(FBC_LIBS),--lib $(lib)) --remove-port scan_out \
-		--findings $(FBC_REAL)/equiv_final/findings.txt -o $(FBC_REAL)/equiv_final/ref.v $(FBC_RTL)
+		--findings $(FBC_REAL)/equiv_$*/findings.txt -o $(FBC_REAL)/equiv_$*/ref.v $(FBC_RTL)
 	$(PYTHON) scripts/drop_ports.py --top $(FBC_TOP) --port scan_out \
-		$(FBC_REAL)/6_final.v $(FBC_REAL)/equiv_final/final.v
-	$(FBC_EQUIV_JOB) --hold scan_en=0 --reference equiv_final/ref.v --netlist equiv_final/final.v \
-		--report equiv_final/report.json --log equiv_final/equiv.log $(FBC_REAL)/equiv_final/job.yaml
-	cd $(FBC_REAL) && $(EQUIV) --config equiv_final/job.yaml > equiv_final/run.log 2>&1 \
-		|| { tail -n 30 equiv_final/run.log; exit 1; }
-	tail -n 3 $(FBC_REAL)/equiv_final/run.log
+		$(FBC_REAL)/$*.v $(FBC_REAL)/equiv_$*/final.v
+	$(FBC_EQUIV_JOB) --hold scan_en=0 --reference equiv_$*/ref.v --netlist equiv_$*/final.v \
+		--report equiv_$*/report.json --log equiv_$*/equiv.log $(FBC_REAL)/equiv_$*/job.yaml
+	cd $(FBC_REAL) && $(EQUIV) --config equiv_$*/job.yaml > equiv_$*/run.log 2>&1 \
+		|| { tail -n 30 equiv_$*/run.log; exit 1; }
+	tail -n 3 $(FBC_REAL)/equiv_$*/run.log
 	touch $@
 
 # bench
@@ -128,3 +129,11 @@ $(FBC_VERILATED): design.json $(FBC_BENCH_SOURCES)
 
 bench-sim: design.json $(FBC_BENCH_SOURCES)
 	$(call fbc_bench_runs,bench_sim,$(SIM) sim --top $(FBC_BENCH_TOP) --seed 1 $(FBC_BENCH_INC) $(FBC_BENCH_SOURCES))
+
+# the team's tools must be installed on the machine
+.PHONY: tools-check
+tools-check:
+	@for tool in $(SYNTH) $(PNR) $(SIM) $(EQUIV); do \
+		command -v $$tool > /dev/null || { echo "missing tool: $$tool"; exit 1; }; \
+		echo "$$tool: $$($$tool --version 2>&1 | head -n 1)"; \
+	done
