@@ -1,0 +1,70 @@
+# The project's own checks, besides sign-off: scan shift, X after reset, clock arrival at the register files
+# and the design figures. Included by the top Makefile, after tools.mk.
+#
+#   make own-checks                      all four on the latest stage that exists
+#   make own-checks CHECK_STAGE=4_cts    on a given stage
+#   make check-scan-shift | check-xprop | check-clocks | check-figures
+
+CHECK_THREADS ?= 4
+CHECK_DIR := $(FBC_BUILD)/own_checks
+CHECK_STAGE ?= $(firstword $(foreach stage,6_final 5_route 4_cts 3_place,$(if $(wildcard $(FBC_BUILD)/$(stage).odb),$(stage))))
+CHECK_CELLS := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
+CHECK_LEF := $(FLOW_HOME)/platforms/asap7/lef
+CHECK_MODELS := $(foreach model,$(FBC_MODELS),--model $(model))
+
+# four states, from X; netlists without the cells' timing
+CHECK_SIM_RTL := $(SIM) sim --seed 1 --threads $(CHECK_THREADS) --top {top} -f {files}
+CHECK_SIM_NETLIST := $(SIM) sim --seed 1 -nospecify --threads $(CHECK_THREADS) --top {top} -f {files}
+
+# Before routing the clock report takes placement estimates, which its table names, and its tables stay in the
+# checks' folder.
+CHECK_ROUTED = $(filter 5_route 6_final,$(CHECK_STAGE))
+CHECK_PARASITICS = $(if $(CHECK_ROUTED),extract,placement)
+CHECK_CLOCK_TABLES = $(if $(CHECK_ROUTED),$(FBC_BUILD)/reports,$(CHECK_DIR))
+CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) CHECK_STAGE=$(CHECK_STAGE)
+
+.PHONY: own-checks check-stage check-scan-shift check-xprop check-clocks check-figures
+own-checks:
+	@status=0; \
+	for check in check-scan-shift check-xprop check-clocks check-figures; do \
+		echo "== $$check on $(CHECK_STAGE)"; \
+		$(CHECK_MAKE) $$check || status=1; \
+	done; \
+	exit $$status
+
+check-stage:
+	@test -n "$(CHECK_STAGE)" || { echo "own checks: no stage database in $(FBC_BUILD)"; exit 1; }
+	@test -f $(FBC_BUILD)/$(CHECK_STAGE).odb || { echo "own checks: no $(FBC_BUILD)/$(CHECK_STAGE).odb"; exit 1; }
+
+# The stage's netlist is written afresh from its database. The checks name no stage file as a prerequisite, so
+# they never start the layout flow.
+check-scan-shift: check-stage
+	@mkdir -p $(CHECK_DIR)
+	STAGE_DB=$(FBC_BUILD)/$(CHECK_STAGE).odb STAGE_NETLIST=$(CHECK_DIR)/$(CHECK_STAGE).v \
+		$(PNR) -threads $(CHECK_THREADS) -exit scripts/stage_netlist.tcl > $(CHECK_DIR)/$(CHECK_STAGE)_netlist.log 2>&1 \
+		|| { tail -n 20 $(CHECK_DIR)/$(CHECK_STAGE)_netlist.log; exit 1; }
+	$(PYTHON) scripts/scan_shift_test --netlist $(CHECK_DIR)/$(CHECK_STAGE).v --chains $(FBC_BUILD)/scan_chains.txt \
+		--cells $(CHECK_CELLS) $(CHECK_MODELS) --work $(CHECK_DIR)/scan_shift_$(CHECK_STAGE) \
+		--simulator "$(CHECK_SIM_NETLIST)"
+
+check-xprop:
+	$(PYTHON) scripts/xprop_test --design design.json --netlist $(FBC_BUILD)/synth.v --cells $(CHECK_CELLS) \
+		$(CHECK_MODELS) --work $(CHECK_DIR)/xprop --simulator "$(CHECK_SIM_RTL)" \
+		--netlist-simulator "$(CHECK_SIM_NETLIST)"
+
+check-clocks: check-stage
+	@mkdir -p $(CHECK_DIR); status=0; \
+	for corner in slow fast; do \
+		CLOCK_CORNER=$$corner CLOCK_DB=$(FBC_BUILD)/$(CHECK_STAGE).odb CLOCK_PARASITICS=$(CHECK_PARASITICS) \
+		CLOCK_REPORT_DIR=$(CHECK_CLOCK_TABLES) \
+		$(PNR) -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl > $(CHECK_DIR)/clock_report_$$corner.log 2>&1 \
+			|| status=1; \
+		grep '^clock report' $(CHECK_DIR)/clock_report_$$corner.log \
+			|| { tail -n 20 $(CHECK_DIR)/clock_report_$$corner.log; status=1; }; \
+	done; \
+	exit $$status
+
+check-figures: check-stage
+	$(PYTHON) scripts/design_figures.py --def $(FBC_BUILD)/$(CHECK_STAGE).def \
+		--lef "$(CHECK_LEF)/asap7sc7p5t_28_*_1x_220121a.lef" \
+		$(foreach macro,$(shell $(FBC_DESIGN) macros),--lef $(CHECK_LEF)/$(macro).lef)
