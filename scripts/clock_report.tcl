@@ -1,0 +1,259 @@
+# Clock arrival at the register files and at their launching and capturing flops, for one corner
+
+source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
+
+proc fail {message} {
+  puts "clock report: FAIL, $message"
+  exit 1
+}
+
+proc env_or {name default} {
+  expr {[info exists ::env($name)] ? $::env($name) : $default}
+}
+
+set corner [env_or CLOCK_CORNER slow]
+set database [env_or CLOCK_DB $build_dir/6_final.odb]
+set parasitics [env_or CLOCK_PARASITICS extract]
+set report_dir [env_or CLOCK_REPORT_DIR $build_dir/reports]
+set insertion_limit [env_or CLOCK_INSERTION_LIMIT_PS 380]
+set skew_limit [env_or CLOCK_SKEW_LIMIT_PS 60]
+set macro_count [env_or CLOCK_MACRO_COUNT 34]
+
+if {$corner ni $corners} {
+  fail "corner '$corner' is not one of $corners"
+}
+if {![file isfile $database]} {
+  fail "no database $database"
+}
+if {$parasitics ni {extract placement}} {
+  fail "parasitics '$parasitics' are neither extract nor placement"
+}
+
+# One corner a session
+define_corners $corner
+foreach lib $corner_libs($corner) {
+  read_liberty -corner $corner $lib
+}
+read_db $database
+read_sdc $sdc_func
+set_propagated_clock [all_clocks]
+
+# Arrivals are the corner's own, without the on-chip derates of the constraints.
+unset_timing_derate
+
+# Parasitics: extracted from the routed wires, or estimated from placement before routing
+set block [ord::get_db_block]
+if {$parasitics eq "extract"} {
+  set routed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] eq "CLOCK" || [string match *clk* [$net getName]]} {
+      if {[$net getWire] ne "NULL"} {
+        incr routed
+      }
+    }
+  }
+  if {$routed == 0} {
+    fail "$database has no routed clock net to extract"
+  }
+  define_process_corner -ext_model_index 0 X
+  if {[catch {extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules} message]} {
+    fail "extraction refused $database: $message"
+  }
+  close [file tempfile spef clock_report_$corner.spef]
+  write_spef $spef
+  read_spef $spef
+  file delete $spef
+} else {
+  source $platform_dir/setRC.tcl
+  estimate_parasitics -placement
+}
+
+proc arrival {pin} {
+  set value [get_property $pin arrival_max_rise]
+  if {$value eq "" || ![string is double $value]} {
+    return ""
+  }
+  return $value
+}
+
+proc clock_of {pin} {
+  set clocks [get_property $pin clocks]
+  if {[llength $clocks] != 1} {
+    return ""
+  }
+  get_full_name [lindex $clocks 0]
+}
+
+# Clock pin of the register or macro that owns a data pin
+proc owner_clock_pin {pin} {
+  set inst [get_cells -of_objects $pin]
+  foreach name {CLK rclk wclk} {
+    set clock_pin [get_pins -quiet [get_full_name $inst]/$name]
+    if {[llength $clock_pin] == 1} {
+      if {$name eq "CLK"} {
+        return $clock_pin
+      }
+      # a macro's data pin belongs to the clock of its port
+      set port [string index [get_property $pin lib_pin_name] 0]
+      return [get_pins [get_full_name $inst]/${port}clk]
+    }
+  }
+  return ""
+}
+
+# Register files
+set macros {}
+foreach cell [get_cells -hierarchical *] {
+  if {[string match fakeregfile_* [get_property $cell ref_name]]} {
+    lappend macros [get_full_name $cell]
+  }
+}
+set macros [lsort $macros]
+if {[llength $macros] != $macro_count} {
+  fail "[llength $macros] register files found, $macro_count expected"
+}
+
+file mkdir $report_dir
+set table_path $report_dir/clock_table_$corner.txt
+set table [open $table_path w]
+puts $table "Clock arrival at the register files of [file tail $database], $corner corner ($corner_tag($corner) libraries),\
+  parasitics: $parasitics"
+puts $table "Arrivals in ps are the late rising arrival without derates. Skew is the capturing clock pin's arrival less"
+puts $table "the launching one's."
+puts $table ""
+
+set pair_lines {}
+set worst_skew 0.0
+set worst_pair ""
+set pairs 0
+set summary {}
+foreach macro $macros {
+  foreach port {r w} {
+    set macro_clock [get_pins $macro/${port}clk]
+    set macro_arrival [arrival $macro_clock]
+    if {$macro_arrival eq ""} {
+      fail "no clock arrival at $macro/${port}clk"
+    }
+    set domain [clock_of $macro_clock]
+
+    # launching flops: registers in the fan-in of the port's inputs
+    set launchers [dict create]
+    foreach pin [get_pins -of_objects [get_cells $macro] -filter "direction == input"] {
+      set name [get_property $pin lib_pin_name]
+      if {[string index $name 0] ne $port || $name eq "${port}clk"} {
+        continue
+      }
+      foreach start [get_fanin -to $pin -startpoints_only -flat] {
+        if {[get_property $start is_register_clock]} {
+          dict set launchers [get_full_name $start] $start
+        }
+      }
+    }
+
+    # capturing flops: registers in the fan-out of the read data
+    set capturers [dict create]
+    if {$port eq "r"} {
+      foreach pin [get_pins -of_objects [get_cells $macro] -filter "direction == output"] {
+        foreach end [get_fanout -from $pin -endpoints_only -flat] {
+          if {[get_property $end direction] ne "input" || [get_property $end is_port]} {
+            continue
+          }
+          set clock_pin [owner_clock_pin $end]
+          if {$clock_pin ne ""} {
+            dict set capturers [get_full_name $clock_pin] $clock_pin
+          }
+        }
+      }
+    }
+
+    set row [list $macro/${port}clk $macro_arrival]
+    foreach {role group} [list launch $launchers capture $capturers] {
+      set low ""
+      set high ""
+      set worst ""
+      set count 0
+      dict for {name pin} $group {
+        if {[clock_of $pin] ne $domain} {
+          continue
+        }
+        set value [arrival $pin]
+        if {$value eq ""} {
+          fail "no clock arrival at $name"
+        }
+        set skew [expr {$role eq "launch" ? $macro_arrival - $value : $value - $macro_arrival}]
+        lappend pair_lines [format "%-10s %-48s %-7s %-60s %8.1f %8.1f %8.1f" $role $macro/${port}clk \
+          [format %.1f $macro_arrival] $name $value $skew [expr {abs($skew)}]]
+        incr count
+        incr pairs
+        if {$low eq "" || $value < $low} { set low $value }
+        if {$high eq "" || $value > $high} { set high $value }
+        if {$worst eq "" || abs($skew) > abs($worst)} { set worst $skew }
+        if {abs($skew) > $worst_skew} {
+          set worst_skew [expr {abs($skew)}]
+          set worst_pair "$name to $macro/${port}clk"
+        }
+      }
+      if {$count == 0} {
+        lappend row 0 - - -
+      } else {
+        lappend row $count [format %.1f $low] [format %.1f $high] [format %.1f $worst]
+      }
+    }
+    lappend summary $row
+  }
+}
+
+set header [format "%-48s %8s | %6s %8s %8s %8s | %6s %8s %8s %8s" "clock pin" arrival \
+  launch min max skew capture min max skew]
+puts $table $header
+foreach row $summary {
+  lassign $row pin value launch_count launch_low launch_high launch_skew capture_count capture_low capture_high capture_skew
+  puts $table [format "%-48s %8.1f | %6s %8s %8s %8s | %6s %8s %8s %8s" $pin $value \
+    $launch_count $launch_low $launch_high $launch_skew $capture_count $capture_low $capture_high $capture_skew]
+}
+puts $table ""
+puts $table "Pairs"
+puts $table [format "%-10s %-48s %-7s %-60s %8s %8s %8s" role "register file clock pin" arrival "flop clock pin" \
+  arrival skew "|skew|"]
+foreach line $pair_lines {
+  puts $table $line
+}
+
+# Insertion at every register and register file clock pin
+set insertion_pins [concat [all_registers -clock_pins] [get_pins -quiet [lmap macro $macros {list $macro/rclk $macro/wclk}]]]
+set worst_insertion 0.0
+set worst_insertion_pin ""
+set insertion_count 0
+foreach pin [get_pins $insertion_pins] {
+  set value [arrival $pin]
+  if {$value eq ""} {
+    continue
+  }
+  incr insertion_count
+  if {$value > $worst_insertion} {
+    set worst_insertion $value
+    set worst_insertion_pin [get_full_name $pin]
+  }
+}
+if {$insertion_count == 0} {
+  fail "no clock arrival at any register"
+}
+
+puts $table ""
+puts $table [format "Insertion: %d clock pins, largest %.1f ps at %s (limit %s ps)" $insertion_count $worst_insertion \
+  $worst_insertion_pin $insertion_limit]
+puts $table [format "Skew: %d pairs, largest %.1f ps, %s (limit %s ps)" $pairs $worst_skew $worst_pair $skew_limit]
+close $table
+
+puts [format "clock report %s: %d register file clock pins, %d launching and capturing pairs, written to %s" \
+  $corner [llength $summary] $pairs $table_path]
+puts [format "clock report %s: insertion %.1f ps at %s (limit %s ps)" $corner $worst_insertion $worst_insertion_pin \
+  $insertion_limit]
+puts [format "clock report %s: pair skew %.1f ps, %s (limit %s ps)" $corner $worst_skew $worst_pair $skew_limit]
+if {$pairs == 0} {
+  fail "no launching or capturing flop found"
+}
+if {$worst_insertion > $insertion_limit || $worst_skew > $skew_limit} {
+  fail "past the limits at $corner"
+}
+puts "clock report $corner: pass"
