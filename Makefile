@@ -9,6 +9,7 @@
 # A stage reruns only when the content of one of its inputs changes (see the key files).
 
 include tools/tools.mk
+include tools/checks.mk
 
 B := $(FBC_BUILD)
 export FBC_BUILD
@@ -18,7 +19,7 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LAYOUT = $(PNR) -threads $(TOOL_THREADS) -exit
 PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(TOOL_THREADS) -exit
 
-FLOW_COMMON := flow/settings.tcl constraints/fbc_func.sdc constraints/fbc_common.tcl
+FLOW_COMMON := flow/settings.tcl tools/layout_hooks.tcl constraints/fbc_func.sdc constraints/fbc_common.tcl
 STAGES := floorplan place cts route final
 
 .PHONY: all $(STAGES) gds lef lib netlist spef sdc pictures
@@ -33,14 +34,14 @@ $(B)/$(1).key: fbc-content-check $(4)
 
 $(B)/$(2).odb: $(B)/$(1).key
 	$(LAYOUT) $(3) > $(B)/$(1).log 2>&1 || { tail -n 30 $(B)/$(1).log; exit 1; }
-	@grep -E '^(outline|floorplan|scan):' $(B)/$(1).log || true
+	@grep -E '^(outline|floorplan|scan|cts|route|final):' $(B)/$(1).log || true
 endef
 
 $(eval $(call stage,floorplan,2_floorplan,flow/floorplan.tcl,$(B)/synth.v flow/pdn.tcl flow/scan.tcl))
 $(eval $(call stage,place,3_place,flow/place.tcl,$(B)/2_floorplan.odb flow/scan.tcl))
-$(eval $(call stage,cts,4_cts,flow/cts.tcl,$(B)/3_place.odb))
-$(eval $(call stage,route,5_route,flow/route.tcl,$(B)/4_cts.odb))
-$(eval $(call stage,final,6_final,flow/final.tcl,$(B)/5_route.odb))
+$(eval $(call stage,cts,4_cts,flow/cts.tcl,$(B)/3_place.odb flow/scan.tcl flow/clock.tcl tools/layout_hooks.tcl))
+$(eval $(call stage,route,5_route,flow/route.tcl,$(B)/4_cts.odb flow/scan.tcl flow/clock.tcl tools/layout_hooks.tcl))
+$(eval $(call stage,final,6_final,flow/final.tcl,$(B)/5_route.odb flow/scan.tcl flow/clock.tcl tools/layout_hooks.tcl))
 
 # each stage writes its netlist beside its database
 $(B)/%.v: $(B)/%.odb ;
@@ -49,8 +50,9 @@ $(B)/synth.v: | $(B)
 $(B):
 	mkdir -p $@
 
-# pictures of the placed design
+# pictures of the placed and the final design
 place: $(B)/3_place.png $(B)/3_place_congestion.png
+final: $(B)/6_final.png
 pictures: $(B)/3_place.png $(B)/3_place_congestion.png $(B)/6_final.png
 
 $(B)/%.png: $(B)/%.odb scripts/layout_picture.tcl
@@ -70,7 +72,7 @@ check-floorplan: $(B)/3_place.odb
 # hand-off views, written by the final stage
 gds: $(B)/6_final.gds
 netlist sdc: final
-spef: $(B)/6_final.spef
+spef: $(B)/6_final_slow.spef $(B)/6_final_fast.spef
 lef: $(B)/fbc_top.lef
 lib: $(B)/fbc_top_slow.lib $(B)/fbc_top_fast.lib
 
@@ -82,8 +84,10 @@ $(B)/6_final.gds: $(B)/6_final.odb scripts/merge_gds.py
 		$(foreach vt,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 		$(foreach macro,$(shell $(FBC_DESIGN) macros),--lef $(PLATFORM_DIR)/lef/$(macro).lef --empty $(macro))
 
-$(B)/6_final.spef $(B)/fbc_top.lef $(B)/fbc_top_slow.lib $(B)/fbc_top_fast.lib: $(B)/6_final.odb flow/views.tcl
-	$(LAYOUT) flow/views.tcl > $(B)/views.log 2>&1 || { tail -n 30 $(B)/views.log; exit 1; }
+# one session a corner, so that each view has its own corner's delays alone
+$(B)/fbc_top_%.lib $(B)/6_final_%.spef: $(B)/6_final.odb flow/views.tcl
+	FBC_VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(B)/views_$*.log 2>&1 || { tail -n 30 $(B)/views_$*.log; exit 1; }
+$(B)/fbc_top.lef: $(B)/fbc_top_slow.lib
 
 # restart from a stage
 define clean_from
@@ -102,3 +106,11 @@ $(eval $(call clean_from,final,5))
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# the whole sign-off: every stage to GDS, the sign-off command on the result, then the project's own checks
+.PHONY: signoff
+signoff: final gds
+	status=0; \
+	signoff run signoff/fbc.toml --out build/signoff/fbc || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status

@@ -19,7 +19,7 @@ buffer_ports
 estimate_parasitics -placement
 
 # scan_en is held by case analysis in functional mode, so its fanout is buffered on request
-repair_design -case_ports
+repair_design_with_case_ports
 detailed_placement
 
 estimate_parasitics -placement

@@ -4,6 +4,10 @@
 set flow_dir [file dirname [file normalize [info script]]]
 set root_dir [file dirname $flow_dir]
 set build_dir [file normalize [expr {[info exists ::env(FBC_BUILD)] ? $::env(FBC_BUILD) : "$root_dir/build/fbc"}]]
+
+# commands that only the router has, kept with the tools
+source $root_dir/tools/layout_hooks.tcl
+
 set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR) : "$::env(FLOW_HOME)/platforms/asap7"}]
 set top fbc_top
 set netlist [expr {[info exists ::env(FBC_NETLIST)] ? $::env(FBC_NETLIST) : "$build_dir/synth.v"}]
@@ -106,15 +110,18 @@ set clock_wire_layer M5
 set clock_max_skew 50.0
 set clock_max_slew 60.0
 set macro_clock_names {rclk wclk}
-set macro_clock_buffer BUFx6f_ASAP7_75t_L
-set macro_clock_buffer_delay 20.0
-set macro_clock_reach 150.0
+set macro_clock_buffer BUFx12f_ASAP7_75t_SL
+set macro_delay_buffer BUFx4_ASAP7_75t_SL
 set macro_clock_tolerance 8.0
 set macro_clock_lead 30.0
 set hold_margin 5.0
 
 # Routing
 set layer_adjustment {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
+set route_layer_adjustment {M2 0.5 M3 0.3 M4 0.15 M5 0.15 M6 0.1 M7 0.1}
+set route_setup_margin 10.0
+set route_slew_margin 20
+set route_setup_floor -10.0
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
 
 # Session
