@@ -37,7 +37,8 @@
     "data": ["tests/cases"],
     "seconds": 5,
     "plusargs": ["+test=workload", "+test=latency", "+test=backpressure +seed=1", "+test=backpressure +seed=2",
-                 "+test=ring", "+test=enable", "+test=pixlast", "+test=resets +seed=1", "+test=resets +seed=2"]
+                 "+test=ring", "+test=enable", "+test=pixlast", "+test=resets +seed=1", "+test=resets +seed=2",
+                 "+test=boundary"]
   },
   "spec": "doc/plan.rst",
   "model": "model/fbc_model.py",

@@ -13,11 +13,13 @@ module fbc_tb;
   localparam int SET_RICE0 = 1;
   localparam int SET_RICE1 = 2;
   localparam int SET_WORKLOAD = 3;
+  localparam int SET_BOUNDARY = 4;
   localparam int MIXED_BASE = 0;
   localparam int RICE0_BASE = MIXED_BASE + MIXED_TILES;
   localparam int RICE1_BASE = RICE0_BASE + RICE0_TILES;
   localparam int WORKLOAD_BASE = RICE1_BASE + RICE1_TILES;
-  localparam int ALL_TILES = WORKLOAD_BASE + WORKLOAD_TILES;
+  localparam int BOUNDARY_BASE = WORKLOAD_BASE + WORKLOAD_TILES;
+  localparam int ALL_TILES = BOUNDARY_BASE + BOUNDARY_TILES;
 
   // registers
   localparam logic [6:0] REG_CONTROL = 7'h00;
@@ -150,6 +152,7 @@ module fbc_tb;
   logic [31:0] step_mem[ALL_TILES];
   logic [31:0] len_mem[ALL_TILES];
   logic [31:0] cfg_mem[4 * NUM_PROG];
+  logic [31:0] tile_cfg_mem[BOUNDARY_TILES * NUM_PROG];
   logic [31:0] default_step[NUM_PROG];
 
   function automatic int set_base(input int set);
@@ -157,7 +160,8 @@ module fbc_tb;
       SET_MIXED: return MIXED_BASE;
       SET_RICE0: return RICE0_BASE;
       SET_RICE1: return RICE1_BASE;
-      default: return WORKLOAD_BASE;
+      SET_WORKLOAD: return WORKLOAD_BASE;
+      default: return BOUNDARY_BASE;
     endcase
   endfunction
 
@@ -166,7 +170,8 @@ module fbc_tb;
       SET_MIXED: return MIXED_TILES;
       SET_RICE0: return RICE0_TILES;
       SET_RICE1: return RICE1_TILES;
-      default: return WORKLOAD_TILES;
+      SET_WORKLOAD: return WORKLOAD_TILES;
+      default: return BOUNDARY_TILES;
     endcase
   endfunction
 
@@ -180,7 +185,10 @@ module fbc_tb;
     $readmemh({"tests/cases/", name, ".tag.memh"}, tag_mem, base, base + tiles - 1);
     $readmemh({"tests/cases/", name, ".step.memh"}, step_mem, base, base + tiles - 1);
     $readmemh({"tests/cases/", name, ".len.memh"}, len_mem, base, base + tiles - 1);
-    $readmemh({"tests/cases/", name, ".cfg.memh"}, cfg_mem, set * NUM_PROG, set * NUM_PROG + NUM_PROG - 1);
+    if (set == SET_BOUNDARY)
+      $readmemh({"tests/cases/", name, ".cfg.memh"}, tile_cfg_mem);
+    else
+      $readmemh({"tests/cases/", name, ".cfg.memh"}, cfg_mem, set * NUM_PROG, set * NUM_PROG + NUM_PROG - 1);
   endtask
 
   // The model's length must agree with its own words: the header carries the
@@ -1330,6 +1338,57 @@ module fbc_tb;
     check_counters(STATUS_ACTIVE | STATUS_PIX_LAST_ERROR * (pix_errors_seen != 0));
   endtask
 
+  // --- boundary ----------------------------------------------------------------
+
+  // Reads IN_STALLS while it counts every clock. The snapshot is due between
+  // B1 and B2, but the node starts the access as B2 enters its input register,
+  // so the window runs from the ring edge that takes B1 to the one that takes
+  // B3. The counter runs one clock behind the bench's count, because its event
+  // is registered.
+  task automatic check_snapshot();
+    logic [31:0] data;
+    int low;
+    int high;
+    fork
+      reg_read(REG_IN_STALLS, data, ST_OK);
+      begin
+        wait (tx_busy);
+        wait_ring_cycle(tx_sample + 1);
+        low = in_stalls_seen - 1;
+        wait_ring_cycle(tx_sample + 3);
+        high = in_stalls_seen;
+      end
+    join
+    if (high - low < 8) fail($sformatf("IN_STALLS did not count through the read (%0d to %0d)", low, high));
+    if (int'(data) < low || int'(data) > high)
+      fail($sformatf("IN_STALLS read %0d, outside the snapshot window %0d to %0d", data, low, high));
+  endtask
+
+  task automatic test_boundary();
+    int base;
+    power_on(CORE_RESET_MIN + 4, RING_RESET_MIN + 2);
+    ready_pct = 100;
+    for (int t = 0; t < BOUNDARY_TILES; t++) begin
+      if (t != 0) begin
+        set_enable(1'b0);
+        wait_status(STATUS_ACTIVE | STATUS_IDLE, STATUS_IDLE, 4);
+      end
+
+      // the tile waits at its start while the table is written
+      queue_tiles(SET_BOUNDARY, t, 1);
+      core_edges(4);
+      check_snapshot();
+      base = t * NUM_PROG;
+      for (int i = 0; i < NUM_PROG; i++) reg_write(7'(REG_STEP + i), tile_cfg_mem[base + i], ST_OK);
+      for (int i = 0; i < NUM_PROG; i++)
+        reg_check(7'(REG_STEP + i), tile_cfg_mem[base + i] & STEP_MASK, $sformatf("STEP[%0d]", i));
+      if (tiles_in_seen != t) fail($sformatf("boundary tile %0d taken while disabled", t));
+      set_enable(1'b1);
+      wait_drained(400);
+    end
+    check_counters(STATUS_ACTIVE);
+  endtask
+
   // ---------------------------------------------------------------------------
 
   initial begin
@@ -1343,6 +1402,7 @@ module fbc_tb;
     load_set(SET_RICE0, "rice0");
     load_set(SET_RICE1, "rice1");
     load_set(SET_WORKLOAD, "workload");
+    load_set(SET_BOUNDARY, "boundary");
     #0.001;
     check_case_files();
     $display("test %s, seed %0d, core_clk %0.3f ns", test_name, seed, period_ns);
@@ -1355,6 +1415,7 @@ module fbc_tb;
       "enable": test_enable();
       "pixlast": test_pixlast();
       "resets": test_resets(seed);
+      "boundary": test_boundary();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -4,3 +4,4 @@ localparam int MIXED_TILES = 24;
 localparam int RICE0_TILES = 8;
 localparam int RICE1_TILES = 8;
 localparam int WORKLOAD_TILES = 40;
+localparam int BOUNDARY_TILES = 42;

@@ -4,6 +4,7 @@
 import random
 import re
 import sys
+from functools import lru_cache
 from pathlib import Path
 
 ROOT = Path(__file__).resolve().parents[2]
@@ -223,11 +224,198 @@ def write_set(name, table, images, seed):
     return len(result.tiles)
 
 
+# boundary set: tiles that fit within a few bits at their deciding entry
+
+@lru_cache(maxsize=None)
+def coded_values(cls, samples, scale):
+    _, residuals = fbc.group_mean(cls, samples)
+    _, point = fbc.nearest_e8(fbc.scale_residuals(cls, residuals, scale))
+    return tuple(fbc.zigzag(v) for v in fbc.coded_values(point))
+
+
+def group_length(group, scale, k):
+    return fbc.MEAN_BITS + 1 + sum(fbc.rice_length(u, k) for u in coded_values(group.cls, group.samples, scale))
+
+
+def measure(groups, step):
+    """Tile length at one entry, and the header plus groups 0 to 2."""
+    lengths = [group_length(g, step.scale, step.k(g.cls)) for g in groups]
+    return fbc.tile_length(lengths), fbc.HEADER_BITS + sum(lengths[:3])
+
+
+def entry_options(groups, scale):
+    """(length, step) for every Rice parameter set at one scale."""
+    classes = (fbc.LUMA, fbc.ALPHA, fbc.CHROMA)
+    total = {cls: [0] * 8 for cls in classes}
+    head = {cls: [0] * 8 for cls in classes}
+    for index, group in enumerate(groups):
+        for k in range(8):
+            length = group_length(group, scale, k)
+            total[group.cls][k] += length
+            if index < 3:
+                head[group.cls][k] += length
+    for k_luma in range(8):
+        for k_alpha in range(8):
+            start = fbc.HEADER_BITS + head[fbc.LUMA][k_luma] + head[fbc.ALPHA][k_alpha]
+            rest = total[fbc.LUMA][k_luma] + total[fbc.ALPHA][k_alpha] + fbc.HEADER_BITS - start
+            for k_chroma in range(8):
+                yield (max(start, fbc.WORD_BITS) + rest + total[fbc.CHROMA][k_chroma],
+                       fbc.Step(scale, k_luma, k_alpha, k_chroma))
+
+
+def noisy_tile(rng, spread, alpha_spread):
+    center = [rng.randrange(64, 192) for _ in range(3)]
+    alpha = rng.randrange(64, 192)
+    return build(lambda x, y: [c + rng.uniform(-spread, spread) for c in center]
+                 + [alpha + rng.uniform(-alpha_spread, alpha_spread)])
+
+
+def image_groups(image):
+    return fbc.tile_groups(tile_beats(image))
+
+
+def tune(rng, image, objective, region=None, tries=4000):
+    """Changes one pixel at a time and keeps the change when the objective does not grow, until it is 0.
+
+    region "head" changes only the pixels of groups 0 to 2 (block 0, rows 0 to 3, alpha of rows 0 and 1);
+    "rest" leaves rows 0 to 3 of block 0 alone, so that those groups keep their length."""
+    score = objective(image_groups(image))
+    for _ in range(tries):
+        if score == 0:
+            return image
+        x, y, channel = rng.randrange(SIZE), rng.randrange(SIZE), rng.randrange(4)
+        if region == "head":
+            x, y = rng.randrange(4), rng.randrange(4)
+            channel = rng.randrange(4 if y < 2 else 3)
+        elif region == "rest" and x < 4 and y < 4:
+            continue
+        old = image[y][x]
+        new = list(old)
+        new[channel] = clamp(old[channel] + rng.randint(-48, 48))
+        image[y][x] = tuple(new)
+        trial = objective(image_groups(image))
+        if trial <= score:
+            score = trial
+        else:
+            image[y][x] = old
+    return None
+
+
+def boundary_tile(num_steps, decide, tuned, head, seed):
+    """A tile and its table, in which entry `decide` is the finest scale that fits and the entry before it is
+    one scale finer. The length at `tuned` is brought to exactly 4,096 bits (tuned = decide) or 4,097 bits
+    (tuned = decide - 1), and the header plus groups 0 to 2 to `head` bits at that entry if given.
+    The other entries that must not fit are the shortest that do not, the ones after the decision the
+    longest that do."""
+    rng = random.Random(seed)
+    last = num_steps - 1
+    for _ in range(50):
+        if decide == last:
+            # at scale 2 only a Rice parameter of 0 leaves a length that follows the content
+            image = noisy_tile(rng, 400, 400)
+            fit = fbc.COARSEST
+            finer = fbc.Step(2, 7, 0, 7)
+        else:
+            image = noisy_tile(rng, rng.uniform(10, 128), rng.uniform(10, 128))
+            groups = image_groups(image)
+            ks = [rng.randrange(4) for _ in range(3)]
+            fits = [c for c in range(1, 255) if measure(groups, fbc.Step(c, *ks))[0] <= fbc.TILE_BITS]
+            if not fits or fits[-1] < 2:
+                continue
+            fit = fbc.Step(fits[-1], *ks)
+            finer = fbc.Step(fit.scale + 1, *ks)
+        target, target_length = (fit, fbc.TILE_BITS) if tuned == decide else (finer, fbc.TILE_BITS + 1)
+
+        def objective(groups):
+            length, start = measure(groups, target)
+            score = abs(length - target_length)
+            if head is not None:
+                score += 4 * abs(start - head)
+            if decide > 0 and measure(groups, finer)[0] <= fbc.TILE_BITS:
+                score += 1000
+            if measure(groups, fit)[0] > fbc.TILE_BITS:
+                score += 1000
+            return score
+
+        if head is not None:
+            image = tune(rng, image, lambda groups: abs(measure(groups, target)[1] - head), "head")
+            if image is None:
+                continue
+        image = tune(rng, image, objective, "rest" if head is not None else None)
+        if image is not None:
+            break
+    else:
+        sys.exit(f"boundary tile {seed}: no tile found")
+
+    groups = image_groups(image)
+    used = {fit.scale, finer.scale}
+    scales = [c for c in rng.sample(range(1, 256), 64) if c not in used]
+    options = [option for c in scales for option in entry_options(groups, c)]
+    over = sorted((o for o in options if o[0] > fbc.TILE_BITS), key=lambda o: o[0])
+    under = sorted((o for o in options if o[0] <= fbc.TILE_BITS), key=lambda o: -o[0])
+    programmed = [None] * (num_steps - 1)
+    for index in range(num_steps - 1):
+        if index == decide:
+            programmed[index] = fit
+        elif index == decide - 1:
+            programmed[index] = finer
+        else:
+            pool = over if index < decide else under
+            step = next(step for _, step in pool if step.scale not in used)
+            used.add(step.scale)
+            programmed[index] = step
+    return image, fbc.step_table(programmed)
+
+
+def boundary_cases(num_steps):
+    """(decide, tuned, head) for each tile: every deciding entry fitting exactly and the entry before it one
+    bit over, then the header and groups 0 to 2 at 127, 128 and 129 bits, and more tiles at entries 0
+    and 1."""
+    last = num_steps - 1
+    heads = (127, 128, 129)
+    cases = []
+    for _ in range(2):
+        cases += [(j, j, None) for j in range(last)]
+        cases += [(j, j - 1, None) for j in range(1, last + 1)]
+    cases += [(j, j, heads[j % 3]) for j in range(last)]
+    cases += [(j, j, heads[(j + 1) % 3]) for j in range(last)]
+    cases += [(j, j - 1, 129) for j in range(1, last)]
+    for _ in range(2):
+        cases += [(0, 0, None), (1, 1, None), (1, 0, None), (2, 1, None)]
+    return cases
+
+
+def write_boundary_set(num_steps, seed):
+    rng = random.Random(seed)
+    cfg, pixels, tags, words, steps, lengths = [], [], [], [], [], []
+    for number, (decide, tuned, head) in enumerate(boundary_cases(num_steps)):
+        image, table = boundary_tile(num_steps, decide, tuned, head, seed + number)
+        beats = tile_beats(image)
+        tile = fbc.encode_tile(beats, table)
+        assert tile.step == decide and tile.trial[tuned] == fbc.TILE_BITS + (tuned != decide)
+        assert all(length > fbc.TILE_BITS for length in tile.trial[:decide])
+        if head is not None:
+            assert measure(image_groups(image), table[tuned])[1] == head
+        cfg += [f"{step.register():08x}" for step in table[:-1]]
+        pixels += [f"{data:032x}" for data in beats]
+        tags.append(f"{rng.randrange(1 << 24):06x}")
+        words += [f"{word:032x}" for word in tile.words]
+        steps.append(f"{tile.step:x}")
+        lengths.append(f"{tile.length:04x}")
+
+    for suffix, lines in (("cfg", cfg), ("pix", pixels), ("tag", tags), ("out", words), ("step", steps),
+                          ("len", lengths)):
+        write_memh(CASES / f"boundary.{suffix}.memh", lines)
+    print(f"boundary: {len(steps)} tiles, one table each")
+    return len(steps)
+
+
 def main():
     num_steps = read_num_steps()
     counts = {}
     for seed, (name, table, images) in enumerate(case_sets(num_steps), start=2001):
         counts[name] = write_set(name, table, images, seed)
+    counts["boundary"] = write_boundary_set(num_steps, 3001)
 
     lines = [HEADER, f"localparam int CASES_NUM_STEPS = {num_steps};"]
     lines += [f"localparam int {name.upper()}_TILES = {count};" for name, count in counts.items()]
