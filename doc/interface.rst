@@ -181,7 +181,8 @@ i < NUM_STEPS
 
 Counters are 32 bits, count up from zero after their domain's reset and wrap
 at 2^32. Reading never changes a register. A core register is read as a
-snapshot taken between B1 and B2 of the packet. STATUS.IDLE is high when the
+snapshot taken in the core clocks after the node samples B2 and before it
+samples B3. STATUS.IDLE is high when the
 core holds no tile and no configuration copy (ACTIVE low). STATUS.ACTIVE is
 high while the core holds its copy of the step table.
 

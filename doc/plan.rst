@@ -359,3 +359,83 @@ The input writes slot ``w`` while the coder reads slot ``r`` on the other port.
 A slot is read only after it is complete, so the two never touch one
 address. The read data passes an 8:1 bank select and a component select inside
 the read cycle, before the coder's first register.
+
+Sizes and margins
+-----------------
+
+The first synthesis at 680 ps with five steps gave 50,808 cells. One candidate
+step costs 6,000 to 8,600 cells (about 7,500 on average), against the plan's
+9,000, so ``NUM_STEPS`` is 6, the value nearest the planned 85,000 cells. Six
+steps synthesize to 58,381 cells, 27,000 below the plan. No logic was added to
+close the gap, which comes from smaller candidates and from far fewer buffers
+before layout than the plan assumed.
+
+The outline is sized from the synthesized netlist at the floorplan stage:
+
+==========================================  ==============
+item                                        area (um2)
+==========================================  ==============
+standard cells of the netlist               8,346.6
+growth when flops become scan flops         750.7
+34 macros                                   5,941.4
+sum                                         15,038.6
+core at 63% utilization                     23,870.8
+core chosen, 195.696 x 122.040 um (1.60:1)  23,882.7
+die, 200.016 x 126.360 um                   25,274.0
+==========================================  ==============
+
+The core height is rounded up to whole row pairs, and the width follows from
+the ratio. Routing and repair raise the utilization to about 67%.
+
+RTL freeze
+----------
+
+The RTL is frozen with this outline: a die of 200.016 x 126.360 um
+(die_area_um2 = 25,274.0) around a core of 195.696 x 122.040 um. From here on
+an RTL change needs a reason from a report, a review or a failing test.
+
+Floorplan
+---------
+
+The tile buffer lies along the north edge in eight bank columns, bank 0 at the
+west, at a pitch of 24.678 um. In the top row each bank's luma macro (mirrored)
+and alpha macro face each other across a channel of 6.004 um that holds their
+pins, and the two chroma macros face each other below that channel. The tile
+buffer starts 76.368 um above the core's south edge. The two output macros
+stand one above the other at the east edge, below the tile buffer, with their
+pins facing west toward the packer. Macros are placed R0 or MY only, so their
+M4 pins stay on horizontal tracks.
+
+The pixel ports are on the west edge and the compressed ports on the east
+edge, on M4 and M6, below the tile buffer. The ring, reset and scan ports are
+on the south edge on M5 and M7, with each core chain's scan ports in its own
+strip. core_clk enters on M7 at the west end of the south edge.
+
+Clocking
+--------
+
+core_clk runs from its pin through a trunk of three BUFx16f buffers on M6 and
+M7, with double width and spacing, to a tap at the centroid of the sinks. The
+gated trees of the trial, coder and packer and the ring_clk tree are built
+first, and the tree from the tap is built after them, so that it balances the
+delay behind the clock gates. The 68 macro clock pins are taken off before the
+tree and hung on a small tree of their own from the tap, aimed 30 ps ahead of
+their launching registers, which gives the macros' 50 ps hold margin at the
+fast corner with few hold buffers. Clock buffers are SLVT, because LVT
+buffers put the flops at about 400 ps.
+
+The first routed layout measured a mean insertion of 238 ps at SS and 22.6 ps
+of register skew in sign-off, against 380 ps and 60 ps, and the own clock
+report gave a largest pair skew of 41.7 ps at the clock tree stage. The macro
+lead came out at 8 to 22 ps rather than 30, because the delay step is one
+buffer of about 25 ps.
+
+Power grid
+----------
+
+M1 and M2 carry the rails, M5 (0.12 um at 10.8 um pitch) and M6 (0.288 um at
+10.8 um) the straps, and M8 and M9 a mesh of 1.6 um straps at 12 um pitch. M7
+holds only the vias of the stack from M6 to M9. Over the macros M5 straps at
+2 um pitch reach their M4 supply pins. The feed is the integration notes'
+array of 16 um bump pads at 40 um pitch for each rail, given to sign-off as
+source points across each pad.

@@ -28,8 +28,8 @@ foreach corner $corners {
   puts "route: $corner before repair setup WNS [worst_slack max $corner] ps, hold WNS [worst_slack min $corner] ps"
 }
 global_route -start_incremental
-# The global-route estimate read the scan enable's long nets about 15% faster than extraction
-# (0.37 ns against the 0.32 ns limit at twelve SE pins), so its slews are repaired with a margin.
+# The global-route estimate reads the scan enable's nets faster than extraction does, so their
+# slews are repaired with a margin. Extraction still finds SE pins over the limit (signoff/pending).
 repair_design_with_case_ports -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $route_setup_margin
 unset_case_analysis [get_ports scan_en]

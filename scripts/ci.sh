@@ -31,11 +31,17 @@ step cases sh -c 'python3 tests/cases/gen_cases.py && git diff --exit-code -- te
 # function: design, bench, coverage and mutants
 step function signoff run signoff/fbc.toml --only lock,design,bench,coverage,mutants --out "$out/function"
 
-# the flow at full size, as far as it goes
-step flow make place
+# the flow at full size through detailed routing
+step flow make final
 step floorplan-targets make check-floorplan
 step early signoff run signoff/fbc.toml --early "$build/3_place.def" --out "$out/early"
-step equivalence make equiv-placed
+
+# the routed design: constraints, macros, supplies, routes and slack, against signoff/pending
+step layout signoff run signoff/fbc.toml --only placement,macros,grid,routing,sdc,constrained,exceptions,slack \
+  --out "$out/layout"
+
+# the last netlist of the flow against the RTL
+step equivalence make equiv-final
 
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
