@@ -71,8 +71,10 @@ has only an inverted output, so a chain inverts at each stage.
 Hand-off views
 --------------
 
-``make views`` builds the GDS, LEF, Liberty (slow and fast corners, each
-written in a session of its own), the routed netlist, SPEF and the SDC of each
-mode into build/fbc/views/. The hand-back table of clock arrival at each SRAM
-clock pin and at its launching and capturing registers, at the slow and fast
-corners, is written by ``make clock-table`` into build/fbc/reports/.
+``make gds lef lib spef`` builds the GDS, the LEF abstract, the Liberty views
+of the slow and fast corners (each written in a session of its own) and the
+SPEF of each corner into build/fbc/, beside the routed netlist and SDC of the
+final stage. The hand-back table of clock arrival at each SRAM clock pin and at
+its launching and capturing registers, at the slow and fast corners, is
+written by ``make check-clocks`` into build/fbc/reports/, and the one of the
+last recorded layout is kept in runs/.

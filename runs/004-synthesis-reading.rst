@@ -19,3 +19,20 @@ decoded enable. The workload, latency and enable runs then passed on that
 reading, and the whole mutant check ran: 23 of 30 mutants caught in the whole
 draw (85% needed) and 16 of 20 in control logic (70% needed). The survivors
 are listed in signoff/pending and answered by new bench runs.
+
+The bench then gained the boundary run (commit 7d27701), in which each tile
+is sent with its own step table so that a trial candidate's count decides the
+output, a window check on reads of a free-running counter, and non-trivial
+alpha through slots 10 and 11. The mutant check on that bench:
+
+=======================  ======  =====
+draw                     before  after
+=======================  ======  =====
+all (85% needed)         23/30   27/30
+control (70% needed)     16/20   18/20
+=======================  ======  =====
+
+Two quantizer mutants in the whole draw still survive, since no tile hits the
+rounding case they change. The clock gate hold count, the ring node's position
+reset value and a stuck ``ch_seen`` in the trial also survive and may change
+no output.

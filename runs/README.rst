@@ -59,3 +59,13 @@ DRC the detailed router's violation count. Area is standard-cell area in um2
      - n/a
      - n/a
      - n/a
+   * - 005-first-full-pass
+     - 8b9b0c8
+     - whole sign-off
+     - +23.5
+     - 0
+     - +3.2
+     - 0
+     - 0 (router), 81 (deck)
+     - 66,417 placed
+     - 9,840
