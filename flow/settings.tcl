@@ -85,11 +85,12 @@ set south_control_span 40.0
 # Power grid
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 10.8 offset 1.2}
-set m6_strap {width 0.288 spacing 0.096 pitch 10.8 offset 2.0}
-set macro_m5_strap {width 0.12 spacing 0.4 pitch 2.0 offset 0.5}
-set mesh_m8 {width 1.6 spacing 4.4 pitch 12.0 offset 2.0}
-set mesh_m9 {width 1.6 spacing 4.4 pitch 12.0 offset 2.0}
+set m6_width 1.152
+set macro_m5_strap {width 0.216 spacing 0.284 pitch 1.0 offset 0.3}
+set mesh_m8 {width 2.0 spacing 4.0 pitch 12.0 offset 2.0}
+set mesh_m9 {width 2.0 spacing 1.0 pitch 6.0 offset 2.0}
 set via_cut_pitch {M6 {0.34 0.08} M8 0.114}
+set stack_columns 2
 
 # Scan
 set scan_core_chains 8
