@@ -69,3 +69,13 @@ DRC the detailed router's violation count. Area is standard-cell area in um2
      - 0 (router), 81 (deck)
      - 66,417 placed
      - 9,840
+   * - 006-grid-stacks
+     - df70b91
+     - power, ir, routing
+     - +16.8 (flow)
+     - 0
+     - +5.2 (flow)
+     - 0
+     - 2 (router)
+     - 72,184 (fill aside)
+     - n/a
