@@ -168,8 +168,8 @@ tee -quiet -file $tee {report_clock_latency -digits 1}
 tee -quiet -append -file $tee {report_clock_skew -setup -digits 1}
 tee -quiet -append -file $tee {report_clock_skew -hold -digits 1}
 
-# Setup at both corners, then hold with scan_en free so that the shift paths are repaired too
-repair_design_with_case_ports
+# Limits, setup at both corners, then hold with scan_en free so that the shift paths are repaired too
+repair_design_scan_free
 repair_timing -setup -setup_margin $setup_margin
 set before_hold [dict create]
 foreach inst [$block getInsts] {

@@ -18,8 +18,8 @@ global_placement -timing_driven -skip_initial_place -density $place_density
 buffer_ports
 estimate_parasitics -placement
 
-# scan_en is held by case analysis in functional mode, so its fanout is buffered on request
-repair_design_with_case_ports
+# Slew and load limits
+repair_design_scan_free
 detailed_placement
 
 estimate_parasitics -placement

@@ -28,9 +28,7 @@ foreach corner $corners {
   puts "route: $corner before repair setup WNS [worst_slack max $corner] ps, hold WNS [worst_slack min $corner] ps"
 }
 global_route -start_incremental
-# The global-route estimate reads the scan enable's nets faster than extraction does, so their
-# slews are repaired with a margin. Extraction still finds SE pins over the limit (signoff/pending).
-repair_design_with_case_ports -slew_margin $route_slew_margin
+repair_design_scan_free -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $route_setup_margin
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
@@ -89,3 +87,13 @@ tee -quiet -append -file $timing {report_clock_skew -setup -digits 1}
 foreach corner $corners {
   puts "route: $corner extracted setup WNS [worst_slack max $corner] ps, hold WNS [worst_slack min $corner] ps"
 }
+
+# Limits on extracted wires, with scan_en free as in the repairs
+unset_case_analysis [get_ports scan_en]
+set limits $reports/5_route_limits.rpt
+tee -quiet -file $limits {report_check_types -max_slew -max_capacitance -max_fanout -violators -no_line_splits -digits 4}
+set stream [open $limits]
+set over_limit [regexp -all -line {\(VIOLATED\)$} [read $stream]]
+close $stream
+puts "route: $over_limit pins over their slew, capacitance or fanout limit on extracted wires, see $limits"
+set_case_analysis 0 [get_ports scan_en]
