@@ -1,8 +1,10 @@
 #!/usr/bin/env python3
 """Stream a routed DEF to GDS with the standard cells' own layouts (KLayout).
 
-Macros named with --empty have no layout. They stay as cells that hold only their LEF pins, drawn on the
-metal layers too, so that the top's wires end on metal at every macro pin.
+Macros named with --empty have no layout and stay as empty cells, which sign-off takes as black boxes drawn
+from their LEF pins. Their pins are not drawn here, because a cell with metal counts as a layout, and the
+abstract's own shapes then break the M4 rules: pin squares 24 nm wide, and in the 128x64 register file supply
+straps 24 nm from the pins.
 """
 
 import argparse
@@ -30,8 +32,7 @@ def read_def(arguments):
     # The technology's own LEF paths count from the DEF's folder, so every LEF is named here in full
     options.lefdef_config.lef_files = [os.path.abspath(path) for path in arguments.lef]
     options.lefdef_config.read_lef_with_def = False
-    # LEF geometry for every macro, also those whose LEF names a foreign cell, so that the macros without
-    # layout keep their pins; the library cells are replaced by their layouts below
+    # LEF geometry for every macro, also those whose LEF names a foreign cell; it is cleared below
     options.lefdef_config.macro_resolution_mode = 1
     layout = db.Layout()
     layout.read(arguments.def_file, options)
@@ -47,19 +48,6 @@ def library_cell_names(paths):
     return names
 
 
-def draw_pins(layout, cell):
-    """Copy the pin shapes of a macro without layout onto the drawing datatype of the same layer."""
-    for layer_index in layout.layer_indexes():
-        info = layout.get_info(layer_index)
-        if info.datatype != 251:
-            continue
-        shapes = cell.shapes(layer_index)
-        if shapes.is_empty():
-            continue
-        drawing = layout.layer(info.layer, 0)
-        cell.shapes(drawing).insert(shapes)
-
-
 def main():
     arguments = parse_arguments()
     layout = read_def(arguments)
@@ -68,18 +56,13 @@ def main():
         sys.exit(f"merge_gds: expected one top cell in {arguments.def_file}, found {len(tops)}")
     top = tops[0]
 
-    # LEF views of the library cells give way to their layouts
-    library_names = library_cell_names(arguments.gds)
+    # LEF views give way to the library cells' layouts, and to nothing for the macros
+    cleared = library_cell_names(arguments.gds) | set(arguments.empty)
     for cell in layout.each_cell():
-        if cell.cell_index() != top.cell_index() and cell.name in library_names:
+        if cell.cell_index() != top.cell_index() and cell.name in cleared:
             cell.clear()
     for path in arguments.gds:
         layout.read(path)
-
-    for name in arguments.empty:
-        cell = layout.cell(name)
-        if cell is not None:
-            draw_pins(layout, cell)
 
     # Only the design's own tree is written
     result = db.Layout()
