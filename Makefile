@@ -1,6 +1,6 @@
 # hamartia-fbc: synthesis to GDS
 #
-#   make synth | floorplan | place | cts | route | final     one stage and those before it
+#   make synth | floorplan | place | cts | route | eco | final   one stage and those before it
 #   make gds | lef | lib | netlist | spef | sdc              hand-off views of the final layout
 #   make check-floorplan                                     floorplan and scan targets on the placed design
 #   make ci                                                  the checks of every landing (scripts/ci.sh)
@@ -20,7 +20,7 @@ LAYOUT = $(PNR) -threads $(TOOL_THREADS) -exit
 PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(TOOL_THREADS) -exit
 
 FLOW_COMMON := flow/settings.tcl tools/layout_hooks.tcl constraints/fbc_func.sdc constraints/fbc_common.tcl
-STAGES := floorplan place cts route final
+STAGES := floorplan place cts route eco final
 
 .PHONY: all $(STAGES) gds lef lib netlist spef sdc pictures
 all: final gds
@@ -34,14 +34,15 @@ $(B)/$(1).key: fbc-content-check $(4)
 
 $(B)/$(2).odb: $(B)/$(1).key
 	$(LAYOUT) $(3) > $(B)/$(1).log 2>&1 || { tail -n 30 $(B)/$(1).log; exit 1; }
-	@grep -E '^(outline|floorplan|scan|cts|route|final):' $(B)/$(1).log || true
+	@grep -E '^(outline|floorplan|scan|cts|route|eco|final):' $(B)/$(1).log || true
 endef
 
 $(eval $(call stage,floorplan,2_floorplan,flow/floorplan.tcl,$(B)/synth.v flow/pdn.tcl flow/scan.tcl))
 $(eval $(call stage,place,3_place,flow/place.tcl,$(B)/2_floorplan.odb flow/scan.tcl))
 $(eval $(call stage,cts,4_cts,flow/cts.tcl,$(B)/3_place.odb flow/scan.tcl flow/clock.tcl tools/layout_hooks.tcl))
 $(eval $(call stage,route,5_route,flow/route.tcl,$(B)/4_cts.odb flow/scan.tcl flow/clock.tcl tools/layout_hooks.tcl))
-$(eval $(call stage,final,6_final,flow/final.tcl,$(B)/5_route.odb flow/scan.tcl flow/clock.tcl tools/layout_hooks.tcl))
+$(eval $(call stage,eco,5_1_eco,flow/eco.tcl,$(B)/5_route.odb flow/clock.tcl tools/layout_hooks.tcl))
+$(eval $(call stage,final,6_final,flow/final.tcl,$(B)/5_1_eco.odb flow/scan.tcl flow/clock.tcl tools/layout_hooks.tcl))
 
 # each stage writes its netlist beside its database
 $(B)/%.v: $(B)/%.odb ;
@@ -90,17 +91,19 @@ $(B)/fbc_top_%.lib $(B)/6_final_%.spef: $(B)/6_final.odb flow/views.tcl
 $(B)/fbc_top.lef: $(B)/fbc_top_slow.lib
 
 # restart from a stage
+STAGE_RESULTS := 2_floorplan 3_place 4_cts 5_route 5_1_eco 6_final
 define clean_from
 .PHONY: clean-$(1)
 clean-$(1):
-	rm -f $(foreach later,$(wordlist $(2),5,$(STAGES)),$(B)/$(later).key) \
-		$(foreach number,$(wordlist $(2),5,2 3 4 5 6),$(B)/$(number)_*)
+	rm -f $(foreach later,$(wordlist $(2),6,$(STAGES)),$(B)/$(later).key) \
+		$(foreach result,$(wordlist $(2),6,$(STAGE_RESULTS)),$(B)/$(result).*)
 endef
 $(eval $(call clean_from,floorplan,1))
 $(eval $(call clean_from,place,2))
 $(eval $(call clean_from,cts,3))
 $(eval $(call clean_from,route,4))
-$(eval $(call clean_from,final,5))
+$(eval $(call clean_from,eco,5))
+$(eval $(call clean_from,final,6))
 
 # checks of every landing
 .PHONY: ci

@@ -122,6 +122,21 @@ if {$output0_y < $core_lly} {
 put_macro [dict get $roles output1] $output_x $output1_y R0
 put_macro [dict get $roles output0] $output_x $output0_y R0
 
+# The 128x64 register file starts its M4 supply straps 24 nm from its pins, and an access via
+# that the router drops inside a macro drags the pin's wire along a strap. M5 is blocked over
+# the pin band of every macro, so each pin is reached from outside.
+set m5 [[ord::get_db_tech] findLayer M5]
+set band [expr {round($macro_pin_band * [$block getDbUnitsPerMicron])}]
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[$inst getOrient] eq "MY"} {
+    odb::dbObstruction_create $block $m5 [expr {[$box xMax] - $band}] [$box yMin] [$box xMax] [$box yMax]
+  } else {
+    odb::dbObstruction_create $block $m5 [$box xMin] [$box yMin] [expr {[$box xMin] + $band}] [$box yMax]
+  }
+}
+
 # Pins
 proc port_names {pattern} {
   lmap bterm [[ord::get_db_block] getBTerms] {

@@ -68,6 +68,7 @@ set core_step_x 0.432
 set macro_grid_y 0.048
 set macro_grid_x 0.054
 set macro_halo 1.0
+set macro_pin_band 0.1
 set row_min_width 3.0
 set luma_alpha_channel 6.0
 set tile_row_gap 3.0
@@ -122,6 +123,8 @@ set layer_adjustment {M2 0.5 M3 0.3 M4 0.2 M5 0.15 M6 0.15 M7 0.15}
 set route_layer_adjustment {M2 0.5 M3 0.3 M4 0.15 M5 0.15 M6 0.1 M7 0.1}
 set route_setup_margin 10.0
 set route_slew_margin 20
+set eco_rounds 3
+set eco_reach 1.5
 set route_setup_floor -10.0
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
 
