@@ -78,3 +78,7 @@ final stage. The hand-back table of clock arrival at each SRAM clock pin and at
 its launching and capturing registers, at the slow and fast corners, is
 written by ``make check-clocks`` into build/fbc/reports/, and the one of the
 last recorded layout is kept in runs/.
+
+The 34 register files are empty cells in the GDS, named as their LEF macros
+(fakeregfile_64x64, fakeregfile_32x46 and fakeregfile_128x64). The chip level
+places their layouts in those cells when it merges its GDS.
