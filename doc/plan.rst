@@ -433,25 +433,26 @@ buffer of about 25 ps.
 Power grid
 ----------
 
-M1 and M2 carry the rails, M5 (0.12 um at 10.8 um pitch) and M6 (1.152 um at
-12 um) the straps, and M8 (2 um at 12 um) and M9 (2 um at 6 um) the mesh. M7
-holds only the vias of the stacks from M6 to M9. A stack can't pass through an
-M8 strap, not even one of its own net, so each M6 strap runs in the middle of
-a gap between M8 straps, 1.4 um from either. Every crossing of an M6 strap
-with an M9 strap of its net then has a stack, two columns of cuts wide so that
-its M7 landing stays within the 640 nm maximum width of M7.
+M1 and M2 carry the rails, M5 (0.12 um at 10.8 um pitch) and M6 the straps,
+and M8 (2 um at 12 um) and M9 (2 um at 6 um) the mesh. M7 holds only the vias
+of the stacks from M6 to M9. A stack can't pass through an M8 strap, not even
+one of its own net, so the M6 straps run in the middle of the gaps between M8
+straps, in pairs of 0.576 um straps 1.1 um apart (12 um pitch for each net),
+since M6 may be no wider than 640 nm. Every crossing of an M6 strap with an M9
+strap of its net then has a stack, two columns of cuts wide so that its M7
+landing stays within the 640 nm maximum width of M7.
 
 Over the macros, M5 straps of 0.216 um at 1 um pitch reach the M4 supply
 pins, and the core's M6 straps cross them. The register files draw most of
 the power in a band along the north edge and down the east edge, so the stacks
 over them matter most. In the first grid the M6 straps ran at 10.8 um under an
 M8 mesh at 12 um, which left the north macro rows with no stack at all and
-fed them through the 0.12 um M5 straps.
+fed them through the 0.12 um M5 straps (run 006).
 
 The feed is the integration notes' array of 16 um bump pads at 40 um pitch
 for each rail, given to sign-off as source points on the M9 straps under each
-pad. With the macros at the specification's figures the static drop is 1.9%
-on VDD and 2.0% on VSS (make check-drop, run 006). Sign-off's own drop check
-adds those figures to the register files' Liberty internal power, about 7.9 mW
-each at 680 ps, so it counts 309 mW in the macros rather than 35 mW and reads
-8.3% and 5.4% (signoff/pending).
+pad. With the macros at the specification's figures the static drop is 1.7%
+on VDD and 2.0% on VSS (make check-drop, run 007). Sign-off's own drop check
+adds those figures to the register files' Liberty internal power, about
+7.9 mW each at 680 ps, so it counts 309 mW in the macros rather than 35 mW
+and reads over 3% (signoff/pending).

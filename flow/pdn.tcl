@@ -11,19 +11,24 @@ proc strap {grid layer spec} {
     -pitch [dict get $spec pitch] -offset [dict get $spec offset]
 }
 
-# The M6 straps run in the middle of the gaps between the M8 straps. A stack from M6 to M9
-# can't pass through an M8 strap, not even one of its own net, so this puts a stack at every
-# crossing of an M6 strap with an M9 strap of its net.
+# The M6 straps run in pairs in the middle of the gaps between the M8 straps. A stack from M6 to
+# M9 can't pass through an M8 strap, not even one of its own net, so this puts two stacks at every
+# crossing of an M6 pair with an M9 strap of its net. M6 can't be wider than 640 nm, hence pairs.
 set m8_pitch [dict get $mesh_m8 pitch]
-set m6_strap [dict create width $m6_width spacing [expr {$m8_pitch / 2.0 - $m6_width}] \
-  pitch $m8_pitch offset [expr {[dict get $mesh_m8 offset] + $m8_pitch / 4.0}]]
+set m6_straps {}
+foreach side {-1 1} {
+  lappend m6_straps [dict create width $m6_width spacing [expr {$m8_pitch / 2.0 - $m6_width}] pitch $m8_pitch \
+    offset [expr {[dict get $mesh_m8 offset] + $m8_pitch / 4.0 + $side * $m6_pair_offset}]]
+}
 
 # Core grid
 define_pdn_grid -name core -pins M9
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 strap core M5 $m5_strap
-strap core M6 $m6_strap
+foreach spec $m6_straps {
+  strap core M6 $spec
+}
 strap core M8 $mesh_m8
 strap core M9 $mesh_m9
 add_pdn_connect -grid core -layers {M1 M2}

@@ -86,7 +86,8 @@ set south_control_span 40.0
 # Power grid
 set rail_width 0.018
 set m5_strap {width 0.12 spacing 0.072 pitch 10.8 offset 1.2}
-set m6_width 1.152
+set m6_width 0.576
+set m6_pair_offset 0.55
 set macro_m5_strap {width 0.216 spacing 0.284 pitch 1.0 offset 0.3}
 set mesh_m8 {width 2.0 spacing 4.0 pitch 12.0 offset 2.0}
 set mesh_m9 {width 2.0 spacing 1.0 pitch 6.0 offset 2.0}
