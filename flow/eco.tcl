@@ -18,6 +18,9 @@ set units [$block getDbUnitsPerMicron]
 proc read_markers {path} {
   global block units
   set markers {}
+  if {![file exists $path]} {
+    return $markers
+  }
   set stream [open $path]
   set text [read $stream]
   close $stream
@@ -36,6 +39,9 @@ proc read_markers {path} {
 }
 
 proc count_markers {path} {
+  if {![file exists $path]} {
+    return 0
+  }
   set stream [open $path]
   set count [regexp -all -line {^violation type} [read $stream]]
   close $stream
@@ -87,7 +93,11 @@ for {set round 1} {$round <= $eco_rounds} {incr round} {
   detailed_route -output_drc $drc -droute_end_iter 64 -verbose 1
   puts "eco: round $round leaves [count_markers $drc] markers"
 }
-file copy -force $drc $reports/5_1_eco_drc.rpt
+if {[file exists $drc]} {
+  file copy -force $drc $reports/5_1_eco_drc.rpt
+} else {
+  file delete $reports/5_1_eco_drc.rpt
+}
 puts "eco: [count_markers $drc] markers left, see $reports/5_1_eco_drc.rpt"
 
 # The database is saved ahead of extraction, which drops the router's patches
