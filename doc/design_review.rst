@@ -96,7 +96,8 @@ and the bench run or flow step that covers it.
        source points across each pad, over the 3% limit.
      - The integration notes assume 16 um bump pads at 40 um pitch for each
        rail, and the grid is sized to that feed.
-     - sign-off power and static drop on the first full layout
+     - sign-off power, and the own static drop check (make check-drop) with
+       the macros at the specification's figures (run 007)
    * - R11
      - minor
      - The read path budget assumed 60 ps of select and 50 ps of wire. An AND
