@@ -56,6 +56,12 @@ place: $(B)/3_place.png $(B)/3_place_congestion.png
 final: $(B)/6_final.png
 pictures: $(B)/3_place.png $(B)/3_place_congestion.png $(B)/6_final.png
 
+# the README's picture of the final layout, committed
+.PHONY: doc-picture
+doc-picture: $(B)/6_final.odb scripts/layout_picture.tcl
+	PICTURE_DEF=$(B)/6_final.def PICTURE_PNG=doc/images/fbc_routed.png PICTURE_WIDTH=640 $(PICTURE) \
+		scripts/layout_picture.tcl > $(B)/doc_picture.log 2>&1 || { tail -n 20 $(B)/doc_picture.log; exit 1; }
+
 $(B)/%.png: $(B)/%.odb scripts/layout_picture.tcl
 	PICTURE_DEF=$(B)/$*.def PICTURE_PNG=$@ $(PICTURE) scripts/layout_picture.tcl > $(B)/$*_picture.log 2>&1 \
 		|| { tail -n 20 $(B)/$*_picture.log; exit 1; }

@@ -1,6 +1,7 @@
 # Picture of a layout DEF, for openroad with QT_QPA_PLATFORM=offscreen
 #   PICTURE_DEF   DEF to draw
 #   PICTURE_PNG   PNG to write
+#   PICTURE_WIDTH width in pixels, 1600 if unset
 
 source [file join [file dirname [file normalize [info script]]] .. flow settings.tcl]
 
@@ -13,6 +14,7 @@ read_def $::env(PICTURE_DEF)
 # The mesh would hide everything under it
 set block [ord::get_db_block]
 set width_um [expr {double([[$block getDieArea] dx]) / [$block getDbUnitsPerMicron]}]
-save_image -resolution [expr {$width_um / 1600.0}] \
+set pixels [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 1600}]
+save_image -resolution [expr {$width_um / double($pixels)}] \
   -display_option {Layers/M8 false} -display_option {Layers/M9 false} $::env(PICTURE_PNG)
 puts "picture: $::env(PICTURE_PNG)"
