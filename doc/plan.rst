@@ -451,7 +451,7 @@ fed them through the 0.12 um M5 straps (run 006).
 
 The feed is the integration notes' array of 16 um bump pads at 40 um pitch
 for each rail, given to sign-off as source points on the M9 straps under each
-pad. With the macros at the specification's figures the static drop is 1.7%
+pad. With the macros at the specification's figures the static drop is 1.9%
 on VDD and 2.0% on VSS (make check-drop, run 007). Sign-off's own drop check
 adds those figures to the register files' Liberty internal power, about
 7.9 mW each at 680 ps, so it counts 309 mW in the macros rather than 35 mW

@@ -79,3 +79,13 @@ DRC the detailed router's violation count. Area is standard-cell area in um2
      - 2 (router)
      - 72,184 (fill aside)
      - n/a
+   * - 007-second-pass
+     - e4e7f60
+     - whole sign-off
+     - +26.8
+     - 0
+     - +6.2
+     - 0
+     - 2 at core_clk (router), 0 (deck)
+     - 66,585 placed
+     - 9,848
