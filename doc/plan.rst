@@ -404,7 +404,10 @@ pins, and the two chroma macros face each other below that channel. The tile
 buffer starts 76.368 um above the core's south edge. The two output macros
 stand one above the other at the east edge, below the tile buffer, with their
 pins facing west toward the packer. Macros are placed R0 or MY only, so their
-M4 pins stay on horizontal tracks.
+M4 pins stay on horizontal tracks. M5 is blocked over the 0.1 um pin band of
+each macro, so the router reaches every pin from outside the macro. The
+128x64 register file starts its M4 supply straps 24 nm from its pins, and an
+access via inside it had led pin wires along a strap (run 007).
 
 The pixel ports are on the west edge and the compressed ports on the east
 edge, on M4 and M6, below the tile buffer. The ring, reset and scan ports are
