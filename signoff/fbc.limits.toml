@@ -3,8 +3,8 @@
 kind = "block"
 kit = "asap7"
 
-# ceiling, twice the planned 85,000 cells
-cells = 170000
+# ceiling, twice the 58,400 cells that six candidate steps synthesize to
+cells = 117000
 
 [limits]
 ir_drop_pct = 3.0
@@ -79,3 +79,9 @@ max = 80.0
 [[goal]]
 figure = "bench_latency_cycles"
 max = 26.0
+
+# outline fixed at RTL freeze: 63% starting utilization of a 1.6:1 die
+[[goal]]
+figure = "die_area_um2"
+min = 25250.0
+max = 25300.0
