@@ -14,12 +14,15 @@ module fbc_tb;
   localparam int SET_RICE1 = 2;
   localparam int SET_WORKLOAD = 3;
   localparam int SET_BOUNDARY = 4;
+  localparam int SET_CORNER = 5;
   localparam int MIXED_BASE = 0;
   localparam int RICE0_BASE = MIXED_BASE + MIXED_TILES;
   localparam int RICE1_BASE = RICE0_BASE + RICE0_TILES;
   localparam int WORKLOAD_BASE = RICE1_BASE + RICE1_TILES;
   localparam int BOUNDARY_BASE = WORKLOAD_BASE + WORKLOAD_TILES;
-  localparam int ALL_TILES = BOUNDARY_BASE + BOUNDARY_TILES;
+  localparam int CORNER_BASE = BOUNDARY_BASE + BOUNDARY_TILES;
+  localparam int ALL_TILES = CORNER_BASE + CORNER_TILES;
+  localparam int TABLE_TILES = BOUNDARY_TILES + CORNER_TILES;
 
   // registers
   localparam logic [6:0] REG_CONTROL = 7'h00;
@@ -54,6 +57,7 @@ module fbc_tb;
   localparam real RING_DRIVE_NS = 1.0;
   localparam int NODE_DELAY = 5;
   localparam real WATCHDOG_NS = 120_000.0;
+  localparam real BOUNDARY_WATCHDOG_NS = 250_000.0;
   localparam int MAX_ERRORS = 10;
 
   // ports
@@ -122,7 +126,9 @@ module fbc_tb;
   endtask
 
   initial begin
-    #(WATCHDOG_NS);
+    string test;
+    if ($value$plusargs("test=%s", test) && test == "boundary") #(BOUNDARY_WATCHDOG_NS);
+    else #(WATCHDOG_NS);
     fail("watchdog expired");
     finish_run();
   end
@@ -152,7 +158,7 @@ module fbc_tb;
   logic [31:0] step_mem[ALL_TILES];
   logic [31:0] len_mem[ALL_TILES];
   logic [31:0] cfg_mem[4 * NUM_PROG];
-  logic [31:0] tile_cfg_mem[BOUNDARY_TILES * NUM_PROG];
+  logic [31:0] tile_cfg_mem[TABLE_TILES * NUM_PROG];
   logic [31:0] default_step[NUM_PROG];
 
   function automatic int set_base(input int set);
@@ -161,7 +167,8 @@ module fbc_tb;
       SET_RICE0: return RICE0_BASE;
       SET_RICE1: return RICE1_BASE;
       SET_WORKLOAD: return WORKLOAD_BASE;
-      default: return BOUNDARY_BASE;
+      SET_BOUNDARY: return BOUNDARY_BASE;
+      default: return CORNER_BASE;
     endcase
   endfunction
 
@@ -171,7 +178,8 @@ module fbc_tb;
       SET_RICE0: return RICE0_TILES;
       SET_RICE1: return RICE1_TILES;
       SET_WORKLOAD: return WORKLOAD_TILES;
-      default: return BOUNDARY_TILES;
+      SET_BOUNDARY: return BOUNDARY_TILES;
+      default: return CORNER_TILES;
     endcase
   endfunction
 
@@ -185,8 +193,9 @@ module fbc_tb;
     $readmemh({"tests/cases/", name, ".tag.memh"}, tag_mem, base, base + tiles - 1);
     $readmemh({"tests/cases/", name, ".step.memh"}, step_mem, base, base + tiles - 1);
     $readmemh({"tests/cases/", name, ".len.memh"}, len_mem, base, base + tiles - 1);
-    if (set == SET_BOUNDARY)
-      $readmemh({"tests/cases/", name, ".cfg.memh"}, tile_cfg_mem);
+    if (set >= SET_BOUNDARY)
+      $readmemh({"tests/cases/", name, ".cfg.memh"}, tile_cfg_mem, (base - BOUNDARY_BASE) * NUM_PROG,
+                (base - BOUNDARY_BASE + tiles) * NUM_PROG - 1);
     else
       $readmemh({"tests/cases/", name, ".cfg.memh"}, cfg_mem, set * NUM_PROG, set * NUM_PROG + NUM_PROG - 1);
   endtask
@@ -1368,7 +1377,8 @@ module fbc_tb;
     int base;
     power_on(CORE_RESET_MIN + 4, RING_RESET_MIN + 2);
     ready_pct = 100;
-    for (int t = 0; t < BOUNDARY_TILES; t++) begin
+    // the corner set follows the boundary set, with a table per tile too
+    for (int t = 0; t < TABLE_TILES; t++) begin
       if (t != 0) begin
         set_enable(1'b0);
         wait_status(STATUS_ACTIVE | STATUS_IDLE, STATUS_IDLE, 4);
@@ -1403,6 +1413,7 @@ module fbc_tb;
     load_set(SET_RICE1, "rice1");
     load_set(SET_WORKLOAD, "workload");
     load_set(SET_BOUNDARY, "boundary");
+    load_set(SET_CORNER, "corner");
     #0.001;
     check_case_files();
     $display("test %s, seed %0d, core_clk %0.3f ns", test_name, seed, period_ns);

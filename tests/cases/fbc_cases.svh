@@ -5,3 +5,4 @@ localparam int RICE0_TILES = 8;
 localparam int RICE1_TILES = 8;
 localparam int WORKLOAD_TILES = 40;
 localparam int BOUNDARY_TILES = 42;
+localparam int CORNER_TILES = 40;
