@@ -96,7 +96,7 @@ $(FBC_BUILD)/equiv_%/pass: $(FBC_BUILD)/%.v $(FBC_BUILD)/synth.v
 
 # bench
 # Every plusargs entry of design.json runs from the project's root with the first clock's period added last,
-# and passes only if its last line is BENCH PASS.
+# and passes only if its last line is BENCH PASS (the closing report of Verilator, lines starting "- ", aside).
 FBC_BENCH_TOP := $(shell $(FBC_DESIGN) bench_top)
 FBC_BENCH_FILES := $(shell $(FBC_DESIGN) bench_files)
 FBC_BENCH_INC := $(foreach dir,$(shell $(FBC_DESIGN) inc) $(shell $(FBC_DESIGN) bench_inc),-I$(dir))
@@ -109,7 +109,7 @@ define fbc_bench_runs
 		name=$$(echo "$$args" | sed 's/^+//; s/ +/,/g'); \
 		log=$(FBC_BUILD)/$(1)/$$name.log; \
 		$(2) $$args +period_ns=$(FBC_PERIOD_NS) > $$log 2>&1; status=$$?; \
-		if [ $$status -eq 0 ] && tail -n 1 $$log | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then \
+		if [ $$status -eq 0 ] && grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then \
 			echo "pass  $$name"; \
 		else \
 			echo "FAIL  $$name (exit $$status, $$log)"; tail -n 5 $$log; exit 1; \
