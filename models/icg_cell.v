@@ -1,4 +1,4 @@
-// Behavioural model of the ICGx1 clock gate: enable latched while the clock is low
+// Behavioural models of the ICG clock gates: enable latched while the clock is low
 module ICGx1_ASAP7_75t_R (
   output GCLK,
   input  CLK,
@@ -10,7 +10,25 @@ module ICGx1_ASAP7_75t_R (
 
   always @(CLK or ENA or SE)
     if (!CLK)
-      enable_latch <= ENA | SE;
+      enable_latch = ENA | SE;
+
+  assign GCLK = CLK & enable_latch;
+
+endmodule
+
+// The register file gates' cell, with the same behaviour
+module ICGx4_ASAP7_75t_SL (
+  output GCLK,
+  input  CLK,
+  input  ENA,
+  input  SE
+);
+
+  reg enable_latch;
+
+  always @(CLK or ENA or SE)
+    if (!CLK)
+      enable_latch = ENA | SE;
 
   assign GCLK = CLK & enable_latch;
 

@@ -1,5 +1,7 @@
 // Integrated clock gate, held open in reset and in scan shift
-module fbc_clock_gate (
+module fbc_clock_gate #(
+  parameter bit MACRO = 1'b0
+) (
   input  logic clk,
   input  logic rst,
   input  logic en,
@@ -7,11 +9,26 @@ module fbc_clock_gate (
   output logic gclk
 );
 
-  ICGx1_ASAP7_75t_R u_icg (
-    .CLK(clk),
-    .ENA(en | rst),
-    .SE(scan_en),
-    .GCLK(gclk)
-  );
+  logic enable;
+
+  assign enable = en | rst;
+
+  // A register file gate drives up to two 25 fF macro clock pins without a buffer, so it takes a
+  // four-times cell in the fast flavor. The register gates feed clock trees and stay small.
+  if (MACRO) begin : g_macro
+    ICGx4_ASAP7_75t_SL u_icg (
+      .CLK(clk),
+      .ENA(enable),
+      .SE(scan_en),
+      .GCLK(gclk)
+    );
+  end else begin : g_register
+    ICGx1_ASAP7_75t_R u_icg (
+      .CLK(clk),
+      .ENA(enable),
+      .SE(scan_en),
+      .GCLK(gclk)
+    );
+  end
 
 endmodule

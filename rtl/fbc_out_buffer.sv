@@ -10,6 +10,7 @@ module fbc_out_buffer
 (
   input  logic               clk,
   input  logic               rst,
+  input  logic               scan_en,
   input  logic               wr_valid,
   input  logic [4:0]         wr_word,
   input  logic [127:0]       wr_data,
@@ -91,12 +92,22 @@ module fbc_out_buffer
   logic [6:0]   memory_write_addr;
   logic [127:0] memory_data;
 
+  logic         memory_read;
+  logic         read_clk;
+  logic         write_clk;
+
   assign memory_read_addr = {head_pointer, read_word};
   assign memory_write_addr = {write_pointer, wr_word};
+  assign memory_read = issue_memory & head_in_memory;
+
+  // port clocks, one gate for both macros of a port
+  fbc_clock_gate #(.MACRO(1'b1)) u_read_gate (.clk(clk), .rst(rst), .en(memory_read), .scan_en(scan_en), .gclk(read_clk));
+  fbc_clock_gate #(.MACRO(1'b1)) u_write_gate (.clk(clk), .rst(rst), .en(wr_valid), .scan_en(scan_en), .gclk(write_clk));
 
   fbc_sram_128x64 O0 (
-    .clk(clk),
-    .read_en(issue_memory & head_in_memory),
+    .read_clk(read_clk),
+    .write_clk(write_clk),
+    .read_en(memory_read),
     .read_addr(memory_read_addr),
     .write_en(wr_valid),
     .write_addr(memory_write_addr),
@@ -106,8 +117,9 @@ module fbc_out_buffer
   );
 
   fbc_sram_128x64 O1 (
-    .clk(clk),
-    .read_en(issue_memory & head_in_memory),
+    .read_clk(read_clk),
+    .write_clk(write_clk),
+    .read_en(memory_read),
     .read_addr(memory_read_addr),
     .write_en(wr_valid),
     .write_addr(memory_write_addr),

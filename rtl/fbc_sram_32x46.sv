@@ -1,6 +1,7 @@
-// Wrapper of the 32x46 register file macro (one read port, one write port)
+// Wrapper of the 32x46 register file macro (one read port, one write port, each on its own gated clock)
 module fbc_sram_32x46 (
-  input  logic        clk,
+  input  logic        read_clk,
+  input  logic        write_clk,
   input  logic        read_en,
   input  logic [4:0]  read_addr,
   input  logic        write_en,
@@ -11,11 +12,11 @@ module fbc_sram_32x46 (
 );
 
   fakeregfile_32x46 u_macro (
-    .rclk(clk),
+    .rclk(read_clk),
     .ren_in(read_en),
     .raddr_in(read_addr),
     .rdata_out(read_data),
-    .wclk(clk),
+    .wclk(write_clk),
     .wen_in(write_en),
     .waddr_in(write_addr),
     .wdata_in(write_data),

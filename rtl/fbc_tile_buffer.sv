@@ -3,12 +3,16 @@
 // the bank of the write slot, and the coder reads one group a clock. Read data
 // is selected by AND gates at each macro output and an OR tree, using select
 // flags registered with the read address, so the samples are valid in the
-// clock after rd_en without any further register.
+// clock after rd_en without any further register. Each port group of a bank
+// takes the clock through a gate enabled by that port's enable for the coming
+// edge, and a read port left idle holds its last data, which the select flags
+// mask.
 module fbc_tile_buffer
   import fbc_pkg::*;
 (
   input  logic                   clk,
   input  logic                   rst,
+  input  logic                   scan_en,
   input  logic                   la_write,
   input  logic [3:0]             la_write_slot,
   input  logic [2:0]             la_write_block,
@@ -116,39 +120,54 @@ module fbc_tile_buffer
     assign bank_ch_write[b] = ch_write & (ch_write_slot[3:1] == 3'(b));
   end
 
-  fbc_sram_64x64 L0 (.clk(clk), .read_en(luma_read_en[0]), .read_addr(read_la_addr), .write_en(bank_la_write[0]), .write_addr(write_la_addr), .write_data(write_luma), .write_mask({64{1'b1}}), .read_data(luma_data[0]));
-  fbc_sram_64x64 L1 (.clk(clk), .read_en(luma_read_en[1]), .read_addr(read_la_addr), .write_en(bank_la_write[1]), .write_addr(write_la_addr), .write_data(write_luma), .write_mask({64{1'b1}}), .read_data(luma_data[1]));
-  fbc_sram_64x64 L2 (.clk(clk), .read_en(luma_read_en[2]), .read_addr(read_la_addr), .write_en(bank_la_write[2]), .write_addr(write_la_addr), .write_data(write_luma), .write_mask({64{1'b1}}), .read_data(luma_data[2]));
-  fbc_sram_64x64 L3 (.clk(clk), .read_en(luma_read_en[3]), .read_addr(read_la_addr), .write_en(bank_la_write[3]), .write_addr(write_la_addr), .write_data(write_luma), .write_mask({64{1'b1}}), .read_data(luma_data[3]));
-  fbc_sram_64x64 L4 (.clk(clk), .read_en(luma_read_en[4]), .read_addr(read_la_addr), .write_en(bank_la_write[4]), .write_addr(write_la_addr), .write_data(write_luma), .write_mask({64{1'b1}}), .read_data(luma_data[4]));
-  fbc_sram_64x64 L5 (.clk(clk), .read_en(luma_read_en[5]), .read_addr(read_la_addr), .write_en(bank_la_write[5]), .write_addr(write_la_addr), .write_data(write_luma), .write_mask({64{1'b1}}), .read_data(luma_data[5]));
-  fbc_sram_64x64 L6 (.clk(clk), .read_en(luma_read_en[6]), .read_addr(read_la_addr), .write_en(bank_la_write[6]), .write_addr(write_la_addr), .write_data(write_luma), .write_mask({64{1'b1}}), .read_data(luma_data[6]));
-  fbc_sram_64x64 L7 (.clk(clk), .read_en(luma_read_en[7]), .read_addr(read_la_addr), .write_en(bank_la_write[7]), .write_addr(write_la_addr), .write_data(write_luma), .write_mask({64{1'b1}}), .read_data(luma_data[7]));
-  fbc_sram_64x64 A0 (.clk(clk), .read_en(alpha_read_en[0]), .read_addr(read_la_addr), .write_en(bank_la_write[0]), .write_addr(write_la_addr), .write_data(write_alpha), .write_mask({64{1'b1}}), .read_data(alpha_data[0]));
-  fbc_sram_64x64 A1 (.clk(clk), .read_en(alpha_read_en[1]), .read_addr(read_la_addr), .write_en(bank_la_write[1]), .write_addr(write_la_addr), .write_data(write_alpha), .write_mask({64{1'b1}}), .read_data(alpha_data[1]));
-  fbc_sram_64x64 A2 (.clk(clk), .read_en(alpha_read_en[2]), .read_addr(read_la_addr), .write_en(bank_la_write[2]), .write_addr(write_la_addr), .write_data(write_alpha), .write_mask({64{1'b1}}), .read_data(alpha_data[2]));
-  fbc_sram_64x64 A3 (.clk(clk), .read_en(alpha_read_en[3]), .read_addr(read_la_addr), .write_en(bank_la_write[3]), .write_addr(write_la_addr), .write_data(write_alpha), .write_mask({64{1'b1}}), .read_data(alpha_data[3]));
-  fbc_sram_64x64 A4 (.clk(clk), .read_en(alpha_read_en[4]), .read_addr(read_la_addr), .write_en(bank_la_write[4]), .write_addr(write_la_addr), .write_data(write_alpha), .write_mask({64{1'b1}}), .read_data(alpha_data[4]));
-  fbc_sram_64x64 A5 (.clk(clk), .read_en(alpha_read_en[5]), .read_addr(read_la_addr), .write_en(bank_la_write[5]), .write_addr(write_la_addr), .write_data(write_alpha), .write_mask({64{1'b1}}), .read_data(alpha_data[5]));
-  fbc_sram_64x64 A6 (.clk(clk), .read_en(alpha_read_en[6]), .read_addr(read_la_addr), .write_en(bank_la_write[6]), .write_addr(write_la_addr), .write_data(write_alpha), .write_mask({64{1'b1}}), .read_data(alpha_data[6]));
-  fbc_sram_64x64 A7 (.clk(clk), .read_en(alpha_read_en[7]), .read_addr(read_la_addr), .write_en(bank_la_write[7]), .write_addr(write_la_addr), .write_data(write_alpha), .write_mask({64{1'b1}}), .read_data(alpha_data[7]));
+  // port clocks, one gate for the macros that share an enable
+  logic [7:0] luma_read_clk;
+  logic [7:0] alpha_read_clk;
+  logic [7:0] chroma_read_clk;
+  logic [7:0] la_write_clk;
+  logic [7:0] ch_write_clk;
 
-  fbc_sram_32x46 C0a (.clk(clk), .read_en(chroma_read_en[0]), .read_addr(read_ch_addr), .write_en(bank_ch_write[0]), .write_addr(write_a_addr), .write_data(write_a_data), .write_mask({46{1'b1}}), .read_data(chroma_a_data[0]));
-  fbc_sram_32x46 C0b (.clk(clk), .read_en(chroma_read_en[0]), .read_addr(read_ch_addr), .write_en(bank_ch_write[0]), .write_addr(write_b_addr), .write_data(write_b_data), .write_mask({46{1'b1}}), .read_data(chroma_b_data[0]));
-  fbc_sram_32x46 C1a (.clk(clk), .read_en(chroma_read_en[1]), .read_addr(read_ch_addr), .write_en(bank_ch_write[1]), .write_addr(write_a_addr), .write_data(write_a_data), .write_mask({46{1'b1}}), .read_data(chroma_a_data[1]));
-  fbc_sram_32x46 C1b (.clk(clk), .read_en(chroma_read_en[1]), .read_addr(read_ch_addr), .write_en(bank_ch_write[1]), .write_addr(write_b_addr), .write_data(write_b_data), .write_mask({46{1'b1}}), .read_data(chroma_b_data[1]));
-  fbc_sram_32x46 C2a (.clk(clk), .read_en(chroma_read_en[2]), .read_addr(read_ch_addr), .write_en(bank_ch_write[2]), .write_addr(write_a_addr), .write_data(write_a_data), .write_mask({46{1'b1}}), .read_data(chroma_a_data[2]));
-  fbc_sram_32x46 C2b (.clk(clk), .read_en(chroma_read_en[2]), .read_addr(read_ch_addr), .write_en(bank_ch_write[2]), .write_addr(write_b_addr), .write_data(write_b_data), .write_mask({46{1'b1}}), .read_data(chroma_b_data[2]));
-  fbc_sram_32x46 C3a (.clk(clk), .read_en(chroma_read_en[3]), .read_addr(read_ch_addr), .write_en(bank_ch_write[3]), .write_addr(write_a_addr), .write_data(write_a_data), .write_mask({46{1'b1}}), .read_data(chroma_a_data[3]));
-  fbc_sram_32x46 C3b (.clk(clk), .read_en(chroma_read_en[3]), .read_addr(read_ch_addr), .write_en(bank_ch_write[3]), .write_addr(write_b_addr), .write_data(write_b_data), .write_mask({46{1'b1}}), .read_data(chroma_b_data[3]));
-  fbc_sram_32x46 C4a (.clk(clk), .read_en(chroma_read_en[4]), .read_addr(read_ch_addr), .write_en(bank_ch_write[4]), .write_addr(write_a_addr), .write_data(write_a_data), .write_mask({46{1'b1}}), .read_data(chroma_a_data[4]));
-  fbc_sram_32x46 C4b (.clk(clk), .read_en(chroma_read_en[4]), .read_addr(read_ch_addr), .write_en(bank_ch_write[4]), .write_addr(write_b_addr), .write_data(write_b_data), .write_mask({46{1'b1}}), .read_data(chroma_b_data[4]));
-  fbc_sram_32x46 C5a (.clk(clk), .read_en(chroma_read_en[5]), .read_addr(read_ch_addr), .write_en(bank_ch_write[5]), .write_addr(write_a_addr), .write_data(write_a_data), .write_mask({46{1'b1}}), .read_data(chroma_a_data[5]));
-  fbc_sram_32x46 C5b (.clk(clk), .read_en(chroma_read_en[5]), .read_addr(read_ch_addr), .write_en(bank_ch_write[5]), .write_addr(write_b_addr), .write_data(write_b_data), .write_mask({46{1'b1}}), .read_data(chroma_b_data[5]));
-  fbc_sram_32x46 C6a (.clk(clk), .read_en(chroma_read_en[6]), .read_addr(read_ch_addr), .write_en(bank_ch_write[6]), .write_addr(write_a_addr), .write_data(write_a_data), .write_mask({46{1'b1}}), .read_data(chroma_a_data[6]));
-  fbc_sram_32x46 C6b (.clk(clk), .read_en(chroma_read_en[6]), .read_addr(read_ch_addr), .write_en(bank_ch_write[6]), .write_addr(write_b_addr), .write_data(write_b_data), .write_mask({46{1'b1}}), .read_data(chroma_b_data[6]));
-  fbc_sram_32x46 C7a (.clk(clk), .read_en(chroma_read_en[7]), .read_addr(read_ch_addr), .write_en(bank_ch_write[7]), .write_addr(write_a_addr), .write_data(write_a_data), .write_mask({46{1'b1}}), .read_data(chroma_a_data[7]));
-  fbc_sram_32x46 C7b (.clk(clk), .read_en(chroma_read_en[7]), .read_addr(read_ch_addr), .write_en(bank_ch_write[7]), .write_addr(write_b_addr), .write_data(write_b_data), .write_mask({46{1'b1}}), .read_data(chroma_b_data[7]));
+  for (genvar b = 0; b < 8; b++) begin : g_gate
+    fbc_clock_gate #(.MACRO(1'b1)) u_luma_read (.clk(clk), .rst(rst), .en(luma_read_en[b]), .scan_en(scan_en), .gclk(luma_read_clk[b]));
+    fbc_clock_gate #(.MACRO(1'b1)) u_alpha_read (.clk(clk), .rst(rst), .en(alpha_read_en[b]), .scan_en(scan_en), .gclk(alpha_read_clk[b]));
+    fbc_clock_gate #(.MACRO(1'b1)) u_chroma_read (.clk(clk), .rst(rst), .en(chroma_read_en[b]), .scan_en(scan_en), .gclk(chroma_read_clk[b]));
+    fbc_clock_gate #(.MACRO(1'b1)) u_la_write (.clk(clk), .rst(rst), .en(bank_la_write[b]), .scan_en(scan_en), .gclk(la_write_clk[b]));
+    fbc_clock_gate #(.MACRO(1'b1)) u_ch_write (.clk(clk), .rst(rst), .en(bank_ch_write[b]), .scan_en(scan_en), .gclk(ch_write_clk[b]));
+  end
+
+  fbc_sram_64x64 L0 (.read_clk(luma_read_clk[0]), .write_clk(la_write_clk[0]), .read_en(luma_read_en[0]), .read_addr(read_la_addr), .write_en(bank_la_write[0]), .write_addr(write_la_addr), .write_data(write_luma), .write_mask({64{1'b1}}), .read_data(luma_data[0]));
+  fbc_sram_64x64 L1 (.read_clk(luma_read_clk[1]), .write_clk(la_write_clk[1]), .read_en(luma_read_en[1]), .read_addr(read_la_addr), .write_en(bank_la_write[1]), .write_addr(write_la_addr), .write_data(write_luma), .write_mask({64{1'b1}}), .read_data(luma_data[1]));
+  fbc_sram_64x64 L2 (.read_clk(luma_read_clk[2]), .write_clk(la_write_clk[2]), .read_en(luma_read_en[2]), .read_addr(read_la_addr), .write_en(bank_la_write[2]), .write_addr(write_la_addr), .write_data(write_luma), .write_mask({64{1'b1}}), .read_data(luma_data[2]));
+  fbc_sram_64x64 L3 (.read_clk(luma_read_clk[3]), .write_clk(la_write_clk[3]), .read_en(luma_read_en[3]), .read_addr(read_la_addr), .write_en(bank_la_write[3]), .write_addr(write_la_addr), .write_data(write_luma), .write_mask({64{1'b1}}), .read_data(luma_data[3]));
+  fbc_sram_64x64 L4 (.read_clk(luma_read_clk[4]), .write_clk(la_write_clk[4]), .read_en(luma_read_en[4]), .read_addr(read_la_addr), .write_en(bank_la_write[4]), .write_addr(write_la_addr), .write_data(write_luma), .write_mask({64{1'b1}}), .read_data(luma_data[4]));
+  fbc_sram_64x64 L5 (.read_clk(luma_read_clk[5]), .write_clk(la_write_clk[5]), .read_en(luma_read_en[5]), .read_addr(read_la_addr), .write_en(bank_la_write[5]), .write_addr(write_la_addr), .write_data(write_luma), .write_mask({64{1'b1}}), .read_data(luma_data[5]));
+  fbc_sram_64x64 L6 (.read_clk(luma_read_clk[6]), .write_clk(la_write_clk[6]), .read_en(luma_read_en[6]), .read_addr(read_la_addr), .write_en(bank_la_write[6]), .write_addr(write_la_addr), .write_data(write_luma), .write_mask({64{1'b1}}), .read_data(luma_data[6]));
+  fbc_sram_64x64 L7 (.read_clk(luma_read_clk[7]), .write_clk(la_write_clk[7]), .read_en(luma_read_en[7]), .read_addr(read_la_addr), .write_en(bank_la_write[7]), .write_addr(write_la_addr), .write_data(write_luma), .write_mask({64{1'b1}}), .read_data(luma_data[7]));
+  fbc_sram_64x64 A0 (.read_clk(alpha_read_clk[0]), .write_clk(la_write_clk[0]), .read_en(alpha_read_en[0]), .read_addr(read_la_addr), .write_en(bank_la_write[0]), .write_addr(write_la_addr), .write_data(write_alpha), .write_mask({64{1'b1}}), .read_data(alpha_data[0]));
+  fbc_sram_64x64 A1 (.read_clk(alpha_read_clk[1]), .write_clk(la_write_clk[1]), .read_en(alpha_read_en[1]), .read_addr(read_la_addr), .write_en(bank_la_write[1]), .write_addr(write_la_addr), .write_data(write_alpha), .write_mask({64{1'b1}}), .read_data(alpha_data[1]));
+  fbc_sram_64x64 A2 (.read_clk(alpha_read_clk[2]), .write_clk(la_write_clk[2]), .read_en(alpha_read_en[2]), .read_addr(read_la_addr), .write_en(bank_la_write[2]), .write_addr(write_la_addr), .write_data(write_alpha), .write_mask({64{1'b1}}), .read_data(alpha_data[2]));
+  fbc_sram_64x64 A3 (.read_clk(alpha_read_clk[3]), .write_clk(la_write_clk[3]), .read_en(alpha_read_en[3]), .read_addr(read_la_addr), .write_en(bank_la_write[3]), .write_addr(write_la_addr), .write_data(write_alpha), .write_mask({64{1'b1}}), .read_data(alpha_data[3]));
+  fbc_sram_64x64 A4 (.read_clk(alpha_read_clk[4]), .write_clk(la_write_clk[4]), .read_en(alpha_read_en[4]), .read_addr(read_la_addr), .write_en(bank_la_write[4]), .write_addr(write_la_addr), .write_data(write_alpha), .write_mask({64{1'b1}}), .read_data(alpha_data[4]));
+  fbc_sram_64x64 A5 (.read_clk(alpha_read_clk[5]), .write_clk(la_write_clk[5]), .read_en(alpha_read_en[5]), .read_addr(read_la_addr), .write_en(bank_la_write[5]), .write_addr(write_la_addr), .write_data(write_alpha), .write_mask({64{1'b1}}), .read_data(alpha_data[5]));
+  fbc_sram_64x64 A6 (.read_clk(alpha_read_clk[6]), .write_clk(la_write_clk[6]), .read_en(alpha_read_en[6]), .read_addr(read_la_addr), .write_en(bank_la_write[6]), .write_addr(write_la_addr), .write_data(write_alpha), .write_mask({64{1'b1}}), .read_data(alpha_data[6]));
+  fbc_sram_64x64 A7 (.read_clk(alpha_read_clk[7]), .write_clk(la_write_clk[7]), .read_en(alpha_read_en[7]), .read_addr(read_la_addr), .write_en(bank_la_write[7]), .write_addr(write_la_addr), .write_data(write_alpha), .write_mask({64{1'b1}}), .read_data(alpha_data[7]));
+
+  fbc_sram_32x46 C0a (.read_clk(chroma_read_clk[0]), .write_clk(ch_write_clk[0]), .read_en(chroma_read_en[0]), .read_addr(read_ch_addr), .write_en(bank_ch_write[0]), .write_addr(write_a_addr), .write_data(write_a_data), .write_mask({46{1'b1}}), .read_data(chroma_a_data[0]));
+  fbc_sram_32x46 C0b (.read_clk(chroma_read_clk[0]), .write_clk(ch_write_clk[0]), .read_en(chroma_read_en[0]), .read_addr(read_ch_addr), .write_en(bank_ch_write[0]), .write_addr(write_b_addr), .write_data(write_b_data), .write_mask({46{1'b1}}), .read_data(chroma_b_data[0]));
+  fbc_sram_32x46 C1a (.read_clk(chroma_read_clk[1]), .write_clk(ch_write_clk[1]), .read_en(chroma_read_en[1]), .read_addr(read_ch_addr), .write_en(bank_ch_write[1]), .write_addr(write_a_addr), .write_data(write_a_data), .write_mask({46{1'b1}}), .read_data(chroma_a_data[1]));
+  fbc_sram_32x46 C1b (.read_clk(chroma_read_clk[1]), .write_clk(ch_write_clk[1]), .read_en(chroma_read_en[1]), .read_addr(read_ch_addr), .write_en(bank_ch_write[1]), .write_addr(write_b_addr), .write_data(write_b_data), .write_mask({46{1'b1}}), .read_data(chroma_b_data[1]));
+  fbc_sram_32x46 C2a (.read_clk(chroma_read_clk[2]), .write_clk(ch_write_clk[2]), .read_en(chroma_read_en[2]), .read_addr(read_ch_addr), .write_en(bank_ch_write[2]), .write_addr(write_a_addr), .write_data(write_a_data), .write_mask({46{1'b1}}), .read_data(chroma_a_data[2]));
+  fbc_sram_32x46 C2b (.read_clk(chroma_read_clk[2]), .write_clk(ch_write_clk[2]), .read_en(chroma_read_en[2]), .read_addr(read_ch_addr), .write_en(bank_ch_write[2]), .write_addr(write_b_addr), .write_data(write_b_data), .write_mask({46{1'b1}}), .read_data(chroma_b_data[2]));
+  fbc_sram_32x46 C3a (.read_clk(chroma_read_clk[3]), .write_clk(ch_write_clk[3]), .read_en(chroma_read_en[3]), .read_addr(read_ch_addr), .write_en(bank_ch_write[3]), .write_addr(write_a_addr), .write_data(write_a_data), .write_mask({46{1'b1}}), .read_data(chroma_a_data[3]));
+  fbc_sram_32x46 C3b (.read_clk(chroma_read_clk[3]), .write_clk(ch_write_clk[3]), .read_en(chroma_read_en[3]), .read_addr(read_ch_addr), .write_en(bank_ch_write[3]), .write_addr(write_b_addr), .write_data(write_b_data), .write_mask({46{1'b1}}), .read_data(chroma_b_data[3]));
+  fbc_sram_32x46 C4a (.read_clk(chroma_read_clk[4]), .write_clk(ch_write_clk[4]), .read_en(chroma_read_en[4]), .read_addr(read_ch_addr), .write_en(bank_ch_write[4]), .write_addr(write_a_addr), .write_data(write_a_data), .write_mask({46{1'b1}}), .read_data(chroma_a_data[4]));
+  fbc_sram_32x46 C4b (.read_clk(chroma_read_clk[4]), .write_clk(ch_write_clk[4]), .read_en(chroma_read_en[4]), .read_addr(read_ch_addr), .write_en(bank_ch_write[4]), .write_addr(write_b_addr), .write_data(write_b_data), .write_mask({46{1'b1}}), .read_data(chroma_b_data[4]));
+  fbc_sram_32x46 C5a (.read_clk(chroma_read_clk[5]), .write_clk(ch_write_clk[5]), .read_en(chroma_read_en[5]), .read_addr(read_ch_addr), .write_en(bank_ch_write[5]), .write_addr(write_a_addr), .write_data(write_a_data), .write_mask({46{1'b1}}), .read_data(chroma_a_data[5]));
+  fbc_sram_32x46 C5b (.read_clk(chroma_read_clk[5]), .write_clk(ch_write_clk[5]), .read_en(chroma_read_en[5]), .read_addr(read_ch_addr), .write_en(bank_ch_write[5]), .write_addr(write_b_addr), .write_data(write_b_data), .write_mask({46{1'b1}}), .read_data(chroma_b_data[5]));
+  fbc_sram_32x46 C6a (.read_clk(chroma_read_clk[6]), .write_clk(ch_write_clk[6]), .read_en(chroma_read_en[6]), .read_addr(read_ch_addr), .write_en(bank_ch_write[6]), .write_addr(write_a_addr), .write_data(write_a_data), .write_mask({46{1'b1}}), .read_data(chroma_a_data[6]));
+  fbc_sram_32x46 C6b (.read_clk(chroma_read_clk[6]), .write_clk(ch_write_clk[6]), .read_en(chroma_read_en[6]), .read_addr(read_ch_addr), .write_en(bank_ch_write[6]), .write_addr(write_b_addr), .write_data(write_b_data), .write_mask({46{1'b1}}), .read_data(chroma_b_data[6]));
+  fbc_sram_32x46 C7a (.read_clk(chroma_read_clk[7]), .write_clk(ch_write_clk[7]), .read_en(chroma_read_en[7]), .read_addr(read_ch_addr), .write_en(bank_ch_write[7]), .write_addr(write_a_addr), .write_data(write_a_data), .write_mask({46{1'b1}}), .read_data(chroma_a_data[7]));
+  fbc_sram_32x46 C7b (.read_clk(chroma_read_clk[7]), .write_clk(ch_write_clk[7]), .read_en(chroma_read_en[7]), .read_addr(read_ch_addr), .write_en(bank_ch_write[7]), .write_addr(write_b_addr), .write_data(write_b_data), .write_mask({46{1'b1}}), .read_data(chroma_b_data[7]));
 
   // read select: AND at each macro, OR across banks
   logic [63:0] luma_any;

@@ -282,6 +282,7 @@ module fbc_top
   fbc_tile_buffer u_tile_buffer (
     .clk(core_clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .la_write(la_write),
     .la_write_slot(la_write_slot),
     .la_write_block(la_write_block),
@@ -367,6 +368,7 @@ module fbc_top
   fbc_out_buffer u_out_buffer (
     .clk(core_clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .wr_valid(wr_valid),
     .wr_word(wr_word),
     .wr_data(wr_data),

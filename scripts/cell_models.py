@@ -53,12 +53,21 @@ def read_cell_ports(model_dir):
     return files, cells
 
 
-def flavor_wrappers(used, cells):
-    """The kit's models carry the RVT names only, so LVT and SLVT cells are wrapped around them."""
+def model_modules(paths):
+    """Modules that the project's own models define."""
+    names = set()
+    for path in paths:
+        names.update(re.findall(r"^\s*module\s+(\w+)", open(path).read(), re.M))
+    return names
+
+
+def flavor_wrappers(used, cells, defined=()):
+    """The kit's models carry the RVT names only, so LVT and SLVT cells are wrapped around them. A cell that a
+    project model defines is left to that model."""
     lines = []
     for cell in sorted(used):
         match = CELL_FLAVOR.match(cell)
-        if not match or match.group(2) == "R":
+        if not match or match.group(2) == "R" or cell in defined:
             continue
         base = f"{match.group(1)}_ASAP7_75t_R"
         if base not in cells:
