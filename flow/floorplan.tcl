@@ -16,7 +16,8 @@ proc snap_down {value grid} {
   expr {floor($value / $grid + 1e-6) * $grid}
 }
 
-# Outline from the netlist's area
+# Outline, frozen with the RTL: the die at 1.6:1 on the row and site steps, the core inside it at 63% of the
+# frozen netlist. The netlist's own need is reported against it.
 set cell_area 0.0
 set macro_area 0.0
 foreach inst [$block getInsts] {
@@ -28,14 +29,21 @@ foreach inst [$block getInsts] {
   }
 }
 set scan_growth [scan_swap_growth]
-set core_area [expr {($cell_area + $scan_growth + $macro_area) / $target_utilization}]
-set core_height [snap [expr {sqrt($core_area / $aspect_ratio)}] $core_step_y]
-set core_width [snap [expr {$core_area / $core_height}] $core_step_x]
+set needed [expr {$cell_area + $scan_growth + $macro_area}]
+lassign $core_size core_width core_height
+foreach {name value step} [list width $core_width $core_step_x height $core_height $core_step_y] {
+  if {abs($value / $step - round($value / $step)) > 1e-6} {
+    error "the core $name of $value um is off its $step um step"
+  }
+}
+set die_width [expr {$core_width + 2 * $core_margin}]
+set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "outline: cells %.1f um2 + scan swap %.1f um2 + macros %.1f um2 = %.1f um2" \
-  $cell_area $scan_growth $macro_area [expr {$cell_area + $scan_growth + $macro_area}]]
-puts [format "outline: at %.0f%% the core needs %.1f um2; %.3f x %.3f um (%.2f:1) gives %.1f um2" \
-  [expr {100 * $target_utilization}] $core_area $core_width $core_height \
-  [expr {$core_width / $core_height}] [expr {$core_width * $core_height}]]
+  $cell_area $scan_growth $macro_area $needed]
+puts [format "outline: core %.3f x %.3f um, %.1f um2, starting utilization %.1f%%" \
+  $core_width $core_height [expr {$core_width * $core_height}] [expr {100.0 * $needed / ($core_width * $core_height)}]]
+puts [format "outline: die %.3f x %.3f um, %.1f um2, %.4f:1" \
+  $die_width $die_height [expr {$die_width * $die_height}] [expr {$die_width / $die_height}]]
 
 set core_llx $core_margin
 set core_lly $core_margin

@@ -58,8 +58,8 @@ set top_signal_layer M7
 set mesh_layer_rc {M8 8.4e-3 M9 8.9e-3}
 
 # Floorplan
-set target_utilization 0.63
-set aspect_ratio 1.6
+# Core of the frozen outline; with the margins the die is 200.88 x 125.82 um (1.597:1)
+set core_size {196.56 121.5}
 set core_margin 2.16
 # Core height in pairs of rows, width in steps of sites and M5 tracks
 set core_step_y 0.54

@@ -125,12 +125,14 @@ def check_floorplan(checker, design, settings, sizes, macros):
     placed = boxes(design, sizes)
 
     # Outline and utilization
-    ratio = (core[2] - core[0]) / (core[3] - core[1])
-    target_ratio = float(settings["aspect_ratio"])
-    checker.check(abs(ratio - target_ratio) <= 0.02, f"core {(core[2] - core[0]) / units:.2f} x "
-                  f"{(core[3] - core[1]) / units:.2f} um is {ratio:.3f}:1 (target {target_ratio}:1)")
-    target = float(settings["target_utilization"])
-    checker.check(abs(target - 0.63) < 1e-9, f"settings size the core for {100 * target:.0f}% (target 63%)")
+    die_width, die_height = (die[2] - die[0]) / units, (die[3] - die[1]) / units
+    checker.check(abs(die_width / die_height - 1.6) <= 0.005, f"die {die_width:.3f} x {die_height:.3f} um is "
+                  f"{die_width / die_height:.4f}:1 (target 1.6:1 within 0.5%)")
+    core_size = [float(value) for value in settings["core_size"].split()]
+    checker.check(all(abs((core[2 + axis] - core[axis]) / units - core_size[axis]) < 1e-6 for axis in (0, 1)),
+                  f"core {(core[2] - core[0]) / units:.3f} x {(core[3] - core[1]) / units:.3f} um "
+                  f"(settings {core_size[0]} x {core_size[1]} um)")
+    target = 0.63
     used = sum((box[2] - box[0]) * (box[3] - box[1]) for name, box in placed.items()
                if not design["components"][name][0].startswith(("FILLER", "DECAP")))
     utilization = used / core_area

@@ -122,17 +122,17 @@ def main():
         return 1
 
     utilization = 100 * (cell_area + physical_area + macro_area) / (core_width * core_height)
-    ratio = core_width / core_height
+    ratio = die_width / die_height
     ratio_off = 100 * abs(ratio / args.aspect_ratio - 1)
     hold_pct = 100 * hold_area / cell_area
     slvt_pct = 100 * slvt / cells
     checks = [
         ("utilization", f"{utilization:.1f}%",
          f"cells, taps and macros over the core; {args.utilization_target:.0f}% at the floorplan", True),
-        ("core outline", f"{core_width:.3f} x {core_height:.3f} um, {ratio:.3f}:1",
+        ("die outline", f"{die_width:.3f} x {die_height:.3f} um, {ratio:.4f}:1",
          f"{args.aspect_ratio}:1 within {args.aspect_tolerance_pct:g}%, {ratio_off:.2f}% off",
          ratio_off <= args.aspect_tolerance_pct),
-        ("die", f"{die_width:.3f} x {die_height:.3f} um, {die_width / die_height:.3f}:1", "reported", True),
+        ("core", f"{core_width:.3f} x {core_height:.3f} um, {core_width / core_height:.3f}:1", "reported", True),
         ("hold buffers", f"{hold_count} cells, {hold_area:.1f} um2, {hold_pct:.2f}% of cell area",
          f"below {args.hold_area_max_pct:g}%", hold_pct < args.hold_area_max_pct),
         ("SLVT share", f"{slvt} of {cells} cells, {slvt_pct:.2f}%", f"at most {args.slvt_max_pct:g}%",
