@@ -59,6 +59,83 @@ proc mean_sink_arrival {nets {sample 64}} {
   expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 }
 
+# Register file clock gates: every clock gate whose output drives macro clock pins, with those pins
+proc macro_clock_gates {} {
+  set block [ord::get_db_block]
+  set gates [dict create]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL"} {
+      continue
+    }
+    set pins [lmap iterm [$net getITerms] {
+      if {![[[$iterm getInst] getMaster] isBlock]} continue
+      set iterm
+    }]
+    if {[llength $pins] > 0} {
+      dict set gates [$inst getName] $pins
+    }
+  }
+  return $gates
+}
+
+# Faults of the register file clocking: a macro clock pin that no clock gate drives alone, a gate that
+# drives nothing or mixes read and write pins, or a gate count other than the expected one
+proc macro_clock_faults {expected} {
+  global macro_clock_names
+  set block [ord::get_db_block]
+  set faults {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach pin $macro_clock_names {
+      set iterm [$inst findITerm $pin]
+      set net [$iterm getNet]
+      if {$net eq "NULL"} {
+        lappend faults "[$iterm getName] is not connected"
+        continue
+      }
+      set drivers [lmap other [$net getITerms] {
+        if {![$other isOutputSignal]} continue
+        set other
+      }]
+      if {[llength $drivers] != 1 || [[$drivers getMTerm] getName] ne "GCLK"} {
+        lappend faults "[$iterm getName] is on [$net getName], which no clock gate drives alone"
+      }
+    }
+  }
+  set gates [macro_clock_gates]
+  foreach inst [$block getInsts] {
+    if {![string match ICG* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm GCLK] getNet]
+    if {$net eq "NULL" || [llength [$net getITerms]] < 2} {
+      lappend faults "clock gate [$inst getName] drives nothing"
+    }
+  }
+  dict for {name pins} $gates {
+    set kinds [lsort -unique [lmap iterm $pins {[$iterm getMTerm] getName}]]
+    if {[llength $kinds] != 1} {
+      lappend faults "clock gate $name drives both [join $kinds { and }]"
+    }
+    foreach iterm [[[[$block findInst $name] findITerm GCLK] getNet] getITerms] {
+      set inst [$iterm getInst]
+      if {[$inst getName] ne $name && ![[$inst getMaster] isBlock]} {
+        lappend faults "clock gate $name also drives [$iterm getName]"
+      }
+    }
+  }
+  if {[dict size $gates] != $expected} {
+    lappend faults "[dict size $gates] register file clock gates, $expected expected"
+  }
+  return $faults
+}
+
 # Worst slack over all path groups at one corner
 proc worst_slack {side corner} {
   with_output_to_variable text [list report_checks -path_delay $side -scenes $corner -group_path_count 1 -format end]
@@ -77,21 +154,28 @@ proc report_clock_figures {macro_clock_pins macro_launch hold_area hold_count} {
   global corners macro_clock_names
   set block [ord::get_db_block]
 
-  # Lead of each macro's clock over the flops that launch into it
+  # Lead of each register file clock pin over the flops that launch into its port, and of each read clock
+  # over the flops that capture its data
   foreach corner $corners {
-    set leads {}
-    dict for {name launch_pins} $macro_launch {
-      set launch [lmap pin $launch_pins {clock_arrival $pin $corner}]
-      set mean [expr {[tcl::mathop::+ {*}$launch] / [llength $launch]}]
-      lappend leads [expr {$mean - [clock_arrival $name/[lindex $macro_clock_names 0] $corner]}]
+    foreach role {launch capture} {
+      set leads {}
+      dict for {pin flops} [dict get $macro_launch $role] {
+        if {[llength $flops] == 0} {
+          continue
+        }
+        set arrivals [lmap flop $flops {clock_arrival $flop $corner}]
+        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+        lappend leads [expr {$mean - [clock_arrival $pin $corner]}]
+      }
+      puts [format "cts: %s register file clock lead over %s flops %.1f to %.1f ps" $corner \
+        [expr {$role eq "launch" ? "launching" : "capturing"}] [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
     }
-    puts [format "cts: %s macro clock lead over launching flops %.1f to %.1f ps" $corner \
-      [tcl::mathfunc::min {*}$leads] [tcl::mathfunc::max {*}$leads]]
   }
 
   # Clock gates against the other registers
+  set macro_gates [macro_clock_gates]
   foreach inst [$block getInsts] {
-    if {[string match ICG* [[$inst getMaster] getName]]} {
+    if {[string match ICG* [[$inst getMaster] getName]] && ![dict exists $macro_gates [$inst getName]]} {
       set gated [clock_tree_nets [[[$inst findITerm GCLK] getNet] getName]]
       puts [format "cts: slow mean arrival behind %s %.1f ps" [$inst getName] [mean_sink_arrival $gated]]
     }

@@ -10,25 +10,23 @@ set dbu [$block getDbUnitsPerMicron]
 set reports $build_dir/reports
 file mkdir $reports
 
-# Macro clock pins off core_clk
-set macro_clock_pins {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  foreach pin $macro_clock_names {
-    set iterm [$inst findITerm $pin]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      continue
-    }
-    lappend macro_clock_pins $iterm
-    $iterm disconnect
-  }
+# Register file clock gates off core_clk, to be hung on the macro subtree
+set faults [macro_clock_faults $macro_gate_count]
+if {[llength $faults] > 0} {
+  error "register file clocking: [join $faults {; }]"
 }
-puts "cts: [llength $macro_clock_pins] macro clock pins taken off core_clk"
-if {[llength $macro_clock_pins] != 68} {
-  error "expected the rclk and wclk pins of 34 macros, found [llength $macro_clock_pins]"
+set macro_gates [macro_clock_gates]
+set macro_clock_pins [concat {*}[dict values $macro_gates]]
+set gate_clocks [dict create read {} write {}]
+dict for {name pins} $macro_gates {
+  set port [expr {[[[lindex $pins 0] getMTerm] getName] eq "rclk" ? "read" : "write"}]
+  set iterm [[$block findInst $name] findITerm CLK]
+  $iterm disconnect
+  dict lappend gate_clocks $port $iterm
 }
+puts [format "cts: %d register file clock gates (%d read, %d write) for %d macro clock pins taken off core_clk" \
+  [dict size $macro_gates] [llength [dict get $gate_clocks read]] [llength [dict get $gate_clocks write]] \
+  [llength $macro_clock_pins]]
 
 # Tap at the centroid of the core_clk registers, gated ones included
 set sum_x 0.0
@@ -87,7 +85,7 @@ puts [format "cts: trunk of %d buffers over %.1f um to the tap at (%.1f, %.1f), 
 # Register trees from the tap, behind the clock gates and on ring_clk
 set gated_nets {}
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![dict exists $macro_gates [$inst getName]]} {
     lappend gated_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
@@ -103,60 +101,100 @@ clock_tree_synthesis -clk_nets $tap_net \
   -max_skew $clock_max_skew -max_slew $clock_max_slew -no_gate_clones -no_tree_balance
 estimate_parasitics -placement
 
-# Macro clock pins on a tree of their own from the tap, delayed so that they see the clock about the lead
-# ahead of the flops that launch into them. A feed from the register tree's leaves or branches loads those
-# nets with long wires to the macro edges and upsets the flops behind them.
-set macro_launch {}
-set aims {}
-foreach inst [$block getInsts] {
-  if {![[$inst getMaster] isBlock]} {
-    continue
-  }
-  set name [$inst getName]
-  set inputs [lmap pin [get_pins -of_objects [get_cells $name] -filter "direction == input"] {get_full_name $pin}]
-  set data_inputs [lsearch -all -inline -not -regexp $inputs {/(rclk|wclk)$}]
-  set launch_pins {}
-  foreach pin [get_fanin -to [get_pins $data_inputs] -startpoints_only] {
-    set pin [get_full_name $pin]
-    if {[string match */CLK $pin]} {
-      lappend launch_pins $pin
+# Register file clock gates on a subtree of their own from the tap, one branch for the read ports and one for
+# the write ports, each delayed so that its macro clock pins see the clock about the lead ahead of the flops that
+# launch into them. A read branch also keeps the lead over the flops that capture the read data, because the
+# tile buffer read is the block's longest path. A feed from the register tree's leaves loads those nets with
+# long wires to the macro edges and upsets the flops behind them.
+proc port_flops {iterm role} {
+  set inst [get_full_name [get_cells -of_objects [get_pins [$iterm getName]]]]
+  set port [string index [[$iterm getMTerm] getName] 0]
+  set flops {}
+  if {$role eq "launch"} {
+    foreach pin [get_pins -of_objects [get_cells $inst] -filter "direction == input"] {
+      set name [get_property $pin lib_pin_name]
+      if {[string index $name 0] ne $port || $name eq "${port}clk"} {
+        continue
+      }
+      foreach start [get_fanin -to $pin -startpoints_only -flat] {
+        if {[get_property $start is_register_clock]} {
+          lappend flops [get_full_name $start]
+        }
+      }
+    }
+  } elseif {$port eq "r"} {
+    foreach pin [get_pins -of_objects [get_cells $inst] -filter "direction == output"] {
+      foreach end [get_fanout -from $pin -endpoints_only -flat] {
+        if {[get_property $end is_port]} {
+          continue
+        }
+        set clock_pin [get_pins -quiet [get_full_name [get_cells -of_objects $end]]/CLK]
+        if {[llength $clock_pin] == 1} {
+          lappend flops [get_full_name $clock_pin]
+        }
+      }
     }
   }
-  dict set macro_launch $name $launch_pins
-  set launch [lmap pin $launch_pins {clock_arrival $pin}]
-  lappend aims [expr {[tcl::mathop::+ {*}$launch] / [llength $launch] - $macro_clock_lead}]
+  lsort -unique $flops
 }
-set aim [expr {[tcl::mathop::+ {*}$aims] / [llength $aims]}]
 
-set macro_net [odb::dbNet_create $block macro_clock]
-$macro_net setSigType CLOCK
-foreach iterm $macro_clock_pins {
-  $iterm connect $macro_net
-}
-set macro_root [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] macro_clock_root]
-[$macro_root findITerm A] connect [$block findNet $tap_net]
-[$macro_root findITerm Y] connect $macro_net
-place_inst -name macro_clock_root -location [list $tap_x $tap_y]
-clock_tree_synthesis -clk_nets macro_clock \
-  -buf_list $clock_buffers -root_buf $clock_root_buffer \
-  -max_skew $clock_max_skew -max_slew $clock_max_slew -no_gate_clones -no_tree_balance
-estimate_parasitics -placement
-
-proc macro_mean_arrival {pins} {
-  set arrivals [lmap iterm $pins {clock_arrival [$iterm getName]}]
+proc mean_arrival {pins} {
+  set arrivals [lmap pin $pins {clock_arrival $pin}]
   expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
 }
-set macro_mean [macro_mean_arrival $macro_clock_pins]
-set delays 0
-while {$macro_mean < $aim - $macro_clock_tolerance && $delays < 8} {
-  incr delays
-  insert_buffer -buffer_cell $macro_delay_buffer -load_pins [get_pins macro_clock_root/A] \
-    -location [list $tap_x $tap_y] -buffer_name macro_clock_delay -net_name macro_clock_delay
-  estimate_parasitics -placement
-  set macro_mean [macro_mean_arrival $macro_clock_pins]
+
+set macro_launch [dict create launch {} capture {}]
+foreach iterm $macro_clock_pins {
+  foreach role {launch capture} {
+    dict set macro_launch $role [$iterm getName] [port_flops $iterm $role]
+  }
 }
-puts [format "cts: macro clock tree aimed at %.1f ps, reached %.1f ps behind %d delay buffers" \
-  $aim $macro_mean $delays]
+
+foreach port {read write} {
+  set pins [lmap iterm $macro_clock_pins {
+    if {[[$iterm getMTerm] getName] ne "[string index $port 0]clk"} continue
+    $iterm getName
+  }]
+  set launch_aims {}
+  set capture_aims {}
+  foreach pin $pins {
+    lappend launch_aims [expr {[mean_arrival [dict get $macro_launch launch $pin]] - $macro_clock_lead}]
+    set capture [dict get $macro_launch capture $pin]
+    if {[llength $capture] > 0} {
+      lappend capture_aims [expr {[mean_arrival $capture] - $macro_read_lead}]
+    }
+  }
+  set aim [expr {[tcl::mathop::+ {*}$launch_aims] / [llength $launch_aims]}]
+  if {[llength $capture_aims] > 0} {
+    set aim [expr {min($aim, [tcl::mathop::+ {*}$capture_aims] / [llength $capture_aims])}]
+  }
+
+  set net [odb::dbNet_create $block macro_${port}_clock]
+  $net setSigType CLOCK
+  foreach iterm [dict get $gate_clocks $port] {
+    $iterm connect $net
+  }
+  set root [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] macro_${port}_root]
+  [$root findITerm A] connect [$block findNet $tap_net]
+  [$root findITerm Y] connect $net
+  place_inst -name macro_${port}_root -location [list $tap_x $tap_y]
+  clock_tree_synthesis -clk_nets macro_${port}_clock \
+    -buf_list $clock_buffers -root_buf $clock_root_buffer \
+    -max_skew $clock_max_skew -max_slew $clock_max_slew -no_gate_clones -no_tree_balance
+  estimate_parasitics -placement
+
+  set mean [mean_arrival $pins]
+  set delays 0
+  while {$mean < $aim - $macro_clock_tolerance && $delays < 8} {
+    incr delays
+    insert_buffer -buffer_cell $macro_delay_buffer -load_pins [get_pins macro_${port}_root/A] \
+      -location [list $tap_x $tap_y] -buffer_name macro_${port}_delay -net_name macro_${port}_delay
+    estimate_parasitics -placement
+    set mean [mean_arrival $pins]
+  }
+  puts [format "cts: %s register file clocks aimed at %.1f ps, reached %.1f ps behind %d delay buffers" \
+    $port $aim $mean $delays]
+}
 
 # Port budgets follow the tree
 set ::clock_tree_built 1
@@ -202,5 +240,12 @@ foreach corner $corners {
 tee -quiet -append -file $tee {report_checks -path_delay max -group_path_count 2 -fields {slew capacitance fanout}}
 tee -quiet -append -file $tee {report_checks -path_delay min -group_path_count 2 -fields {slew capacitance fanout}}
 report_clock_figures $macro_clock_pins $macro_launch $hold_area $hold_count
+
+# Every register file clock pin still on its own gate, and every gate loaded
+set faults [macro_clock_faults $macro_gate_count]
+if {[llength $faults] > 0} {
+  error "register file clocking after the tree: [join $faults {; }]"
+}
+puts "cts: every register file clock pin is driven by its clock gate, and every clock gate is loaded"
 
 save_stage 4_cts

@@ -69,6 +69,7 @@ set macro_grid_y 0.048
 set macro_grid_x 0.054
 set macro_halo 1.0
 set macro_pin_band 0.1
+set macro_gate_gap 0.8
 set row_min_width 3.0
 set luma_alpha_channel 6.0
 set tile_row_gap 3.0
@@ -117,6 +118,8 @@ set macro_clock_buffer BUFx12f_ASAP7_75t_SL
 set macro_delay_buffer BUFx4_ASAP7_75t_SL
 set macro_clock_tolerance 8.0
 set macro_clock_lead 30.0
+set macro_read_lead 25.0
+set macro_gate_count 42
 set hold_margin 5.0
 
 # Routing
