@@ -56,11 +56,15 @@ place: $(B)/3_place.png $(B)/3_place_congestion.png
 final: $(B)/6_final.png
 pictures: $(B)/3_place.png $(B)/3_place_congestion.png $(B)/6_final.png
 
-# the README's picture of the final layout, committed
+# The README's floorplan picture, committed. It draws the final DEF as it stands, so a new layout needs make final
+# first.
+PICTURE_WIDTH ?= 640
 .PHONY: doc-picture
-doc-picture: $(B)/6_final.odb scripts/layout_picture.tcl
-	PICTURE_DEF=$(B)/6_final.def PICTURE_PNG=doc/images/fbc_routed.png PICTURE_WIDTH=640 $(PICTURE) \
-		scripts/layout_picture.tcl > $(B)/doc_picture.log 2>&1 || { tail -n 20 $(B)/doc_picture.log; exit 1; }
+doc-picture: $(B)/6_final.def scripts/floorplan_picture.py
+	$(KLAYOUT_PYTHON) scripts/floorplan_picture.py --def $(B)/6_final.def --png doc/images/fbc_routed.png \
+		--width $(PICTURE_WIDTH) \
+		$(foreach vt,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+		$(foreach macro,$(shell $(FBC_DESIGN) macros),--lef $(PLATFORM_DIR)/lef/$(macro).lef)
 
 $(B)/%.png: $(B)/%.odb scripts/layout_picture.tcl
 	PICTURE_DEF=$(B)/$*.def PICTURE_PNG=$@ $(PICTURE) scripts/layout_picture.tcl > $(B)/$*_picture.log 2>&1 \
