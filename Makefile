@@ -56,11 +56,10 @@ place: $(B)/3_place.png $(B)/3_place_congestion.png
 final: $(B)/6_final.png
 pictures: $(B)/3_place.png $(B)/3_place_congestion.png $(B)/6_final.png
 
-# The README's floorplan picture, committed. It draws the final DEF as it stands, so a new layout needs make final
-# first.
+# the README's floorplan picture, committed
 PICTURE_WIDTH ?= 640
 .PHONY: doc-picture
-doc-picture: $(B)/6_final.def scripts/floorplan_picture.py
+doc-picture: $(B)/6_final.odb scripts/floorplan_picture.py
 	$(KLAYOUT_PYTHON) scripts/floorplan_picture.py --def $(B)/6_final.def --png doc/images/fbc_routed.png \
 		--width $(PICTURE_WIDTH) \
 		$(foreach vt,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
