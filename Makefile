@@ -1,7 +1,8 @@
 # hamartia-fbc: synthesis to GDS
 #
 #   make synth | floorplan | place | cts | route | eco | final   one stage and those before it
-#   make gds | lef | lib | netlist | spef | sdc              hand-off views of the final layout
+#   make views                                               every hand-off view of the final layout
+#   make gds | lef | lib | netlist | spef | sdc              one kind of view
 #   make check-floorplan                                     floorplan and scan targets on the placed design
 #   make ci                                                  the checks of every landing (scripts/ci.sh)
 #   make clean-STAGE                                         drop STAGE and every later result
@@ -76,12 +77,24 @@ $(B)/3_place_congestion.png: $(B)/3_place.odb scripts/congestion_picture.py
 check-floorplan: $(B)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(B)/3_place.def
 
-# hand-off views, written by the final stage
+# hand-off views of the final layout
+VIEW_CORNERS := slow fast
+VIEW_MODES := func shift
+VIEW_FILES := $(B)/6_final.gds $(B)/fbc_top.lef $(foreach corner,$(VIEW_CORNERS),$(B)/fbc_top_$(corner).lib) \
+	$(B)/6_final.v $(foreach corner,$(VIEW_CORNERS),$(B)/6_final_$(corner).spef) \
+	$(foreach mode,$(VIEW_MODES),$(B)/fbc_top_$(mode).sdc) $(B)/scan_chains.txt
+
+.PHONY: views
+views: $(VIEW_FILES)
+	@for view in $(VIEW_FILES); do echo "view: $$view"; done
+
 gds: $(B)/6_final.gds
-netlist sdc: final
-spef: $(B)/6_final_slow.spef $(B)/6_final_fast.spef
+netlist: $(B)/6_final.v
+sdc: $(foreach mode,$(VIEW_MODES),$(B)/fbc_top_$(mode).sdc)
+spef: $(foreach corner,$(VIEW_CORNERS),$(B)/6_final_$(corner).spef)
 lef: $(B)/fbc_top.lef
-lib: $(B)/fbc_top_slow.lib $(B)/fbc_top_fast.lib
+lib: $(foreach corner,$(VIEW_CORNERS),$(B)/fbc_top_$(corner).lib)
+$(B)/scan_chains.txt: $(B)/3_place.odb ;
 
 $(B)/6_final.gds: $(B)/6_final.odb scripts/merge_gds.py
 	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(B)/6_final.def --out $@ \
@@ -91,10 +104,13 @@ $(B)/6_final.gds: $(B)/6_final.odb scripts/merge_gds.py
 		$(foreach vt,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 		$(foreach macro,$(shell $(FBC_DESIGN) macros),--lef $(PLATFORM_DIR)/lef/$(macro).lef --empty $(macro))
 
-# one session a corner, so that each view has its own corner's delays alone
-$(B)/fbc_top_%.lib $(B)/6_final_%.spef: $(B)/6_final.odb flow/views.tcl
+# one session a corner, so that each view has its own corner's delays alone, and one a mode
+$(B)/fbc_top_%.lib $(B)/6_final_%.spef: $(B)/6_final.odb flow/views.tcl $(FLOW_COMMON)
 	FBC_VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(B)/views_$*.log 2>&1 || { tail -n 30 $(B)/views_$*.log; exit 1; }
 $(B)/fbc_top.lef: $(B)/fbc_top_slow.lib
+
+$(B)/fbc_top_%.sdc: $(B)/6_final.odb flow/views.tcl constraints/fbc_%.sdc $(FLOW_COMMON)
+	FBC_VIEW_MODE=$* $(LAYOUT) flow/views.tcl > $(B)/views_$*.log 2>&1 || { tail -n 30 $(B)/views_$*.log; exit 1; }
 
 # restart from a stage
 STAGE_RESULTS := 2_floorplan 3_place 4_cts 5_route 5_1_eco 6_final
@@ -116,9 +132,9 @@ $(eval $(call clean_from,final,6))
 ci:
 	scripts/ci.sh
 
-# the whole sign-off: every stage to GDS, the sign-off command on the result, then the project's own checks
+# the whole sign-off: every stage to the hand-off views, the sign-off command on the result, then the project's own checks
 .PHONY: signoff
-signoff: final gds
+signoff: views
 	status=0; \
 	signoff run signoff/fbc.toml --out build/signoff/fbc || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
