@@ -18,6 +18,7 @@ set report_dir [env_or CLOCK_REPORT_DIR $build_dir/reports]
 set insertion_limit [env_or CLOCK_INSERTION_LIMIT_PS 380]
 set skew_limit [env_or CLOCK_SKEW_LIMIT_PS 60]
 set macro_count [env_or CLOCK_MACRO_COUNT 34]
+set gate_count [env_or CLOCK_MACRO_GATES 42]
 
 if {$corner ni $corners} {
   fail "corner '$corner' is not one of $corners"
@@ -27,6 +28,9 @@ if {![file isfile $database]} {
 }
 if {$parasitics ni {extract placement}} {
   fail "parasitics '$parasitics' are neither extract nor placement"
+}
+if {![string is integer -strict $gate_count] || $gate_count < 0} {
+  fail "CLOCK_MACRO_GATES '$gate_count' is not a count"
 }
 
 # One corner a session
@@ -101,6 +105,31 @@ proc owner_clock_pin {pin} {
   return ""
 }
 
+# Clock gate in the path to a pin: the first integrated gate on the walk back through buffers and inverters.
+# The walk ends without one at a port or at any other cell.
+proc clock_gate_of {pin} {
+  for {set hops 0} {$hops < 64} {incr hops} {
+    set net [get_nets -quiet -of_objects $pin]
+    if {[llength $net] != 1} {
+      return ""
+    }
+    set driver [get_pins -quiet -of_objects $net -filter "direction == output"]
+    if {[llength $driver] != 1} {
+      return ""
+    }
+    set cell [get_cells -of_objects $driver]
+    set lib_cell [get_property $cell liberty_cell]
+    if {[get_property $lib_cell is_clock_gate]} {
+      return $driver
+    }
+    if {![get_property $lib_cell is_buffer] && ![get_property $lib_cell is_inverter]} {
+      return ""
+    }
+    set pin [get_pins -of_objects $cell -filter "direction == input"]
+  }
+  return ""
+}
+
 # Register files
 set macros {}
 foreach cell [get_cells -hierarchical *] {
@@ -113,16 +142,9 @@ if {[llength $macros] != $macro_count} {
   fail "[llength $macros] register files found, $macro_count expected"
 }
 
-file mkdir $report_dir
-set table_path $report_dir/clock_table_$corner.txt
-set table [open $table_path w]
-puts $table "Clock arrival at the register files of [file tail $database], $corner corner ($corner_tag($corner) libraries),\
-  parasitics: $parasitics"
-puts $table "Arrivals in ps are the late rising arrival without derates. Skew is the capturing clock pin's arrival less"
-puts $table "the launching one's."
-puts $table ""
-
 set pair_lines {}
+set gates [dict create]
+set ungated {}
 set worst_skew 0.0
 set worst_pair ""
 set pairs 0
@@ -135,6 +157,21 @@ foreach macro $macros {
       fail "no clock arrival at $macro/${port}clk"
     }
     set domain [clock_of $macro_clock]
+
+    set gate [clock_gate_of $macro_clock]
+    if {$gate eq ""} {
+      set gate_name none
+      set gate_arrival -
+      lappend ungated $macro/${port}clk
+    } else {
+      set gate_name [get_full_name [get_cells -of_objects $gate]]
+      set gate_arrival [arrival $gate]
+      if {$gate_arrival eq ""} {
+        fail "no clock arrival at [get_full_name $gate]"
+      }
+      set gate_arrival [format %.1f $gate_arrival]
+      dict set gates $gate_name 1
+    }
 
     # launching flops: registers in the fan-in of the port's inputs
     set launchers [dict create]
@@ -199,24 +236,9 @@ foreach macro $macros {
         lappend row $count [format %.1f $low] [format %.1f $high] [format %.1f $worst]
       }
     }
+    lappend row $gate_name $gate_arrival
     lappend summary $row
   }
-}
-
-set header [format "%-48s %8s | %6s %8s %8s %8s | %6s %8s %8s %8s" "clock pin" arrival \
-  launch min max skew capture min max skew]
-puts $table $header
-foreach row $summary {
-  lassign $row pin value launch_count launch_low launch_high launch_skew capture_count capture_low capture_high capture_skew
-  puts $table [format "%-48s %8.1f | %6s %8s %8s %8s | %6s %8s %8s %8s" $pin $value \
-    $launch_count $launch_low $launch_high $launch_skew $capture_count $capture_low $capture_high $capture_skew]
-}
-puts $table ""
-puts $table "Pairs"
-puts $table [format "%-10s %-48s %-7s %-60s %8s %8s %8s" role "register file clock pin" arrival "flop clock pin" \
-  arrival skew "|skew|"]
-foreach line $pair_lines {
-  puts $table $line
 }
 
 # Insertion at every register and register file clock pin
@@ -239,21 +261,75 @@ if {$insertion_count == 0} {
   fail "no clock arrival at any register"
 }
 
+# Per-pin table, small enough to keep with a run, and every pair
+file mkdir $report_dir
+set source "[file tail $database], $corner corner ($corner_tag($corner) libraries), parasitics: $parasitics"
+set totals [list \
+  [format "Insertion: %d clock pins, largest %.1f ps at %s (limit %s ps)" $insertion_count $worst_insertion \
+    $worst_insertion_pin $insertion_limit] \
+  [format "Skew: %d pairs, largest %.1f ps, %s (limit %s ps)" $pairs $worst_skew $worst_pair $skew_limit] \
+  [format "Clock gates: %d drive the register file clock pins, %d pins have none (%d gates expected)" \
+    [dict size $gates] [llength $ungated] $gate_count]]
+
+set table_path $report_dir/clock_table_$corner.txt
+set table [open $table_path w]
+puts $table "# generated by scripts/clock_report.tcl (make check-clocks); every pair is in clock_pairs_$corner.txt"
+puts $table "Clock arrival at the register files of $source"
+puts $table "Arrivals in ps are the late rising arrival without derates. Skew is the capturing clock pin's arrival less"
+puts $table "the launching one's. The gate is the clock gate in the path to the pin, with the arrival at its output."
 puts $table ""
-puts $table [format "Insertion: %d clock pins, largest %.1f ps at %s (limit %s ps)" $insertion_count $worst_insertion \
-  $worst_insertion_pin $insertion_limit]
-puts $table [format "Skew: %d pairs, largest %.1f ps, %s (limit %s ps)" $pairs $worst_skew $worst_pair $skew_limit]
+puts $table [format "%-48s %8s | %6s %8s %8s %8s | %6s %8s %8s %8s | %8s  %s" "clock pin" arrival \
+  launch min max skew capture min max skew "gate at" gate]
+foreach row $summary {
+  lassign $row pin value launch_count launch_low launch_high launch_skew capture_count capture_low capture_high \
+    capture_skew gate_name gate_arrival
+  puts $table [format "%-48s %8.1f | %6s %8s %8s %8s | %6s %8s %8s %8s | %8s  %s" $pin $value \
+    $launch_count $launch_low $launch_high $launch_skew $capture_count $capture_low $capture_high $capture_skew \
+    $gate_arrival $gate_name]
+}
+puts $table ""
+foreach line $totals {
+  puts $table $line
+}
 close $table
 
-puts [format "clock report %s: %d register file clock pins, %d launching and capturing pairs, written to %s" \
-  $corner [llength $summary] $pairs $table_path]
+set pairs_path $report_dir/clock_pairs_$corner.txt
+set table [open $pairs_path w]
+puts $table "# generated by scripts/clock_report.tcl (make check-clocks)"
+puts $table "Launching and capturing registers of every register file clock pin, $source"
+puts $table ""
+puts $table [format "%-10s %-48s %-7s %-60s %8s %8s %8s" role "register file clock pin" arrival "flop clock pin" \
+  arrival skew "|skew|"]
+foreach line $pair_lines {
+  puts $table $line
+}
+puts $table ""
+foreach line $totals {
+  puts $table $line
+}
+close $table
+
+puts [format "clock report %s: %d register file clock pins, %d launching and capturing pairs, written to %s and %s" \
+  $corner [llength $summary] $pairs $table_path [file tail $pairs_path]]
 puts [format "clock report %s: insertion %.1f ps at %s (limit %s ps)" $corner $worst_insertion $worst_insertion_pin \
   $insertion_limit]
 puts [format "clock report %s: pair skew %.1f ps, %s (limit %s ps)" $corner $worst_skew $worst_pair $skew_limit]
+puts [format "clock report %s: %d clock gates at the register file clock pins, %d pins without one (%d gates expected)" \
+  $corner [dict size $gates] [llength $ungated] $gate_count]
+set failures {}
 if {$pairs == 0} {
-  fail "no launching or capturing flop found"
+  lappend failures "no launching or capturing flop found"
 }
 if {$worst_insertion > $insertion_limit || $worst_skew > $skew_limit} {
-  fail "past the limits at $corner"
+  lappend failures "past the limits at $corner"
+}
+if {$gate_count > 0 && [llength $ungated] > 0} {
+  lappend failures "[llength $ungated] register file clock pins have no clock gate in their path, first [lindex $ungated 0]"
+}
+if {[dict size $gates] != $gate_count} {
+  lappend failures "[dict size $gates] clock gates drive the register file clock pins, $gate_count expected"
+}
+if {[llength $failures] > 0} {
+  fail [join $failures "; "]
 }
 puts "clock report $corner: pass"
