@@ -23,6 +23,10 @@ CHECK_PARASITICS = $(if $(CHECK_ROUTED),extract,placement)
 CHECK_CLOCK_TABLES = $(if $(CHECK_ROUTED),$(FBC_BUILD)/reports,$(CHECK_DIR))
 CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) CHECK_STAGE=$(CHECK_STAGE)
 
+# Clock gates that drive the register files' clock pins. The clock report fails when it finds another number of
+# them, and, with a count above 0, when a register file clock pin has none in its path.
+CLOCK_MACRO_GATES ?= 42
+
 .PHONY: own-checks check-stage check-scan-shift check-xprop check-clocks check-figures
 own-checks:
 	@status=0; \
@@ -56,7 +60,7 @@ check-clocks: check-stage
 	@mkdir -p $(CHECK_DIR); status=0; \
 	for corner in slow fast; do \
 		CLOCK_CORNER=$$corner CLOCK_DB=$(FBC_BUILD)/$(CHECK_STAGE).odb CLOCK_PARASITICS=$(CHECK_PARASITICS) \
-		CLOCK_REPORT_DIR=$(CHECK_CLOCK_TABLES) \
+		CLOCK_REPORT_DIR=$(CHECK_CLOCK_TABLES) CLOCK_MACRO_GATES=$(CLOCK_MACRO_GATES) \
 		$(PNR) -threads $(CHECK_THREADS) -exit scripts/clock_report.tcl > $(CHECK_DIR)/clock_report_$$corner.log 2>&1 \
 			|| status=1; \
 		grep '^clock report' $(CHECK_DIR)/clock_report_$$corner.log \
