@@ -5,8 +5,8 @@ hamartia-fbc sits between one render backend on its west edge and the L2
 write port on its east edge. Pixel tiles come in on core_clk, compressed
 tiles leave on core_clk, and the register ring on the south edge runs on its
 own clock, ring_clk. This page gives everything that can be seen at the ports
-and in the registers. The coding itself is defined in the specification
-(doc/plan.rst).
+and in the registers, and what happens where two requests meet. The coding
+itself is defined in the specification.
 
 Ports
 -----
@@ -60,18 +60,21 @@ after the last beat of the previous one.
 The input checks pix_last on every beat, counting beats from the first beat
 after a reset or after the end of the previous tile:
 
-==========================  ===============================================
-case                        outcome
-==========================  ===============================================
-pix_last high on beat 63    the tile is kept, TILES_IN counts it
-pix_last high on an         the tile is discarded and its slot freed. The
-earlier beat                beat with pix_last ends it, and the next beat
-                            starts a new tile.
-pix_last low on beat 63     the tile is discarded and its slot freed. The
-                            following beats are taken and dropped up to and
-                            including the next one with pix_last high, and
-                            the beat after that starts a new tile.
-==========================  ===============================================
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - case
+     - outcome
+   * - pix_last high on beat 63
+     - The tile is kept, and TILES_IN counts it.
+   * - pix_last high on an earlier beat
+     - The tile is discarded and its slot freed. The beat with pix_last ends
+       it, and the next beat starts a new tile.
+   * - pix_last low on beat 63
+     - The tile is discarded and its slot freed. The following beats are
+       taken and dropped up to and including the next one with pix_last high,
+       and the beat after that starts a new tile.
 
 A discarded tile counts once in PIX_LAST_ERRORS and sets STATUS.PIX_LAST_ERROR.
 It produces no output and no step count. While beats are being dropped,
@@ -87,7 +90,7 @@ carries bits ``128w + 127`` to ``128w`` of the compressed tile, bit 0 in
 cmp_data[0]. cmp_tag carries the tile's pix_tag on all 32 beats. The words
 after the end of the tile's code are zero. While cmp_valid is high and
 cmp_ready low, cmp_data and cmp_tag hold. cmp_valid may be low between the
-beats of a tile. There is no other framing: beat 32 of the output stream is
+beats of a tile. There is no other framing, so beat 32 of the output stream is
 beat 0 of the next tile.
 
 The latency of a tile is counted from the rising edge that takes its last
@@ -105,8 +108,8 @@ Register ring
 
 Bytes move on the rising edge of ring_clk. A packet is a run of bytes with
 ring_in_frame high, and at least one byte with the frame low separates two
-packets. A packet starts only on a rising frame, at a byte with the frame high
-after one with the frame low. A packet has seven bytes:
+packets. A packet starts only on a rising frame, at a byte with the frame
+high after one with the frame low. A packet has seven bytes:
 
 ====  ========  ========================================================
 byte  name      contents
@@ -122,15 +125,21 @@ B6    status    0 from the sender, the status code on return
 
 Every node passes every byte on with a fixed delay of five ring_clk cycles: a
 byte that the node samples at one rising edge is sampled by the next node
-five edges later. ring_out_data is zero whenever ring_out_frame is low.
+five edges later. ring_out_data is zero whenever ring_out_frame is low, from
+the first ring_clk edge after a ring reset is asserted.
 
 Every node decrements B0 by one (modulo 256). A node takes the packet if B0
 arrives as zero. It then answers in line. For a read it replaces B2 to B5 with
 the register's value, and for a write it leaves them as they are. It replaces
 B6 with the status code. A node that does not take the packet leaves B1 to B6
 as they are. Because the taking node decrements the count too, the packet
-leaves it with a count of 255 and no node further on takes it. The sender
-addresses the node ``h`` places downstream with ``B0 = h``.
+leaves it with a count of 255 and no node further on takes it. A packet sent
+with ``B0 = h`` is taken by the node ``h + 1`` places downstream of the sender.
+
+For example, to set ENABLE in CONTROL of the second node downstream, the
+sender puts out 01 80 01 00 00 00 00. The first node passes on
+00 80 01 00 00 00 00. The second takes it, writes CONTROL when B6 arrives and
+passes on FF 80 01 00 00 00 01.
 
 A write takes effect when B6 arrives with the frame still high. A packet whose
 frame falls before B6 has no effect, and a node passes it on cut short as it
@@ -158,52 +167,108 @@ Registers
 All registers are 32 bits. Bits not listed read zero and ignore writes.
 Ring registers live on ring_clk and survive a core reset. Core registers live
 on core_clk and are read through a crossing that the fixed node delay covers.
+With NUM_STEPS = 6 the step table entries STEP[0] to STEP[4] are at 0x01 to
+0x05 and the constant entry at 0x06.
 
-=====================  ==========  =======  ======  ==================================
-address                name        domain   access  contents
-=====================  ==========  =======  ======  ==================================
-0x00                   CONTROL     ring     RW      bit 0 ENABLE, reset 0
-0x01 + i,              STEP[i]     ring     RW      bits 7:0 scale, 10:8 k luma,
-i < NUM_STEPS - 1                                   14:12 k alpha, 18:16 k chroma;
-                                                    reset to the specification's defaults
-0x01 + NUM_STEPS - 1   STEP[last]  -        RO      the constant coarsest entry, 0x00000001
-0x08                   LOCKED      ring     RO      LOCKED_WRITES, dropped step table writes
-0x10                   STATUS      core     RO      bit 0 IDLE, bit 1 ACTIVE,
-                                                    bit 2 PIX_LAST_ERROR (sticky)
-0x11                   TILES_IN    core     RO      tiles taken without error
-0x12                   TILES_OUT   core     RO      tiles whose beat 31 was taken
-0x13                   IN_STALLS   core     RO      clocks with pix_valid high and pix_ready low
-0x14                   OUT_STALLS  core     RO      clocks with cmp_valid high and cmp_ready low
-0x15                   PIX_ERRORS  core     RO      PIX_LAST_ERRORS, discarded tiles
-0x18 + i,              STEP_COUNT  core     RO      tiles coded at step i
-i < NUM_STEPS
-=====================  ==========  =======  ======  ==================================
+.. list-table::
+   :header-rows: 1
+   :widths: 18 14 8 8 52
+
+   * - address
+     - name
+     - domain
+     - access
+     - contents
+   * - 0x00
+     - CONTROL
+     - ring
+     - RW
+     - bit 0 ENABLE, reset 0
+   * - 0x01 + i, i < NUM_STEPS - 1
+     - STEP[i]
+     - ring
+     - RW
+     - bits 7:0 scale, 10:8 k luma, 14:12 k alpha, 18:16 k chroma; reset to
+       the specification's defaults
+   * - 0x01 + NUM_STEPS - 1
+     - STEP[last]
+     - none
+     - RO
+     - the constant coarsest entry, 0x00000001
+   * - 0x08
+     - LOCKED
+     - ring
+     - RO
+     - LOCKED_WRITES, dropped step table writes
+   * - 0x10
+     - STATUS
+     - core
+     - RO
+     - bit 0 IDLE, bit 1 ACTIVE, bit 2 PIX_LAST_ERROR (sticky)
+   * - 0x11
+     - TILES_IN
+     - core
+     - RO
+     - tiles taken without error
+   * - 0x12
+     - TILES_OUT
+     - core
+     - RO
+     - tiles whose beat 31 was taken
+   * - 0x13
+     - IN_STALLS
+     - core
+     - RO
+     - clocks with pix_valid high and pix_ready low
+   * - 0x14
+     - OUT_STALLS
+     - core
+     - RO
+     - clocks with cmp_valid high and cmp_ready low
+   * - 0x15
+     - PIX_ERRORS
+     - core
+     - RO
+     - PIX_LAST_ERRORS, discarded tiles
+   * - 0x18 + i, i < NUM_STEPS
+     - STEP_COUNT[i]
+     - core
+     - RO
+     - tiles coded at step i
 
 Counters are 32 bits, count up from zero after their domain's reset and wrap
-at 2^32. Reading never changes a register. A core register is read as a
-snapshot taken in the core clocks after the node samples B2 and before it
-samples B3. STATUS.IDLE is high when the
-core holds no tile and no configuration copy (ACTIVE low). STATUS.ACTIVE is
-high while the core holds its copy of the step table.
+at 2^32. Reading never changes a register. STATUS.IDLE is high when the core
+holds no tile and no configuration copy (ACTIVE low). STATUS.ACTIVE is high
+while the core holds its copy of the step table.
+
+A core register is read as a snapshot. The node sends the read request into
+core_clk as it samples B2. The core copies the addressed register about three
+core clocks later, before the node samples B3, and the acknowledge returns
+through two ring_clk stages in time for B2 to leave with the value. This needs
+about three core_clk cycles within one ring_clk cycle, which the 680 ps period
+gives with room. With core_clk stopped or in reset the answer is 0x02 with zero
+data.
 
 Enable and configuration
 ------------------------
 
 CONTROL.ENABLE can be written at any time. The core follows it through a
-synchronizer. When the synchronized ENABLE is high, ACTIVE is low and the core
-holds no complete or partial tile, the core copies STEP[0] to
+two-stage synchronizer. When the synchronized ENABLE is high, ACTIVE is low
+and the core holds no complete or partial tile, the core copies STEP[0] to
 STEP[NUM_STEPS - 2] into its own registers and sets ACTIVE. New tiles start
 only while ACTIVE and the synchronized ENABLE are both high, and only once the
 copy is at least four core clocks old. A ring reset that lands while the copy
 is taken clears ENABLE too, and the synchronized ENABLE falls within those four
 clocks, so no tile ever starts with a copy that mixes old and default entries.
 
-When the synchronized ENABLE falls, a tile in progress at the input is
-completed, and no new tile starts. The tiles already taken are coded with the
-copy and sent. When the core holds no tile, ACTIVE falls. If ENABLE rises again
-before that, the core still drains first, then takes a fresh copy, and only
-then raises pix_ready. A tile is therefore always coded with the table that
-was in force when the core was last enabled from idle.
+When the synchronized ENABLE falls, no new tile starts: from the next core
+clock pix_ready is low at every tile start. A tile whose first beat has been
+taken by then is completed, and the tiles already taken are coded with the
+copy and sent. When the core holds no tile and its output buffer is empty,
+ACTIVE falls. If ENABLE rises again before that, the core still drains first,
+then takes a fresh copy, and only then raises pix_ready. A tile is therefore
+always coded with the table that was in force when the core was last enabled
+from idle.
 
 A write to STEP[i] is locked, and dropped with status 0x03, while
 CONTROL.ENABLE is set or while the core is not idle as seen through its
@@ -213,29 +278,32 @@ Resets
 ------
 
 Both resets are active low, asserted asynchronously and released through a
-synchronizer in their own domain. The registers behind them reset on the clock,
-so a reset must last long enough for the clock edges that clear them.
+two-stage synchronizer in their own domain. The registers behind them reset on
+the clock, so a reset must last long enough for the clock edges that clear
+them, with the clocks running:
 
-==========================  ==============================================
-reset                       effect
-==========================  ==============================================
-core_rst_n alone            pix_ready and cmp_valid fall at once. Every tile
-                            in flight, the slots, the output buffer, the core
-                            counters, STATUS and ACTIVE are cleared. The
-                            configuration, CONTROL and the ring node are kept.
-                            Ring accesses to core registers answer 0x02.
-ring_rst_n alone            ring_out_frame falls at once. The ring node,
-                            CONTROL, the step table (to its defaults) and
-                            LOCKED_WRITES are cleared. The core sees ENABLE
-                            fall and finishes the tiles it holds with its copy.
-both                        both of the above; the block is empty and disabled
-==========================  ==============================================
+==========  ==========================  ==============================================
+reset       minimum low time            effect
+==========  ==========================  ==============================================
+core_rst_n  16 core_clk cycles          pix_ready and cmp_valid fall at once. Every
+                                        tile in flight, the slots, the output buffer,
+                                        the core counters, STATUS and ACTIVE are
+                                        cleared. The configuration, CONTROL and the
+                                        ring node are kept. Ring accesses to core
+                                        registers answer 0x02.
+ring_rst_n  8 ring_clk cycles           ring_out_frame falls at once. The ring node,
+                                        CONTROL, the step table (to its defaults) and
+                                        LOCKED_WRITES are cleared. The core sees
+                                        ENABLE fall and finishes the tiles it holds
+                                        with its copy.
+both        both of the above           the block is empty and disabled
+==========  ==========================  ==============================================
 
-core_rst_n must stay low for at least 16 core_clk cycles and ring_rst_n for
-at least 8 ring_clk cycles, with the clocks running. That covers the
-two-stage release synchronizer, the clock gates, which are held open during
-reset so that gated registers see it, and the handshake flags on the reset
-side of each crossing.
+The minimum lengths cover the release synchronizer, the clock gates, which are
+held open during reset so that the gated registers see it, and the handshake
+flags on the reset side of each crossing. At 680 ps, 16 core_clk cycles
+(10.9 ns) also span two ring_clk edges, so the ring side always sees a core
+reset.
 
 A ring node that leaves reset in the middle of a packet ignores the rest of
 it and passes it on with the frame low, because its frame history resets high
@@ -249,23 +317,69 @@ before functional use.
 Requests that meet
 ------------------
 
-=====================================  ======================================
-case                                   outcome
-=====================================  ======================================
-ring access to a core register during  status 0x02, read data zero, write
-core reset                             dropped
-step table write while ENABLE is set   status 0x03, dropped, LOCKED_WRITES
-or the core is not idle                counts it
-ENABLE written while tiles are held    takes effect at the next tile start;
-                                       accepted tiles are coded and sent
-pix_last on a wrong beat               the tile is discarded (see above)
-back-pressure on cmp_ready             the output holds; buffers fill; input
-                                       stops at a tile start
-pix_valid low within a tile            the tile waits; no time limit
-ring reset while the core is busy      the core drains with its copy
-core reset during a ring read of a     status 0x02, read data zero
-core register
-=====================================  ======================================
+Each row is a case where two requests can reach one register, one address or
+one resource in the same clock or the same short window.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - case
+     - outcome
+   * - ring write and a core snapshot
+     - A node handles one access at a time, because packets are at least
+       eight bytes apart and the snapshot of a read is taken within the
+       packet. A later write therefore never changes the register that a
+       pending snapshot reads. A count that lands in the same core clock as
+       the snapshot is read as it was before that count, and shows in the next
+       read.
+   * - step table write and the core's copy
+     - They never meet. The copy is taken only while the synchronized ENABLE
+       is high, and every step write is locked from the write of ENABLE until
+       the core is seen idle again. A ring reset during the copy is covered by
+       the four-clock age of the copy (see `Enable and configuration`_).
+   * - ENABLE falling against a tile in flight
+     - A tile whose first beat has been taken is completed, coded with the
+       copy and sent. Between the write of ENABLE and the fall of pix_ready
+       the order is free, so a tile offered in those clocks may still be
+       taken, and is then coded and sent like the others.
+   * - ENABLE rising against a tile offered
+     - The order is free. The tile waits with pix_ready low until the copy is
+       four core clocks old. If the core is still draining, it drains first.
+   * - ring access to a core register during core reset
+     - Status 0x02. Read data is zero and a write is dropped.
+   * - core reset during a ring read of a core register
+     - Status 0x02 and zero data when the ring side sees the reset before B2
+       leaves the node. A reset that it sees later leaves the answer as it
+       is, a snapshot taken before the reset.
+   * - tile buffer read and write of one bank in one clock
+     - The input writes the slot it fills while the coder reads a slot that
+       is complete, on the two ports of the register files. The slots always
+       differ, so the addresses do, and both take effect. A read and a write
+       of one address would return X in the macro model, and assertions in
+       the tile buffer check that the design never makes one.
+   * - output buffer read and write of one word
+     - A word is read from the output register files only once it has been
+       written. If the port wants the word that the packer writes in the same
+       clock, it takes it from the write data directly.
+   * - output buffer full with a tile waiting
+     - The coder does not start the tile, which stays in its slot. When beat
+       31 of the oldest buffered tile enters the port register its entry is
+       freed, and the coder starts the waiting tile in the next clocks.
+       Meanwhile the input keeps filling slots, and pix_ready stays low at
+       the next tile start once all 16 are held.
+   * - back-pressure on cmp_ready
+     - The output holds, the buffers fill, and the input stops at a tile
+       start.
+   * - pix_valid low within a tile
+     - The tile waits, with no time limit.
+   * - ring reset during a packet
+     - ring_out_frame falls at once, so the next node sees the packet cut
+       short and takes no write from it. A write whose B6 had not arrived is
+       dropped, and the ring registers are cleared anyway. After the release
+       the node passes the rest of the packet on with the frame low.
+   * - ring reset while the core is busy
+     - The core sees ENABLE fall and drains with its copy.
 
 Scan
 ----
@@ -277,4 +391,5 @@ ring_clk. scan_in[i] and scan_out[i] are the ends of chain i. In scan shift
 edge. The scan registers have only an inverted output, so every register
 inverts the value that it passes on. scan_en also holds every clock gate open.
 In functional mode scan_en must be low, and scan_in is ignored. The chain order
-is written by the layout flow into build/fbc/scan_chains.txt.
+is written by the layout flow into build/fbc/scan_chains.txt, and comes with
+the hand-off views.
