@@ -174,8 +174,14 @@ foreach port {read write} {
   foreach iterm [dict get $gate_clocks $port] {
     $iterm connect $net
   }
+  # The read branch takes the clock one trunk buffer ahead of the tap. From the tap itself, routed rclk led the
+  # coder's sample registers by only 16.5 to 26.0 ps at SS (run 008), and no delay buffer can make a branch earlier.
+  set feed $tap_net
+  if {$port eq "read" && [llength $trunk_outputs] > 1} {
+    set feed [lindex $trunk_outputs end-1]
+  }
   set root [odb::dbInst_create $block [[ord::get_db] findMaster $macro_clock_buffer] macro_${port}_root]
-  [$root findITerm A] connect [$block findNet $tap_net]
+  [$root findITerm A] connect [$block findNet $feed]
   [$root findITerm Y] connect $net
   place_inst -name macro_${port}_root -location [list $tap_x $tap_y]
   clock_tree_synthesis -clk_nets macro_${port}_clock \
@@ -184,16 +190,29 @@ foreach port {read write} {
   estimate_parasitics -placement
 
   set mean [mean_arrival $pins]
+  # A delay buffer that would overshoot the aim by more than the branch falls short of it is taken out again.
   set delays 0
   while {$mean < $aim - $macro_clock_tolerance && $delays < 8} {
-    incr delays
-    insert_buffer -buffer_cell $macro_delay_buffer -load_pins [get_pins macro_${port}_root/A] \
-      -location [list $tap_x $tap_y] -buffer_name macro_${port}_delay -net_name macro_${port}_delay
+    set before $mean
+    set input [[$root findITerm A] getNet]
+    set buffer [get_full_name [insert_buffer -buffer_cell $macro_delay_buffer -load_pins [get_pins macro_${port}_root/A] \
+      -location [list $tap_x $tap_y] -buffer_name macro_${port}_delay -net_name macro_${port}_delay]]
     estimate_parasitics -placement
     set mean [mean_arrival $pins]
+    if {$mean - $aim > $aim - $before} {
+      set inst [$block findInst $buffer]
+      set output [[$inst findITerm Y] getNet]
+      [$root findITerm A] connect $input
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+      estimate_parasitics -placement
+      set mean [mean_arrival $pins]
+      break
+    }
+    incr delays
   }
-  puts [format "cts: %s register file clocks aimed at %.1f ps, reached %.1f ps behind %d delay buffers" \
-    $port $aim $mean $delays]
+  puts [format "cts: %s register file clocks from %s aimed at %.1f ps, reached %.1f ps behind %d delay buffers" \
+    $port $feed $aim $mean $delays]
 }
 
 # Port budgets follow the tree

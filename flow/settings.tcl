@@ -118,7 +118,7 @@ set macro_clock_buffer BUFx12f_ASAP7_75t_SL
 set macro_delay_buffer BUFx4_ASAP7_75t_SL
 set macro_clock_tolerance 8.0
 set macro_clock_lead 30.0
-set macro_read_lead 25.0
+set macro_read_lead 35.0
 set macro_gate_count 42
 set hold_margin 5.0
 
