@@ -89,3 +89,13 @@ DRC the detailed router's violation count. Area is standard-cell area in um2
      - 2 at core_clk (router), 0 (deck)
      - 66,585 placed
      - 9,848
+   * - 008-register-file-clock-gates
+     - e013b69
+     - whole sign-off
+     - +28.6
+     - 0
+     - +5.1
+     - 0
+     - 2 at core_clk (router), 0 (deck)
+     - 66,875 placed
+     - 9,958
