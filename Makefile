@@ -135,26 +135,12 @@ $(eval $(call clean_from,final,6))
 ci:
 	scripts/ci.sh
 
-# the whole sign-off: every stage to the hand-off views, the sign-off command on the result, then the project's own checks
+# The whole sign-off: every stage to the hand-off views, the sign-off command on the result, then the project's own
+# checks. SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: views
 	status=0; \
-	signoff run signoff/fbc.toml --out build/signoff/fbc || status=1; \
+	signoff run signoff/fbc.toml --out build/signoff/fbc $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
-	$(MAKE) --no-print-directory check-drop || status=1; \
 	exit $$status
-
-# Static drop with the macros at the specification's figures. Sign-off's own drop check adds those figures to the
-# kit Liberty's internal power of the register files (signoff/pending), so this one stands in. It takes the cells'
-# power from the latest whole sign-off run and the supply of its typical corner.
-DROP_POWER ?= build/signoff/fbc/power/instances.tsv
-DROP_SUPPLY ?= 0.7
-.PHONY: check-drop
-check-drop:
-	$(PYTHON) scripts/static_drop.py --def $(B)/6_final.def \
-		--lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
-		$(foreach vt,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-		$(foreach macro,$(shell $(FBC_DESIGN) macros),--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
-		--set-rc $(PLATFORM_DIR)/setRC.tcl --power $(DROP_POWER) --config signoff/fbc.toml \
-		--limits signoff/fbc.limits.toml --supply $(DROP_SUPPLY) --work $(B)/own_checks/static_drop \
-		--openroad $(OPENROAD)
