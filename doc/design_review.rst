@@ -4,8 +4,10 @@ Design review
 The plan was reviewed before design work by reviewers who had only the
 requirements and the plan. They worked concrete cases through it and reported
 the faults they could show. A second reading of the plan and the requirements
-added S1 and S2. Every finding is below with the fix now in the specification
-and the bench run or flow step that covers it.
+added S1 and S2. The change of the register file clocks and of the outline
+after the first full pass was reviewed by reading it against the requirements
+and the built design, which gave G1 to G5. Every finding is below with the fix
+now in the specification and the bench run or flow step that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -96,8 +98,7 @@ and the bench run or flow step that covers it.
        source points across each pad, over the 3% limit.
      - The integration notes assume 16 um bump pads at 40 um pitch for each
        rail, and the grid is sized to that feed.
-     - sign-off power, and the own static drop check (make check-drop) with
-       the macros at the specification's figures (run 007)
+     - sign-off power and ir (2.20% on VDD and 1.57% on VSS, run 008)
    * - R11
      - minor
      - The read path budget assumed 60 ps of select and 50 ps of wire. An AND
@@ -126,3 +127,45 @@ and the bench run or flow step that covers it.
        same.
      - bench run pixlast: early and missing pix_last, and a core reset after
        30 beats with the driver continuing the tile
+   * - G1
+     - serious
+     - A bare ICGx1 on 25 fF macro clock pins gives about 190 ps and 370 ps of
+       slew at SS, and goes over its 46 fF maximum on a shared gate. A gate's
+       delay scales about 2.3:1 from SS to FF against 1.5:1 for the tree, so a
+       subtree aimed at SS alone moves the lead at FF by tens of ps.
+     - Each register file gate is an ICGx4 in SLVT (sized up by the repairs
+       where needed) beside its macros' pin edge, driving its pins without a
+       buffer, and the clock table is read at SS and FF.
+     - sign-off clocks and electrical; the clock table at SS and FF (runs)
+   * - G2
+     - serious
+     - The tile buffer read is the block's longest path from a macro, and run
+       007 passed only because rclk led the coder's sample registers by 18 to
+       30 ps. A gated rclk that loses that lead misses the read cycle.
+     - The read gates have a branch of their own, fed one trunk buffer ahead
+       of the tap, so that rclk keeps at least 20 ps of lead at SS.
+     - setup at SS from rclk to u_coder.sample_data on the gated tree
+       (runs/008-read-path.txt and the final run)
+   * - G3
+     - serious
+     - The clock tree stage joined all 68 macro clock pins to one ungated net
+       from the tap. After the change that would bypass the gates, clock the
+       macros on every edge again, leave the gates unloaded and break
+       equivalence.
+     - The stage takes the gates' clock inputs off core_clk and hangs them on
+       the macro subtree, leaving each macro pin on its gate.
+     - the check at the start and end of the clock tree stage (69 faults on
+       the run 007 tree), equivalence of the final netlist, sign-off power
+   * - G4
+     - minor
+     - On 0.432 um and 0.54 um core steps with 2.16 um margins, no die lies
+       within 0.2% of 1.6:1 inside 25,250 to 25,300 um2.
+     - The die is 200.88 x 125.82 um (1.597:1, 25,274.7 um2) around a
+       196.56 x 121.5 um core, the closest on the grid.
+     - the floorplan stage, the floorplan check and the design figures
+   * - G5
+     - minor
+     - The design figures held the core to 1.6:1 within 1%, which a core
+       inside a 1.6:1 die fails.
+     - The design figures judge the die's ratio.
+     - the design figures, which failed on the old outline (1.07% off)

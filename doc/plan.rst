@@ -328,9 +328,10 @@ output buffer, and the port sends zero words for the rest.
 Memories
 --------
 
-All 34 macros are fakeregfile macros with a read port and a write port, both
-clocked by core_clk. A read returns the word one clock after its address, 218
-ps after the clock edge in the typical view. A read and a write of one address
+All 34 macros are fakeregfile macros with a read port and a write port. Each
+port takes core_clk through a clock gate that is enabled for exactly the edges
+at which the port reads or writes (see Clocking). A read returns the word one
+clock after its address, 218 ps after the clock edge in the typical view. A read and a write of one address
 in one clock return X in the project's macro model, and the design never makes
 one.
 
@@ -358,7 +359,11 @@ macros of a bank at one address.
 The input writes slot ``w`` while the coder reads slot ``r`` on the other port.
 A slot is read only after it is complete, so the two never touch one
 address. The read data passes an 8:1 bank select and a component select inside
-the read cycle, before the coder's first register.
+the read cycle, before the coder's first register. That read is the longest
+path from a macro: 240 ps in the macro and 330 ps of select and OR tree at SS
+on the routed layout, with 71 ps of setup slack (run 008). A read port whose
+gate stayed shut holds its last word, and the select flags, registered with
+the read address, mask every macro that was not read.
 
 Sizes and margins
 -----------------
@@ -370,38 +375,47 @@ steps synthesize to 58,381 cells, 27,000 below the plan. No logic was added to
 close the gap, which comes from smaller candidates and from far fewer buffers
 before layout than the plan assumed.
 
-The outline is sized from the synthesized netlist at the floorplan stage:
+The outline was sized from the frozen netlist: its standard cells (8,346.6
+um2), the growth when flops become scan flops (750.7 um2) and the 34 macros
+(5,941.4 um2), 15,038.6 um2 in all, need a core of 23,870.8 um2 at 63%
+utilization. The requirement's 1.6:1 is the outline's, so it is taken on the
+die. The core height is a whole number of row pairs (0.54 um) and the width a
+whole number of 0.432 um steps (two sites, one M5 track pair), and the margins
+are 2.16 um on every side:
 
-==========================================  ==============
-item                                        area (um2)
-==========================================  ==============
-standard cells of the netlist               8,346.6
-growth when flops become scan flops         750.7
-34 macros                                   5,941.4
-sum                                         15,038.6
-core at 63% utilization                     23,870.8
-core chosen, 195.696 x 122.040 um (1.60:1)  23,882.7
-die, 200.016 x 126.360 um                   25,274.0
-==========================================  ==============
+==========================================  ==================  ==========
+item                                        size (um)           area (um2)
+==========================================  ==================  ==========
+core, 455 steps by 225 row pairs            196.560 x 121.500   23,882.0
+die, core and two 2.16 um margins           200.880 x 125.820   25,274.7
+==========================================  ==================  ==========
 
-The core height is rounded up to whole row pairs, and the width follows from
-the ratio. Routing and repair raise the utilization to about 67%.
+The die is 1.5966:1. No die on these steps between 25,250 and 25,300 um2 comes
+closer to 1.6:1 (the next, 201.744 x 125.28 um, is 1.6104:1). With the 42
+register file clock gates the netlist starts at 63.5% of the core, and routing
+and repair raise the utilization to about 67%.
 
 RTL freeze
 ----------
 
-The RTL is frozen with this outline: a die of 200.016 x 126.360 um
-(die_area_um2 = 25,274.0) around a core of 195.696 x 122.040 um. From here on
-an RTL change needs a reason from a report, a review or a failing test.
+The RTL was frozen with a die of 25,274 um2, first drawn at 200.016 x 126.360
+um around a 195.696 x 122.040 um core (1.583:1, because the ratio had been
+taken on the core) and reshaped at the same area to the outline above. From
+the freeze on, an RTL change needs a reason from a report, a review or a
+failing test. One has been made since. Run 007 counted 274 mW of the block's
+335 mW in the register files' clock pins, because the kit's Liberty charges
+1.345 pJ on each edge of rclk and wclk whether the port is enabled or not, and
+every pin took every edge. Every register file port now takes its clock
+through a gate (run 008).
 
 Floorplan
 ---------
 
 The tile buffer lies along the north edge in eight bank columns, bank 0 at the
-west, at a pitch of 24.678 um. In the top row each bank's luma macro (mirrored)
+west, at a pitch of 24.786 um. In the top row each bank's luma macro (mirrored)
 and alpha macro face each other across a channel of 6.004 um that holds their
 pins, and the two chroma macros face each other below that channel. The tile
-buffer starts 76.368 um above the core's south edge. The two output macros
+buffer's lower row starts at y = 75.792 um. The two output macros
 stand one above the other at the east edge, below the tile buffer, with their
 pins facing west toward the packer. Macros are placed R0 or MY only, so their
 M4 pins stay on horizontal tracks. M5 is blocked over the 0.1 um pin band of
@@ -421,17 +435,32 @@ core_clk runs from its pin through a trunk of three BUFx16f buffers on M6 and
 M7, with double width and spacing, to a tap at the centroid of the sinks. The
 gated trees of the trial, coder and packer and the ring_clk tree are built
 first, and the tree from the tap is built after them, so that it balances the
-delay behind the clock gates. The 68 macro clock pins are taken off before the
-tree and hung on a small tree of their own from the tap, aimed 30 ps ahead of
-their launching registers, which gives the macros' 50 ps hold margin at the
-fast corner with few hold buffers. Clock buffers are SLVT, because LVT
-buffers put the flops at about 400 ps.
+delay behind the clock gates. Clock buffers are SLVT, because LVT buffers put
+the flops at about 400 ps.
 
-The first routed layout measured a mean insertion of 238 ps at SS and 22.6 ps
-of register skew in sign-off, against 380 ps and 60 ps, and the own clock
-report gave a largest pair skew of 41.7 ps at the clock tree stage. The macro
-lead came out at 8 to 22 ps rather than 30, because the delay step is one
-buffer of about 25 ps.
+Every register file port takes core_clk through an fbc_clock_gate whose enable
+is the port's enable for the coming edge. The macros that always share an
+enable share a gate, which gives five gates a tile buffer bank (luma read,
+alpha read, chroma read, luma and alpha write, chroma write) and one read and
+one write gate for the two output macros, 42 in all. The gates are open while
+core_rst_n is asserted and while scan_en is high, like the other gates. A gate
+drives one or two 25 fF macro pins, which a bare ICGx1 would give about 190 ps
+of slew at SS, so each is an ICGx4 in SLVT (the repairs may size it up) placed
+beside its macros' pin edge, with no buffer after it.
+
+The gates form the macro subtree. Before the tree is built, the flow takes
+their clock inputs off core_clk, leaves each macro pin on its gate, and hangs
+the read gates and the write gates on two branches of their own. The write
+branch starts at the tap and is aimed 30 ps ahead of the flops that launch
+into the macros, which gives the macros' 50 ps hold at the fast corner with
+few hold buffers. The tile buffer read is the block's longest path, so rclk
+must also stay at least 20 ps ahead of the coder's sample registers at SS. From
+the tap the routed read clocks led them by only 16.5 to 26.0 ps (run 008), and
+the read branch is therefore fed one trunk buffer ahead of the tap. A gate's
+delay scales about 2.3:1 from SS to FF, against 1.5:1 for the tree, so the
+leads shrink at the fast corner, and the clock table is read at both corners.
+A check at the start and at the end of the tree stage fails the stage unless
+every macro clock pin is driven by its own gate and every gate is loaded.
 
 Power grid
 ----------
@@ -454,8 +483,10 @@ fed them through the 0.12 um M5 straps (run 006).
 
 The feed is the integration notes' array of 16 um bump pads at 40 um pitch
 for each rail, given to sign-off as source points on the M9 straps under each
-pad. With the macros at the specification's figures the static drop is 1.9%
-on VDD and 2.0% on VSS (make check-drop, run 007). Sign-off's own drop check
-adds those figures to the register files' Liberty internal power, about
-7.9 mW each at 680 ps, so it counts 309 mW in the macros rather than 35 mW
-and reads over 3% (signoff/pending).
+pad. The pads stand on a 20 um lattice centred on the die, with VDD and VSS on
+alternate points in both directions, so the north row and the east column of
+pads are VSS. With the register file clocks gated the block draws 72.4 mW on
+the workload, and the static drop is 2.20% on VDD and 1.57% on VSS (run 008).
+VDD reads worse because the register files along the north edge and the
+output macros and port registers along the east edge lie next to VSS pads
+only.
