@@ -474,6 +474,174 @@ module fbc_tb;
     end
   endtask
 
+  // ---------------------------------------------------------------------------
+  // Register file port coverage
+  // ---------------------------------------------------------------------------
+
+  // port groups, and the kinds of core reset that the first accesses are counted after
+  localparam int LUMA_READ = 0;
+  localparam int ALPHA_READ = 1;
+  localparam int CHROMA_READ = 2;
+  localparam int LA_WRITE = 3;
+  localparam int CH_WRITE = 4;
+  localparam int OUT_READ = 5;
+  localparam int OUT_WRITE = 6;
+  localparam int PORT_GROUPS = 7;
+  localparam int POWER_ON = 0;
+  localparam int LATER_RESET = 1;
+  localparam int IDLE_CLOCKS = 16;
+  localparam int UNITS = fbc_tb_ports::UNITS;
+
+  int read_after_idle[UNITS];
+  int read_with_write[UNITS];
+  int bank_handover[8];
+  int first_after_reset[2][PORT_GROUPS];
+  int last_read[UNITS];
+  bit first_pending[PORT_GROUPS];
+  int reset_kind = POWER_ON;
+  int core_resets = 0;
+  bit in_core_reset = 1'b0;
+  int last_bank = -1;
+  int last_bank_cycle = -2;
+  bit cover_required = 1'b0;
+
+  initial begin
+    for (int u = 0; u < UNITS; u++) last_read[u] = -1;
+  end
+
+  function automatic int read_group(input int unit);
+    return unit == fbc_tb_ports::OUTPUT_UNIT ? OUT_READ : unit / 8;
+  endfunction
+
+  function automatic int write_group(input int unit);
+    return unit == fbc_tb_ports::OUTPUT_UNIT ? OUT_WRITE : unit < 16 ? LA_WRITE : CH_WRITE;
+  endfunction
+
+  // Takes the port activity of the last core_clk edge. A core reset restarts the idle counts and arms the
+  // first access of every group.
+  task automatic port_cover_step();
+    logic [7:0] banks;
+    int bank;
+    bit hit[PORT_GROUPS];
+    if (core_rst_n !== 1'b1) begin
+      if (!in_core_reset) begin
+        reset_kind = core_resets == 0 ? POWER_ON : LATER_RESET;
+        core_resets++;
+        for (int g = 0; g < PORT_GROUPS; g++) first_pending[g] = 1'b1;
+        for (int u = 0; u < UNITS; u++) last_read[u] = -1;
+        last_bank = -1;
+      end
+      in_core_reset = 1'b1;
+    end else begin
+      in_core_reset = 1'b0;
+    end
+
+    for (int g = 0; g < PORT_GROUPS; g++) hit[g] = 1'b0;
+    banks = '0;
+    bank = -1;
+    for (int u = 0; u < UNITS; u++) begin
+      if (fbc_tb_ports::read_now[u]) begin
+        hit[read_group(u)] = 1'b1;
+        if (last_read[u] >= 0 && int'(core_cycle) - last_read[u] > IDLE_CLOCKS) read_after_idle[u]++;
+        if (fbc_tb_ports::write_now[u]) read_with_write[u]++;
+        last_read[u] = core_cycle;
+        if (u != fbc_tb_ports::OUTPUT_UNIT) begin
+          banks[u % 8] = 1'b1;
+          bank = u % 8;
+        end
+      end
+      if (fbc_tb_ports::write_now[u]) hit[write_group(u)] = 1'b1;
+      fbc_tb_ports::read_now[u] = 1'b0;
+      fbc_tb_ports::write_now[u] = 1'b0;
+    end
+
+    // one bank read in this clock and another in the clock before
+    if ($countones(banks) == 1) begin
+      if (last_bank >= 0 && last_bank != bank && last_bank_cycle == int'(core_cycle) - 1) bank_handover[bank]++;
+      last_bank = bank;
+      last_bank_cycle = core_cycle;
+    end
+
+    if (!in_core_reset) begin
+      for (int g = 0; g < PORT_GROUPS; g++) begin
+        if (hit[g] && first_pending[g]) begin
+          first_after_reset[reset_kind][g]++;
+          first_pending[g] = 1'b0;
+        end
+      end
+    end
+  endtask
+
+  function automatic string unit_name(input int unit);
+    if (unit == fbc_tb_ports::OUTPUT_UNIT) return "O";
+    return $sformatf("%s%0d", unit < 8 ? "L" : unit < 16 ? "A" : "C", unit % 8);
+  endfunction
+
+  function automatic string bank_counts(input int counts[UNITS], input int first);
+    string line;
+    line = "";
+    for (int b = 0; b < 8; b++) line = {line, $sformatf(" %0d", counts[first + b])};
+    return line;
+  endfunction
+
+  // Prints every bin. A bin never hit is listed, and fails the run where the run asks for full coverage.
+  task automatic report_port_cover();
+    string names[PORT_GROUPS];
+    string short_names[PORT_GROUPS];
+    string kind_names[2];
+    string misses;
+    int total_bins;
+    int hits;
+    names = '{"luma read", "alpha read", "chroma read", "luma/alpha write", "chroma write", "output read",
+              "output write"};
+    short_names = '{"LR", "AR", "CR", "LAW", "CW", "OR", "OW"};
+    kind_names = '{"power-on", "core-reset"};
+    if (fbc_tb_ports::probes != fbc_tb_ports::MACROS || fbc_tb_ports::unknown != "") begin
+      fail($sformatf("%0d register file probes of %0d, unknown macro %s", fbc_tb_ports::probes,
+                     fbc_tb_ports::MACROS, fbc_tb_ports::unknown));
+      return;
+    end
+    $display("COVER read after %0d idle clocks, luma   banks 0-7:%s", IDLE_CLOCKS, bank_counts(read_after_idle, 0));
+    $display("COVER read after %0d idle clocks, alpha  banks 0-7:%s", IDLE_CLOCKS, bank_counts(read_after_idle, 8));
+    $display("COVER read after %0d idle clocks, chroma banks 0-7:%s", IDLE_CLOCKS, bank_counts(read_after_idle, 16));
+    $display("COVER read after %0d idle clocks, output: %0d", IDLE_CLOCKS, read_after_idle[fbc_tb_ports::OUTPUT_UNIT]);
+    $display("COVER read of a bank in the clock after another bank's, banks 0-7: %0d %0d %0d %0d %0d %0d %0d %0d",
+             bank_handover[0], bank_handover[1], bank_handover[2], bank_handover[3], bank_handover[4],
+             bank_handover[5], bank_handover[6], bank_handover[7]);
+    $display("COVER read and write in one clock, luma   banks 0-7:%s", bank_counts(read_with_write, 0));
+    $display("COVER read and write in one clock, alpha  banks 0-7:%s", bank_counts(read_with_write, 8));
+    $display("COVER read and write in one clock, chroma banks 0-7:%s", bank_counts(read_with_write, 16));
+    $display("COVER read and write in one clock, output: %0d", read_with_write[fbc_tb_ports::OUTPUT_UNIT]);
+    for (int g = 0; g < PORT_GROUPS; g++)
+      $display("COVER first %s after power-on: %0d, after a later core reset: %0d of %0d", names[g],
+               first_after_reset[POWER_ON][g], first_after_reset[LATER_RESET][g], core_resets - 1);
+
+    total_bins = 0;
+    hits = 0;
+    misses = "";
+    for (int u = 0; u < UNITS; u++) begin
+      total_bins += 2;
+      hits += (read_after_idle[u] != 0) + (read_with_write[u] != 0);
+      if (read_after_idle[u] == 0) misses = {misses, " idle-read:", unit_name(u)};
+      if (read_with_write[u] == 0) misses = {misses, " read-write:", unit_name(u)};
+    end
+    for (int b = 0; b < 8; b++) begin
+      total_bins++;
+      hits += bank_handover[b] != 0;
+      if (bank_handover[b] == 0) misses = {misses, $sformatf(" handover:%0d", b)};
+    end
+    for (int k = 0; k < 2; k++) begin
+      for (int g = 0; g < PORT_GROUPS; g++) begin
+        total_bins++;
+        hits += first_after_reset[k][g] != 0;
+        if (first_after_reset[k][g] == 0) misses = {misses, " ", kind_names[k], ":", short_names[g]};
+      end
+    end
+    if (misses == "") $display("COVER %0d of %0d bins hit", hits, total_bins);
+    else $display("COVER %0d of %0d bins hit, missed:%s", hits, total_bins, misses);
+    if (cover_required && hits != total_bins) fail($sformatf("register file port cover missed%s", misses));
+  endtask
+
   always begin
     logic ready;
     logic valid;
@@ -498,6 +666,7 @@ module fbc_tb;
       output_side(valid, data, tag);
     end
     #(drive_ns);
+    port_cover_step();
     drive_pixels();
     drive_cmp_ready();
   end
@@ -1399,6 +1568,52 @@ module fbc_tb;
     check_counters(STATUS_ACTIVE);
   endtask
 
+  // --- gates -------------------------------------------------------------------
+
+  // Register file ports through their clock gates: a pair of tiles into each bank in turn, so that the coder
+  // reads the first while the second is written; a stream through every bank, with stalls on cmp_ready;
+  // then the same after a core reset and after both resets. Every port cover bin must be hit.
+  task automatic test_gates();
+    power_on(CORE_RESET_MIN + 4, RING_RESET_MIN + 2);
+    cover_required = 1'b1;
+    start(SET_WORKLOAD);
+    ready_pct = 100;
+    for (int b = 0; b < 8; b++) begin
+      gap_pct = 0;
+      queue_tiles(SET_WORKLOAD, 2 * b, 1);
+      wait_taken(tiles_in_seen + 1, 200);
+      gap_pct = 30;
+      queue_tiles(SET_WORKLOAD, 2 * b + 1, 1);
+      wait_drained(800);
+      core_edges(2 * IDLE_CLOCKS);
+    end
+    gap_pct = 0;
+    ready_pct = 60;
+    queue_tiles(SET_WORKLOAD, 16, 18);
+    wait_drained(18 * 200 + 600);
+    check_counters(STATUS_ACTIVE);
+
+    ready_pct = 100;
+    queue_tiles(SET_MIXED, 0, 6);
+    wait_taken(2, 600);
+    wait_both_transfers(200);
+    core_reset_pulse(CORE_RESET_MIN);
+    wait_drained(6 * 200 + 600);
+
+    queue_tiles(SET_WORKLOAD, 0, 4);
+    wait_taken(2, 600);
+    wait_both_transfers(200);
+    fork
+      core_reset_pulse(CORE_RESET_MIN);
+      ring_reset_pulse(RING_RESET_MIN);
+    join
+    stop_pixels(1'b1);
+    start(SET_WORKLOAD);
+    queue_tiles(SET_WORKLOAD, 4, 4);
+    wait_drained(4 * 200 + 600);
+    check_counters(STATUS_ACTIVE | STATUS_PIX_LAST_ERROR * (pix_errors_seen != 0));
+  endtask
+
   // ---------------------------------------------------------------------------
 
   initial begin
@@ -1427,11 +1642,13 @@ module fbc_tb;
       "pixlast": test_pixlast();
       "resets": test_resets(seed);
       "boundary": test_boundary();
+      "gates": test_gates();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
     core_edges(20);
     if (exp_q.size() != 0) fail($sformatf("%0d tile(s) never came out", exp_q.size()));
+    report_port_cover();
     $display("test %s done at %0t", test_name, $realtime);
     finish_run();
   end
