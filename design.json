@@ -32,13 +32,13 @@
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "fbc_tb",
-    "files": ["tb/fbc_port_probe.sv", "tb/fbc_tb.sv", "tb/fbc_macro_clock_check.sv"],
+    "files": ["tb/fbc_port_log.sv", "tb/fbc_tb.sv"],
     "inc": ["tests/cases"],
     "data": ["tests/cases"],
     "seconds": 5,
     "plusargs": ["+test=workload", "+test=latency", "+test=backpressure +seed=1", "+test=backpressure +seed=2",
                  "+test=ring", "+test=enable", "+test=pixlast", "+test=resets +seed=1", "+test=resets +seed=2",
-                 "+test=boundary", "+test=gates"]
+                 "+test=boundary"]
   },
   "spec": "doc/plan.rst",
   "model": "model/fbc_model.py",

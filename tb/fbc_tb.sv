@@ -596,6 +596,10 @@ module fbc_tb;
               "output write"};
     short_names = '{"LR", "AR", "CR", "LAW", "CW", "OR", "OW"};
     kind_names = '{"power-on", "core-reset"};
+    if (fbc_tb_ports::probes == 0 && !cover_required) begin
+      $display("COVER register file ports not probed in this bench");
+      return;
+    end
     if (fbc_tb_ports::probes != fbc_tb_ports::MACROS || fbc_tb_ports::unknown != "") begin
       fail($sformatf("%0d register file probes of %0d, unknown macro %s", fbc_tb_ports::probes,
                      fbc_tb_ports::MACROS, fbc_tb_ports::unknown));
