@@ -12,7 +12,6 @@ set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR)
 set top fbc_top
 set netlist [expr {[info exists ::env(FBC_NETLIST)] ? $::env(FBC_NETLIST) : "$build_dir/synth.v"}]
 set sdc_func [expr {[info exists ::env(FBC_SDC)] ? $::env(FBC_SDC) : "$root_dir/constraints/fbc_func.sdc"}]
-set threads 8
 
 # Libraries
 set vt_flavors {L SL R}
@@ -131,8 +130,7 @@ set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DEC
 
 # Session
 proc open_stage {previous} {
-  global tech_lef cell_lefs macro_lefs corners corner_libs build_dir netlist top threads dont_use
-  set_thread_count $threads
+  global tech_lef cell_lefs macro_lefs corners corner_libs build_dir netlist top dont_use
   define_corners {*}$corners
   foreach corner $corners {
     foreach lib $corner_libs($corner) {
