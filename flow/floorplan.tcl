@@ -162,7 +162,14 @@ for {set chain 0} {$chain < $scan_core_chains} {incr chain} {
   set east [format %.3f [expr {$control_east + ($chain + 1) * $strip_width}]]
   set_io_pin_constraint -pin_names [list scan_in\[$chain\] scan_out\[$chain\]] -region bottom:$west-$east
 }
-place_pin -pin_name core_clk -layer $clock_pin_layer -location [list [expr {$core_llx + $clock_pin_offset}] 0]
+# The clock pin is moved onto the nearest M7 track and inside the die. At the bare location its shape
+# sat off the M7 grid and across the die edge, and the router left a marker at each.
+place_pin -pin_name core_clk -layer $clock_pin_layer -location [list [expr {$core_llx + $clock_pin_offset}] 0] \
+  -force_to_die_boundary
+set clock_pin_box [lindex [[lindex [[$block findBTerm core_clk] getBPins] 0] getBoxes] 0]
+lassign [lmap side {xMin yMin xMax yMax} {expr {double([$clock_pin_box $side]) / $dbu}}] pin_x0 pin_y0 pin_x1 pin_y1
+puts [format "floorplan: core_clk pin on %s from (%.3f, %.3f) to (%.3f, %.3f)" \
+  $clock_pin_layer $pin_x0 $pin_y0 $pin_x1 $pin_y1]
 place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
 
 # Scan flops
