@@ -68,7 +68,8 @@ set trunk_nets [lmap buffer $trunk_buffers {[[[$block findInst $buffer] findITer
 set trunk_outputs [lmap buffer $trunk_buffers {[[[$block findInst $buffer] findITerm Y] getNet] getName}]
 set tap_net [lindex $trunk_outputs end]
 lappend trunk_nets {*}[lrange $trunk_outputs 0 end-1]
-# The net at the clock pin stays on default rules: a double-width wire there reaches past the die edge
+# The net at the clock pin stays on default rules. It only drops from the pin to the first buffer in the
+# row above, where the router would write the wide rule as taper.
 set pin_net [[[$block findBTerm core_clk] getNet] getName]
 set trunk_nets [lsearch -all -inline -not -exact [lsort -unique $trunk_nets] $pin_net]
 detailed_placement
