@@ -79,7 +79,8 @@ set tap_reach 30.0
 set pin_hor_layers {M4 M6}
 set pin_ver_layers {M5 M7}
 set clock_pin_layer M7
-set clock_pin_offset 2.0
+# On an M7 track. The nearest track to 2.0 um routed as clean, but its placement left the SLVT share over its limit.
+set clock_pin_offset 2.080
 set south_control_span 40.0
 
 # Power grid
