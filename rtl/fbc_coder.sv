@@ -22,6 +22,8 @@ module fbc_coder
   output logic                        rd_en,
   output logic [3:0]                  rd_slot,
   output logic [6:0]                  rd_group,
+  output logic                        rd_chroma,
+  output logic                        rd_alpha,
   output logic                        code_valid,
   output logic [CODE_W-1:0]           code_bits,
   output logic [GLEN_W-1:0]           code_len,
@@ -55,6 +57,8 @@ module fbc_coder
   side_t side_read;
 
   assign rd_en = side_read.valid;
+  assign rd_chroma = side_read.chroma;
+  assign rd_alpha = side_read.alpha;
   assign ready = !rd_en || rd_group == 7'(GROUPS - 2);
 
   always_ff @(posedge clk) begin

@@ -28,6 +28,8 @@ module fbc_tile_buffer
   input  logic                   rd_en,
   input  logic [3:0]             rd_slot,
   input  logic [6:0]             rd_group,
+  input  logic                   rd_chroma,
+  input  logic                   rd_alpha,
   output logic [8*SAMPLE_W-1:0]  rd_samples,
   output logic [1:0]             rd_class
 );
@@ -53,9 +55,11 @@ module fbc_tile_buffer
   logic [5:0] read_la_addr;
   logic [4:0] read_ch_addr;
 
-  assign read_chroma = rd_en & read_kind[3];
-  assign read_luma = rd_en & ~read_kind[3] & ~read_kind[0];
-  assign read_alpha = rd_en & ~read_kind[3] & read_kind[0];
+  // The port enables take the coder's kind flags, which it registers one clock ahead from the same group
+  // count, so that they reach the read clock gates early in the cycle. read_kind gives the addresses.
+  assign read_chroma = rd_en & rd_chroma;
+  assign read_luma = rd_en & ~rd_chroma & ~rd_alpha;
+  assign read_alpha = rd_en & rd_alpha;
   assign read_la_addr = {rd_slot[0], read_block, read_kind[2:1]};
   assign read_ch_addr = {rd_slot[0], read_block, read_kind[0]};
 

@@ -248,6 +248,8 @@ module fbc_top
   logic              rd_en;
   logic [3:0]        rd_slot;
   logic [6:0]        rd_group;
+  logic              rd_chroma;
+  logic              rd_alpha;
 
   fbc_slot_ctrl u_slot_ctrl (
     .clk(core_clk),
@@ -298,6 +300,8 @@ module fbc_top
     .rd_en(rd_en),
     .rd_slot(rd_slot),
     .rd_group(rd_group),
+    .rd_chroma(rd_chroma),
+    .rd_alpha(rd_alpha),
     .rd_samples(rd_samples),
     .rd_class()
   );
@@ -327,6 +331,8 @@ module fbc_top
     .rd_en(rd_en),
     .rd_slot(rd_slot),
     .rd_group(rd_group),
+    .rd_chroma(rd_chroma),
+    .rd_alpha(rd_alpha),
     .code_valid(code_valid),
     .code_bits(code_bits),
     .code_len(code_len),
