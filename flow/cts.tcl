@@ -165,9 +165,11 @@ foreach port {read write} {
       lappend capture_aims [expr {[mean_arrival $capture] - $macro_read_lead}]
     }
   }
+  # A read branch is aimed at the flops that capture its data alone: a few picoseconds either way decide the
+  # tile buffer read, the block's longest path, and the pair skew limit of 60 ps.
   set aim [expr {[tcl::mathop::+ {*}$launch_aims] / [llength $launch_aims]}]
   if {[llength $capture_aims] > 0} {
-    set aim [expr {min($aim, [tcl::mathop::+ {*}$capture_aims] / [llength $capture_aims])}]
+    set aim [expr {[tcl::mathop::+ {*}$capture_aims] / [llength $capture_aims]}]
   }
 
   set net [odb::dbNet_create $block macro_${port}_clock]

@@ -115,10 +115,12 @@ set clock_max_skew 50.0
 set clock_max_slew 60.0
 set macro_clock_names {rclk wclk}
 set macro_clock_buffer BUFx12f_ASAP7_75t_SL
-set macro_delay_buffer BUFx4_ASAP7_75t_SL
+# One delay step is about 15 ps at SS before a BUFx12f root (22 ps with a BUFx4), fine enough to put the read
+# clocks between their 20 ps lead over the capturing flops and the 60 ps pair limit.
+set macro_delay_buffer BUFx6f_ASAP7_75t_SL
 set macro_clock_tolerance 8.0
 set macro_clock_lead 30.0
-set macro_read_lead 35.0
+set macro_read_lead 40.0
 set macro_gate_count 42
 set hold_margin 5.0
 
