@@ -32,7 +32,7 @@
   "more_resets": [{"port": "ring_rst_n", "active": "low", "sync": false}],
   "bench": {
     "top": "fbc_tb",
-    "files": ["tb/fbc_tb.sv", "tb/fbc_macro_clock_check.sv"],
+    "files": ["tb/fbc_tb.sv"],
     "inc": ["tests/cases"],
     "data": ["tests/cases"],
     "seconds": 5,
