@@ -127,6 +127,7 @@ wire length                     477,589 um   473,274 um
 The worst pair skew at SS is between u_grouper.alpha_hold_samples[38], the
 flop with the largest insertion, and u_tile_buffer.A1 wclk, which leads it by
 52.4 ps (limit 60 ps). The mutants check passed at 86.7% and 90.0%; a new
-survivor (13) holds a luma read gate's enable at 1, which no port can see, and
-the bench gets a check of the macro clock pulses for it. The router left its
+survivor (13) holds a luma read gate's enable at 1. The macro is then clocked
+with its read enable low, holds its word and is masked by the select, so no
+port can see it (tb/README.rst). The router left its
 two markers at the core_clk pin again.
