@@ -66,7 +66,8 @@ set trunk_nets [lmap buffer $trunk_buffers {[[[$block findInst $buffer] findITer
 set trunk_outputs [lmap buffer $trunk_buffers {[[[$block findInst $buffer] findITerm Y] getNet] getName}]
 set tap_net [lindex $trunk_outputs end]
 lappend trunk_nets {*}[lrange $trunk_outputs 0 end-1]
-# The net at the clock pin stays on default rules: a double-width wire there reaches past the die edge
+# The net at the clock pin stays on default rules. It only drops from the pin to the first buffer in the
+# row above, where the router would write the wide rule as taper.
 set pin_net [[[$block findBTerm core_clk] getNet] getName]
 set trunk_nets [lsearch -all -inline -not -exact [lsort -unique $trunk_nets] $pin_net]
 detailed_placement
@@ -164,9 +165,11 @@ foreach port {read write} {
       lappend capture_aims [expr {[mean_arrival $capture] - $macro_read_lead}]
     }
   }
+  # A read branch is aimed at the flops that capture its data alone: a few picoseconds either way decide the
+  # tile buffer read, the block's longest path, and the pair skew limit of 60 ps.
   set aim [expr {[tcl::mathop::+ {*}$launch_aims] / [llength $launch_aims]}]
   if {[llength $capture_aims] > 0} {
-    set aim [expr {min($aim, [tcl::mathop::+ {*}$capture_aims] / [llength $capture_aims])}]
+    set aim [expr {[tcl::mathop::+ {*}$capture_aims] / [llength $capture_aims]}]
   }
 
   set net [odb::dbNet_create $block macro_${port}_clock]

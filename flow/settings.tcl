@@ -12,7 +12,6 @@ set platform_dir [expr {[info exists ::env(PLATFORM_DIR)] ? $::env(PLATFORM_DIR)
 set top fbc_top
 set netlist [expr {[info exists ::env(FBC_NETLIST)] ? $::env(FBC_NETLIST) : "$build_dir/synth.v"}]
 set sdc_func [expr {[info exists ::env(FBC_SDC)] ? $::env(FBC_SDC) : "$root_dir/constraints/fbc_func.sdc"}]
-set threads 8
 
 # Libraries
 set vt_flavors {L SL R}
@@ -81,7 +80,8 @@ set tap_reach 30.0
 set pin_hor_layers {M4 M6}
 set pin_ver_layers {M5 M7}
 set clock_pin_layer M7
-set clock_pin_offset 2.0
+# On an M7 track. The nearest track to 2.0 um routed as clean, but its placement left the SLVT share over its limit.
+set clock_pin_offset 2.080
 set south_control_span 40.0
 
 # Power grid
@@ -115,10 +115,12 @@ set clock_max_skew 50.0
 set clock_max_slew 60.0
 set macro_clock_names {rclk wclk}
 set macro_clock_buffer BUFx12f_ASAP7_75t_SL
-set macro_delay_buffer BUFx4_ASAP7_75t_SL
+# One delay step is about 15 ps at SS before a BUFx12f root (22 ps with a BUFx4), fine enough to put the read
+# clocks between their 20 ps lead over the capturing flops and the 60 ps pair limit.
+set macro_delay_buffer BUFx6f_ASAP7_75t_SL
 set macro_clock_tolerance 8.0
 set macro_clock_lead 30.0
-set macro_read_lead 35.0
+set macro_read_lead 40.0
 set macro_gate_count 42
 set hold_margin 5.0
 
@@ -134,8 +136,7 @@ set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DEC
 
 # Session
 proc open_stage {previous} {
-  global tech_lef cell_lefs macro_lefs corners corner_libs build_dir netlist top threads dont_use
-  set_thread_count $threads
+  global tech_lef cell_lefs macro_lefs corners corner_libs build_dir netlist top dont_use
   define_corners {*}$corners
   foreach corner $corners {
     foreach lib $corner_libs($corner) {
