@@ -1,48 +1,73 @@
 #!/usr/bin/env bash
 # The checks that run at every landing. Each step is run even when an earlier one failed, so that the log
-# shows every miss; the last line counts them.
+# shows every miss; the last line counts them. The model, case and function steps need no layout, so they run
+# beside the layout flow, and the early, layout and equivalence steps run side by side once the flow is done.
+# Each step's output is printed whole when it ends.
 cd "$(dirname "$0")/.."
 build=${FBC_BUILD:-build/fbc}
 out=build/signoff
-mkdir -p "$out"
-passed=0
-failed=0
-failures=""
+logs=$out/ci
+rm -rf "$logs"
+mkdir -p "$logs"
 
+# one step, its output in its own log and its exit status beside it
 step() {
   local name=$1
   shift
-  echo "=== $name: $*"
   local started=$SECONDS
-  if "$@"; then
+  {
+    echo "=== $name: $*"
+    "$@"
+  } > "$logs/$name.log" 2>&1
+  local status=$?
+  echo "$status $((SECONDS - started))" > "$logs/$name.status"
+  return $status
+}
+
+steps=(model cases function flow floorplan-targets early layout equivalence)
+
+# reference model, generated cases and sign-off's function checks, beside the flow
+(
+  step model python3 model/test_fbc_model.py
+  step cases sh -c 'python3 tests/cases/gen_cases.py && git diff --exit-code -- tests/cases'
+  step function signoff run signoff/fbc.toml --only lock,design,bench,coverage,mutants --out "$out/function"
+) &
+front=$!
+
+# the flow at full size through detailed routing, and the placed design's targets
+step flow make final
+step floorplan-targets make check-floorplan
+
+# the early check on the placed DEF, the routed design's constraints, macros, supplies, routes and slack against
+# signoff/pending, and the last netlist of the flow against the RTL
+step early signoff run signoff/fbc.toml --early "$build/3_place.def" --out "$out/early" &
+early=$!
+step equivalence make equiv-final &
+equivalence=$!
+step layout signoff run signoff/fbc.toml --only placement,macros,grid,routing,sdc,constrained,exceptions,slack \
+  --out "$out/layout"
+wait $early $equivalence $front
+
+passed=0
+failed=0
+failures=""
+for name in "${steps[@]}"; do
+  cat "$logs/$name.log"
+  if [ -f "$logs/$name.status" ]; then
+    read -r status seconds < "$logs/$name.status"
+  else
+    status=1
+    seconds=0
+  fi
+  if [ "$status" -eq 0 ]; then
     passed=$((passed + 1))
-    echo "=== $name: passed in $((SECONDS - started)) s"
+    echo "=== $name: passed in $seconds s"
   else
     failed=$((failed + 1))
     failures="$failures $name"
-    echo "=== $name: FAILED in $((SECONDS - started)) s"
+    echo "=== $name: FAILED in $seconds s"
   fi
-}
-
-# reference model and the generated cases
-step model python3 model/test_fbc_model.py
-step cases sh -c 'python3 tests/cases/gen_cases.py && git diff --exit-code -- tests/cases'
-
-# function: design, bench, coverage and mutants
-step function signoff run signoff/fbc.toml --only lock,design,bench,coverage,mutants --out "$out/function"
-
-# the flow at full size through detailed routing
-step flow make final
-step floorplan-targets make check-floorplan
-step early signoff run signoff/fbc.toml --early "$build/3_place.def" --out "$out/early"
-
-# the routed design: constraints, macros, supplies, routes and slack, against signoff/pending
-step layout signoff run signoff/fbc.toml --only placement,macros,grid,routing,sdc,constrained,exceptions,slack \
-  --out "$out/layout"
-
-# the last netlist of the flow against the RTL
-step equivalence make equiv-final
-
+done
 echo "failed steps:${failures:- none}"
 echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]
