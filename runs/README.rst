@@ -99,3 +99,13 @@ DRC the detailed router's violation count. Area is standard-cell area in um2
      - 2 at core_clk (router), 0 (deck)
      - 66,875 placed
      - 9,958
+   * - 009-clock-pin-markers
+     - c31b520
+     - routing, drc
+     - +18.1 (flow)
+     - 0
+     - +6.1 (flow)
+     - 0
+     - 0 (router), 0 (deck)
+     - n/a
+     - n/a
