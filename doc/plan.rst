@@ -450,17 +450,26 @@ beside its macros' pin edge, with no buffer after it.
 
 The gates form the macro subtree. Before the tree is built, the flow takes
 their clock inputs off core_clk, leaves each macro pin on its gate, and hangs
-the read gates and the write gates on two branches of their own. The write
-branch starts at the tap and is aimed 30 ps ahead of the flops that launch
-into the macros, which gives the macros' 50 ps hold at the fast corner with
-few hold buffers. The tile buffer read is the block's longest path, so rclk
-must also stay at least 20 ps ahead of the coder's sample registers at SS. From
-the tap the routed read clocks led them by only 16.5 to 26.0 ps (run 008), and
-the read branch is therefore fed one trunk buffer ahead of the tap. A gate's
-delay scales about 2.3:1 from SS to FF, against 1.5:1 for the tree, so the
-leads shrink at the fast corner, and the clock table is read at both corners.
-A check at the start and at the end of the tree stage fails the stage unless
+the read gates and the write gates on two branches of their own, each
+delayed at its root to its own aim. The write branch starts at the tap and is
+aimed 30 ps ahead of the flops that launch into the macros, which gives the
+macros' 50 ps hold at the fast corner with few hold buffers. The tile buffer
+read is the block's longest path, so rclk must stay at least 20 ps ahead of
+the coder's sample registers at SS, and no pair may differ by more than 60 ps.
+From the tap the routed read clocks led them by only 16.5 to 26.0 ps (run
+008). The read branch is therefore fed one trunk buffer ahead of the tap and
+aimed 40 ps ahead of the capturing flops' mean, and a delay step is a BUFx6f
+of about 15 ps, so that the branch lands inside that window. A gate's delay
+scales about 2.3:1 from SS to FF, against 1.5:1 for the tree, so the leads
+shrink at the fast corner, and the clock table is read at both corners. A
+check at the start and at the end of the tree stage fails the stage unless
 every macro clock pin is driven by its own gate and every gate is loaded.
+
+The tile buffer's port enables come from the coder's kind flags, which it
+registers one clock ahead from the group count, because a read gate samples
+its enable at its own clock, ahead of the macro pins. Decoded from the group
+count, the chroma read enable of bank 7 missed the gate's setup by 8.4 ps at
+global route.
 
 Power grid
 ----------
