@@ -1,16 +1,16 @@
 name,figure,value
 fbc,bench_cycles_per_tile,80
 fbc,bench_latency_cycles,25
-fbc,cell_area_um2,9847.68
-fbc,core_area_um2,23882.7
-fbc,die_area_um2,25274
+fbc,cell_area_um2,9927.84
+fbc,core_area_um2,23882
+fbc,die_area_um2,25274.7
 fbc,excepted_endpoints,648
 fbc,exceptions,10
-fbc,hold_slack_ns,0.006224
+fbc,hold_slack_ns,0.005818
 fbc,max_delays_ns,0.68
 fbc,period_ns,0.68
-fbc,power_mw,335.105
-fbc,setup_slack_ns,0.026796
-fbc,synth_cells,58189
-fbc,timed_endpoints,46140
-fbc,wire_length_um,477589
+fbc,power_mw,72.3511
+fbc,setup_slack_ns,0.021936
+fbc,synth_cells,59258
+fbc,timed_endpoints,46224
+fbc,wire_length_um,474409
