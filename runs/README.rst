@@ -109,3 +109,13 @@ DRC the detailed router's violation count. Area is standard-cell area in um2
      - 0 (router), 0 (deck)
      - n/a
      - n/a
+   * - 010-signoff-pass
+     - d36f13e
+     - whole sign-off, SIGNOFF PASS
+     - +21.9
+     - 0
+     - +5.8
+     - 0
+     - 0 (router), 0 (deck)
+     - 66,723 placed
+     - 9,928
