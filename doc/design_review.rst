@@ -98,7 +98,7 @@ now in the specification and the bench run or flow step that covers it.
        source points across each pad, over the 3% limit.
      - The integration notes assume 16 um bump pads at 40 um pitch for each
        rail, and the grid is sized to that feed.
-     - sign-off power and ir (2.20% on VDD and 1.57% on VSS, run 008)
+     - sign-off power and ir (2.43% on VDD and 1.58% on VSS, run 010)
    * - R11
      - minor
      - The read path budget assumed 60 ps of select and 50 ps of wire. An AND
@@ -144,8 +144,9 @@ now in the specification and the bench run or flow step that covers it.
        30 ps. A gated rclk that loses that lead misses the read cycle.
      - The read gates have a branch of their own, fed one trunk buffer ahead
        of the tap, so that rclk keeps at least 20 ps of lead at SS.
-     - setup at SS from rclk to u_coder.sample_data on the gated tree
-       (runs/008-read-path.txt and the final run)
+     - setup at SS from rclk to u_coder.sample_data on the gated tree, +83.7
+       ps with rclk 27.5 to 41.6 ps ahead of the sample registers (run 010,
+       runs/010-read-path.txt and the clock table)
    * - G3
      - serious
      - The clock tree stage joined all 68 macro clock pins to one ungated net

@@ -360,8 +360,8 @@ The input writes slot ``w`` while the coder reads slot ``r`` on the other port.
 A slot is read only after it is complete, so the two never touch one
 address. The read data passes an 8:1 bank select and a component select inside
 the read cycle, before the coder's first register. That read is the longest
-path from a macro: 240 ps in the macro and 330 ps of select and OR tree at SS
-on the routed layout, with 71 ps of setup slack (run 008). A read port whose
+path from a macro: 240 ps in the macro and about 330 ps of select and OR tree
+at SS on the routed layout, with 83.7 ps of setup slack (run 010). A read port whose
 gate stayed shut holds its last word, and the select flags, registered with
 the read address, mask every macro that was not read.
 
@@ -392,8 +392,8 @@ die, core and two 2.16 um margins           200.880 x 125.820   25,274.7
 
 The die is 1.5966:1. No die on these steps between 25,250 and 25,300 um2 comes
 closer to 1.6:1 (the next, 201.744 x 125.28 um, is 1.6104:1). With the 42
-register file clock gates the netlist starts at 63.5% of the core, and routing
-and repair raise the utilization to about 67%.
+register file clock gates the netlist starts at 63.6% of the core, and routing
+and repair raise the utilization to about 67% (run 010).
 
 RTL freeze
 ----------
@@ -495,7 +495,7 @@ for each rail, given to sign-off as source points on the M9 straps under each
 pad. The pads stand on a 20 um lattice centred on the die, with VDD and VSS on
 alternate points in both directions, so the north row and the east column of
 pads are VSS. With the register file clocks gated the block draws 72.4 mW on
-the workload, and the static drop is 2.20% on VDD and 1.57% on VSS (run 008).
+the workload, and the static drop is 2.43% on VDD and 1.58% on VSS (run 010).
 VDD reads worse because the register files along the north edge and the
 output macros and port registers along the east edge lie next to VSS pads
 only.
