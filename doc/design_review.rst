@@ -136,7 +136,7 @@ now in the specification and the bench run or flow step that covers it.
      - Each register file gate is an ICGx4 in SLVT (sized up by the repairs
        where needed) beside its macros' pin edge, driving its pins without a
        buffer, and the clock table is read at SS and FF.
-     - sign-off clocks and electrical; the clock table at SS and FF (runs)
+     - sign-off clocks and electrical; the clock table at SS and FF (run 010)
    * - G2
      - serious
      - The tile buffer read is the block's longest path from a macro, and run
