@@ -5,13 +5,15 @@ hamartia-fbc is delivered as one flat hard block, eight of which sit in the
 GPU, one beside each render backend. This page gives what the chip level must
 provide and what it receives with the block. Ports, registers and reset
 behaviour are in the interface specification, and the coding in the
-specification. Figures name the run that measured them.
+specification. Figures name the run that measured them. Unless another run is
+named they come from run 010, the release build of commit d36f13e, which
+sign-off passed, and from its hand-off views.
 
 Outline and pins
 ----------------
 
-The die of run 007 is 200.016 x 126.360 um, with the core 2.16 um inside it
-on every side. The pixel input abuts the render backend on the west edge, and
+The die of run 010 is 200.88 x 125.82 um, with the core 2.16 um inside it on
+every side. The pixel input abuts the render backend on the west edge, and
 the compressed output leaves on the east edge toward the L2 write port. The
 register ring, the resets, scan and both clocks are on the south edge. The
 north edge has no pin.
@@ -19,57 +21,81 @@ north edge has no pin.
 =====  =====================================  ==========  ===========  ======
 edge   ports                                  layers      span (um)    pins
 =====  =====================================  ==========  ===========  ======
-west   pix_valid, pix_data, pix_tag,          M4 96,      y 58 to 74   155
-       pix_last, pix_ready                    M6 59
-east   cmp_valid, cmp_ready, cmp_data,        M4 89,      y 18 to 70   154
-       cmp_tag                                M6 65
-south  core_clk, ring_clk, core_rst_n,        M5 25,      x 2 to 179   41
-       ring_rst_n, ring_in_*, ring_out_*,     M7 16
+west   pix_valid, pix_data, pix_tag,          M4 91,      y 59 to 73   155
+       pix_last, pix_ready                    M6 64
+east   cmp_valid, cmp_ready, cmp_data,        M4 93,      y 18 to 67   154
+       cmp_tag                                M6 61
+south  core_clk, ring_clk, core_rst_n,        M5 23,      x 2 to 180   41
+       ring_rst_n, ring_in_*, ring_out_*,     M7 18
        scan_en, scan_in, scan_out
 =====  =====================================  ==========  ===========  ======
 
-On the south edge core_clk is on M7 at x = 4.16 um, where the GPU clock spine
-drops. ring_clk, both resets, the ring ports and scan_en lie within
-x = 41.0 to 42.2 um, and each core chain's scan_in and scan_out sit in their
-own strip along the edge. The spans above are from the LEF abstract of run
-007's layout, which also gives each pin's exact shape.
+On the south edge core_clk is on M7 from x = 4.224 to 4.256 um and from the
+die edge to y = 0.070 um, where the GPU clock spine drops. It used to be
+centred on the edge at x = 4.16 um and hung 35 nm outside the die, and since
+run 009 it sits on its M7 track inside the die, 80 nm further east. ring_clk,
+both resets and the ring ports lie within x = 41.09 to 42.17 um, and scan_en
+stands alone at x = 19.3 um. Each core chain's scan_in and scan_out sit in
+their own strip along the edge, and chain 8's lie at x = 2.2 and 40.3 um. The
+spans above are from the LEF abstract of run 010, which also gives each pin's
+exact shape, the same as in the final DEF.
 
 Routing inside the block uses M1 to M7, and M8 and M9 carry only the power
 mesh. The supply pins are the M9 straps, 2 um wide at 6 um pitch for each net,
-VDD and VSS interleaved (33 VDD and 34 VSS straps), and the abstract blocks
-M1 to M9 over the whole die.
+VDD and VSS interleaved: 32 VDD straps from x = 6.16 um and 33 VSS straps from
+x = 3.16 um. The abstract blocks M1 to M9 over the whole die and no further.
 
 Clocks
 ------
 
 The block builds its own tree from the core_clk pin: a trunk of three buffers
 on M6 and M7 to a tap near the centroid of the registers, the gated trees of
-the trial, coder and packer, and a tree of its own for the register files'
-clock pins. The chip's spine delivers core_clk to the pin, and the chip
-balances the render backend and the L2 port against the block's insertion:
+the trial, coder and packer, the tap's tree to the other registers, and the
+macro subtree for the register files. The chip's spine delivers core_clk to
+the pin, and the chip balances the render backend and the L2 port against the
+block's insertion:
 
 ========  ========  ========================  ==========================
 clock     corner    insertion at the          source
                     registers
 ========  ========  ========================  ==========================
-core_clk  SS        210.8 to 253.4 ps         timing model, run 007
-core_clk  SS        243 ps mean               sign-off, run 007
-core_clk  FF        141.4 to 174.5 ps         timing model, run 007
-ring_clk  SS        50.4 to 56.7 ps           timing model, run 007
-ring_clk  FF        35.7 to 39.9 ps           timing model, run 007
+core_clk  SS        203.8 to 261.7 ps         timing model, run 010
+core_clk  SS        253.5 ps mean             sign-off, run 010
+core_clk  FF        135.2 to 179.7 ps         timing model, run 010
+core_clk  FF        171.9 ps mean             sign-off, run 010
+ring_clk  SS        75.3 to 82.2 ps           timing model, run 010
+ring_clk  FF        53.1 to 57.9 ps           timing model, run 010
 ========  ========  ========================  ==========================
 
-The timing models carry these as clock tree paths, at zero slew at the pin.
-The block's limit is 380 ps of insertion and 60 ps of skew, and the views
-treat the clock ports as having no driving cell, so the spine's own slew at
-the pin applies.
+The timing models carry these as clock tree paths, at zero slew at the pin
+and without a driving cell. Sign-off reads the block's own constraints, which
+drive every input from a BUFx4_ASAP7_75t_R, the clock ports included, so its
+means contain that cell. The block's limit is 380 ps of insertion and 60 ps of
+skew, and the views treat the clock ports as having no driving cell, so the
+spine's own slew at the pin applies.
+
+Every register file port takes core_clk through a clock gate that opens only
+for the edges at which the port reads or writes. The macros that share an
+enable share a gate, which gives 42 gates (25 read, 17 write), and each gate
+stands beside its macros' pin edge and drives its one or two macro clock pins
+without a buffer. The gates form the macro subtree. The read gates hang on a
+read branch that is fed one trunk buffer ahead of the tap and aimed 40 ps
+ahead of the registers that capture the read data, since the tile buffer read
+is the block's longest path. The write gates hang on a write branch from the
+tap, aimed 30 ps ahead of the registers that launch into the macros. Each
+branch may take delay buffers at its root to reach its aim, and in run 010
+the read branch took one and the write branch none. The gates are held open
+while core_rst_n is asserted and while scan_en is high.
 
 The clock tree is handed off as the layout scripts that build it, so the chip
-level can rebuild or adjust it with the same steps: flow/cts.tcl (the trunk,
-the tap's trees and the register files' tree with its delay buffers and clock
-gates), flow/clock.tcl (arrivals and the tree's figures) and the clock tree
-section of flow/settings.tcl (buffers, layers, skew and slew targets, and the
-register files' lead over their launching registers).
+level can rebuild or adjust it with the same steps: flow/place.tcl (each
+register file gate put beside its macros' pins), flow/cts.tcl (the trunk, the
+tap's trees, and the macro subtree with the gates taken off core_clk, their
+read and write branches and the branches' delay buffers), flow/clock.tcl
+(arrivals, the check that every register file clock pin is on its own gate,
+and the tree's figures) and the clock tree section of flow/settings.tcl
+(buffers, layers, skew and slew targets, the delay buffer, the leads of 30 and
+40 ps and the count of 42 gates).
 
 Resets
 ------
@@ -99,12 +125,14 @@ func     scan chain 8                 scan_in[8], scan_out[8]     1.5 ns
 shift    every port                   all                         3 ns
 =======  ===========================  ==========================  ============
 
-core_clk runs at 680 ps and ring_clk at 5 ns in functional mode, and both at
-10 ns in scan shift. The budgets are the largest delays outside the block,
-and hold is checked with 0 ps outside. Inputs are taken as driven by BUFx4_ASAP7_75t_R and outputs
-load 5 fF. The crossings between the clocks and the resets' release are bounded
-to one core_clk period inside the block. The spread of the port registers'
-clock arrival was 10.3 ps in sign-off (run 007).
+core_clk runs at 680 ps and ring_clk at 5 ns in functional mode, and both at 10
+ns in scan shift. The budgets are the largest delays outside the block, and
+hold is checked with 0 ps outside. Inputs are taken as driven by
+BUFx4_ASAP7_75t_R and outputs load 5 fF. The crossings between the clocks and
+the resets' release are bounded to one core_clk period inside the block. In
+sign-off every core_clk port register saw the clock within 13.8 ps of the mean
+at SS and 15.9 ps at FF, against a window of 34 ps, and the ring_clk port
+registers within 0.7 ps (run 010).
 
 Power feed and drop
 -------------------
@@ -182,12 +210,13 @@ final database.
      - build/fbc/scan_chains.txt
      - the placement stage, which stitches the chains
    * - clock tree
-     - flow/cts.tcl, flow/clock.tcl, flow/settings.tcl
+     - flow/place.tcl, flow/cts.tcl, flow/clock.tcl, flow/settings.tcl
      - the scripts themselves (see Clocks_)
 
 The Liberty's clock-to-output was within 0.5 ps of the routed block's at both
-corners, with derates removed, for all 172 outputs (views spot-check on run
-007's layout).
+corners, with derates removed, for all 172 outputs, the LEF's pins equal the
+final DEF's, and the GDS holds the DEF's cells master for master (views
+spot-check, run 010).
 
 Hand-back clock table
 ---------------------
@@ -201,11 +230,19 @@ the pin with the arrival at its output. build/fbc/reports/clock_pairs_slow.txt
 and clock_pairs_fast.txt list every pair. The per-pin tables of a recorded
 layout are kept in runs/.
 
-On run 007's layout the register file clock pins saw the clock 227.2 to
-240.2 ps after the pin at SS and 150.1 to 161.4 ps at FF, and the worst pair
-skew was 30.3 ps at SS and 20.5 ps at FF. The check fails when the number of
-clock gates at the register file clock pins differs from CLOCK_MACRO_GATES
-(42 by default), or, with a count above 0, when a pin has none in its path.
+On run 010's layout the register file clock pins saw the clock 220.3 to 236.5
+ps after the pin at SS and 144.5 to 157.3 ps at FF, each behind one of the 42
+gates (runs/010-clock-table-slow.txt and runs/010-clock-table-fast.txt). Over
+all 6,178 pairs of run 010's pair lists, a register file clock pin led the
+registers that launch into it by 20.2 to 47.9 ps at SS and 8.5 to 35.0 ps at
+FF. A read clock led the registers that capture its data by 18.5 to 49.1 ps at
+SS and 9.7 to 39.2 ps at FF, and the coder's sample registers, at the end of
+the block's longest path, by 27.5 to 49.1 ps at SS and 22.1 to 39.2 ps at FF.
+The worst pair at both corners is u_tile_buffer.C1b's rclk against
+u_coder.sample_data[2][4], 49.1 ps at SS and 39.2 ps at FF, against the limit
+of 60 ps. The check fails when the number of clock gates at the register file
+clock pins differs from CLOCK_MACRO_GATES (42 by default), or, with a count
+above 0, when a pin has none in its path.
 
 Scan
 ----
@@ -224,16 +261,14 @@ Known limits
   Sign-off's own drop check adds those estimates to the Liberty's internal
   power and reads 8.4% on VDD and 5.3% on VSS (run 007), so the project's own
   check stands in for it.
-- Sign-off's DRC reads a sample of the die's windows, 55 of 273 in run 007,
+- Sign-off's DRC reads a sample of the die's windows, 55 of 273 in run 010,
   so no run has read every window.
 - The timing models carry no on-chip derate, so the chip applies its own to
   the block's arcs. They leave out exceptions given with -through or -to, so
   the arc from ring_rst_n to ring_out_frame, which the block leaves untimed,
   is timed in them.
 - The final netlist with the views' SPEF and constraints, timed in OpenSTA,
-  reads +1.1 ps of hold at FF where sign-off read +6.2 ps (views spot-check
-  on run 007's layout). The chip level should leave that margin in flat
-  timing.
+  reads +18.7 ps of setup at SS where sign-off read +21.9 ps, and +6.7 ps of
+  hold at FF against sign-off's +5.8 ps (views spot-check, run 010). The chip
+  level should expect setup about 3 ps tighter in flat timing than sign-off's.
 - Both SPEF files come from the one set of ASAP7 extraction rules.
-- In run 007's layout the core_clk pin reaches 35 nm below the south edge, and
-  the abstract's obstructions with it (views spot-check).
