@@ -143,13 +143,29 @@ on the M9 straps under each pad. The block's M8 and M9 mesh is drawn to meet
 those pads, and a coarser bump pitch must be discussed before placement at the
 chip level.
 
-With that feed the static drop is 1.93% of the 0.7 V supply on VDD and 2.01%
-on VSS (make check-drop, run 007), against a limit of 3% on each rail. The
-block thus uses 64% of the limit on VDD and 67% on VSS, and 1.07% and 0.99% of
-the supply (7.5 mV and 6.9 mV) remain for the drop ahead of the bumps. The
-check counts 61.6 mW: 26.4 mW in the cells, from sign-off's power run on the
-workload at the typical corner, and 35.2 mW in the register files at the
-specification's figures:
+With that feed sign-off's static drop is 2.43% of the 0.7 V supply on VDD
+(17.0 mV) and 1.58% on VSS (11.1 mV), against a limit of 3% on each rail (run
+010). The block thus uses 81% of the limit on VDD and 53% on VSS, and 0.57%
+and 1.42% of the supply (4.0 mV and 9.9 mV) remain for the drop ahead of the
+bumps. Both worst points are clock buffers, for VDD near the east edge at
+(192.2, 14.3) um and for VSS near the west edge at (7.2, 71.8) um.
+
+The drop rests on sign-off's power run on the workload in functional mode at
+the typical corner, 72.4 mW in all (run 010):
+
+==========================  ========
+part                        power
+==========================  ========
+register files              47.2 mW
+registers                   13.7 mW
+clock network               5.9 mW
+logic                       5.6 mW
+==========================  ========
+
+The register files' share has two parts. Their Liberty gives 12.0 mW for the
+clock edges that their gates let through and for leakage (the sum over
+sign-off's power of each instance), and the sign-off limits add the macro
+power that the specification assumes (power.macro_mw), 35.2 mW:
 
 ==================  =========  ========  =======
 register file       instances  each      all
@@ -257,10 +273,8 @@ Known limits
 
 - The register files have a typical Liberty view only. Their delays are
   derated by 10% each way at every corner in place of 5%, and their power,
-  and so the block's power and drop, rest on the specification's estimates.
-  Sign-off's own drop check adds those estimates to the Liberty's internal
-  power and reads 8.4% on VDD and 5.3% on VSS (run 007), so the project's own
-  check stands in for it.
+  and so the block's power and drop, rest on that view and on the macro power
+  assumed from the specification (35.2 mW of the 72.4 mW).
 - Sign-off's DRC reads a sample of the die's windows, 55 of 273 in run 010,
   so no run has read every window.
 - The timing models carry no on-chip derate, so the chip applies its own to
