@@ -353,15 +353,23 @@ one resource in the same clock or the same short window.
        leaves the node. A reset that it sees later leaves the answer as it
        is, a snapshot taken before the reset.
    * - tile buffer read and write of one bank in one clock
-     - The input writes the slot it fills while the coder reads a slot that
-       is complete, on the two ports of the register files. The slots always
-       differ, so the addresses do, and both take effect. A read and a write
-       of one address would return X in the macro model, and assertions in
-       the tile buffer check that the design never makes one.
+     - The input writes the slot it fills while the coder reads a slot that is
+       complete. Each port of a register file takes the clock through its own
+       gate, which opens only in a clock where that port is used. A write
+       clocks the bank's luma and alpha macros together, or its two chroma
+       macros, through one write gate, and a read clocks only the macros of the
+       kind being read, through their read gate. The two slots always differ,
+       so the addresses do, and the write and the read both take effect in that
+       clock. The bank's other macros get no edge on their idle read ports and
+       keep their last read word, which the select flags mask. A read and a
+       write of one address would return X in the macro model, and assertions
+       in the tile buffer check that the design never makes one.
    * - output buffer read and write of one word
      - A word is read from the output register files only once it has been
        written. If the port wants the word that the packer writes in the same
-       clock, it takes it from the write data directly.
+       clock, it takes it from the write data directly, and the output
+       macros' read gate stays shut in that clock. The zero words after the
+       end of a tile's code are sent without a read.
    * - output buffer full with a tile waiting
      - The coder does not start the tile, which stays in its slot. When beat
        31 of the oldest buffered tile enters the port register its entry is
@@ -389,7 +397,9 @@ nine chains: chains 0 to 7 on core_clk, of about equal length, and chain 8 on
 ring_clk. scan_in[i] and scan_out[i] are the ends of chain i. In scan shift
 (scan_en high, both clocks at 10 ns) the chains shift by one on each rising
 edge. The scan registers have only an inverted output, so every register
-inverts the value that it passes on. scan_en also holds every clock gate open.
-In functional mode scan_en must be low, and scan_in is ignored. The chain order
-is written by the layout flow into build/fbc/scan_chains.txt, and comes with
-the hand-off views.
+inverts the value that it passes on. scan_en also holds every clock gate open,
+those of the register files included, so the register files take every shift
+edge with whatever enables the chains give, and their contents are arbitrary
+after shift. In functional mode scan_en must be low, and scan_in is ignored.
+The chain order is written by the layout flow into build/fbc/scan_chains.txt,
+and comes with the hand-off views.
