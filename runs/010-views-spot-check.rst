@@ -4,8 +4,8 @@
 The hand-off views of run 010 were built by ``make views`` inside ``make
 signoff`` on a clean clone of commit d36f13e, from the same final database that
 sign-off passed. The GDS merge and the four view sessions took about half a
-minute after the final stage. We copied the views to a scratch folder and read
-each of them once in the open tools (OpenROAD, OpenSTA 3.1.0 and KLayout's
+minute after the final stage. The views were copied to a scratch folder, and
+each was read once in the open tools (OpenROAD, OpenSTA 3.1.0 and KLayout's
 Python module), at most four threads a session, with scratch scripts that were
 not kept. Nothing was built or changed in the release build.
 
