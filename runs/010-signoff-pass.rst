@@ -78,5 +78,22 @@ u_coder.sample_data, with extracted parasitics at SS, has 83.7 ps of slack.
 The hand-back clock tables at SS and FF are runs/010-clock-table-slow.txt and
 runs/010-clock-table-fast.txt.
 
+Release run
+-----------
+
+Sign-off's release run (``signoff run signoff/fbc.toml --release``) ran once on
+the same checkout after make signoff, with its own output folder
+(runs/010-release.txt)::
+
+    mutants PASS 2 of 2 items passed
+            note: survivor 12 (all): ... u_luma_read.enable stuck at 1 ...
+    record  PASS 17 of 17 items passed
+    SIGNOFF PASS fbc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+A release counts the design's own bench alone, so mutant 12, which only the
+white-box bench's clock check catches, survives there: 28 of 30 (93.3%) and
+18 of 20 (90%) against bars of 85% and 70%. record compared the run's figures
+with runs/signoff.csv and passed. No miss, so signoff/pending stays empty.
+
 Not checked here: drc reads 55 of the die's 273 windows a run, and power,
 drop and the register files' timing rest on their typical-only view.
