@@ -6,7 +6,7 @@ GPU, one beside each render backend. This page gives what the chip level must
 provide and what it receives with the block. Ports, registers and reset
 behaviour are in the interface specification, and the coding in the
 specification. Figures name the run that measured them. Unless another run is
-named they come from run 010, the release build of commit d36f13e, which
+named they come from run 010, the build of commit d36f13e (release 1.0) that
 sign-off passed, and from its hand-off views.
 
 Outline and pins
