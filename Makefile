@@ -136,11 +136,13 @@ ci:
 	scripts/ci.sh
 
 # The whole sign-off: every stage to the hand-off views, the sign-off command on the result, then the project's own
-# checks. SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
+# checks and the proof of the final netlist against the RTL. SIGNOFF_FLAGS=--record writes the figures to
+# runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: views
 	status=0; \
 	signoff run signoff/fbc.toml --out build/signoff/fbc $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
+	$(MAKE) --no-print-directory equiv-final || status=1; \
 	exit $$status
