@@ -605,6 +605,7 @@ module fbc_tb;
                      fbc_tb_ports::MACROS, fbc_tb_ports::unknown));
       return;
     end
+    $display("COVER %0d register file probes", fbc_tb_ports::probes);
     $display("COVER read after %0d idle clocks, luma   banks 0-7:%s", IDLE_CLOCKS, bank_counts(read_after_idle, 0));
     $display("COVER read after %0d idle clocks, alpha  banks 0-7:%s", IDLE_CLOCKS, bank_counts(read_after_idle, 8));
     $display("COVER read after %0d idle clocks, chroma banks 0-7:%s", IDLE_CLOCKS, bank_counts(read_after_idle, 16));
