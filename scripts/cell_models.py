@@ -82,9 +82,11 @@ def flavor_wrappers(used, cells, defined=()):
     return "\n".join(lines) + "\n"
 
 
-def write_file_list(path, cell_files, sources):
+def write_file_list(path, cell_files, sources, include_dirs=()):
     """A command file: the kit's files as libraries, so a project model of the same name stands in for a kit cell."""
     with open(path, "w") as stream:
+        for folder in include_dirs:
+            stream.write(f"+incdir+{os.path.abspath(folder)}\n")
         for cell_file in cell_files:
             stream.write(f"-v {os.path.abspath(cell_file)}\n")
         for source in sources:
