@@ -4,6 +4,7 @@
 #   make own-checks                      all four on the latest stage that exists
 #   make own-checks CHECK_STAGE=4_cts    on a given stage
 #   make check-scan-shift | check-xprop | check-clocks | check-figures
+#   make check-whitebox-netlist CHECK_NETLIST=PATH   the white-box bench on a netlist, 6_final.v by default
 
 CHECK_THREADS ?= 4
 CHECK_DIR := $(FBC_BUILD)/own_checks
@@ -27,7 +28,7 @@ CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) CHECK
 # them, and, with a count above 0, when a register file clock pin has none in its path.
 CLOCK_MACRO_GATES ?= 42
 
-.PHONY: own-checks check-stage check-scan-shift check-xprop check-clocks check-figures
+.PHONY: own-checks check-stage check-scan-shift check-xprop check-clocks check-figures check-whitebox-netlist
 own-checks:
 	@status=0; \
 	for check in check-scan-shift check-xprop check-clocks check-figures; do \
@@ -72,3 +73,11 @@ check-figures: check-stage
 	$(PYTHON) scripts/design_figures.py --def $(FBC_BUILD)/$(CHECK_STAGE).def \
 		--lef "$(CHECK_LEF)/asap7sc7p5t_28_*_1x_220121a.lef" \
 		$(foreach macro,$(shell $(FBC_DESIGN) macros),--lef $(CHECK_LEF)/$(macro).lef)
+
+# every run of sign-off's extra bench, on a netlist named by path, with scan_en held at 0 by the bench
+CHECK_NETLIST ?= $(FBC_BUILD)/6_final.v
+
+check-whitebox-netlist:
+	$(PYTHON) scripts/whitebox_netlist_test --netlist $(CHECK_NETLIST) --config signoff/fbc.toml --design design.json \
+		--cells $(CHECK_CELLS) $(CHECK_MODELS) --work $(CHECK_DIR)/whitebox_$(basename $(notdir $(CHECK_NETLIST))) \
+		--simulator "$(CHECK_SIM_NETLIST)"
