@@ -41,21 +41,21 @@ All eleven runs passed, and all 34 probes reported in each of them::
     netlist /var/cache/fbc-release/fbc/6_final.v: 66757 instances, 34 register files, 34 of them named NAME.u_macro
     white-box bench: pass, 11 runs on /var/cache/fbc-release/fbc/6_final.v
 
-=========================  ======  =======  ============  ======  ========
-run                        result  seconds  simulated     probes  bins hit
-=========================  ======  =======  ============  ======  ========
-+test=gates                pass    2.4      6,923 ns      34      72 of 72
-+test=workload             pass    1.8      4,068 ns      34      45 of 72
-+test=latency              pass    1.8      4,988 ns      34      27 of 72
-+test=backpressure +seed=1 pass    1.9      4,708 ns      34      61 of 72
-+test=backpressure +seed=2 pass    2.1      5,833 ns      34      56 of 72
-+test=ring                 pass    1.5      13,393 ns     34      10 of 72
-+test=enable               pass    1.6      6,173 ns      34      34 of 72
-+test=pixlast              pass    2.0      3,348 ns      34      23 of 72
-+test=resets +seed=1       pass    2.1      11,783 ns     34      33 of 72
-+test=resets +seed=2       pass    2.4      11,843 ns     34      35 of 72
-+test=boundary             pass    4.3      88,608 ns     34      30 of 72
-=========================  ======  =======  ============  ======  ========
+==========================  ======  =======  =========  ======  ========
+run                         result  seconds  simulated  probes  bins hit
+==========================  ======  =======  =========  ======  ========
++test=gates                 pass    2.4      6,923 ns   34      72 of 72
++test=workload              pass    1.8      4,068 ns   34      45 of 72
++test=latency               pass    1.8      4,988 ns   34      27 of 72
++test=backpressure +seed=1  pass    1.9      4,708 ns   34      61 of 72
++test=backpressure +seed=2  pass    2.1      5,833 ns   34      56 of 72
++test=ring                  pass    1.5      13,393 ns  34      10 of 72
++test=enable                pass    1.6      6,173 ns   34      34 of 72
++test=pixlast               pass    2.0      3,348 ns   34      23 of 72
++test=resets +seed=1        pass    2.1      11,783 ns  34      33 of 72
++test=resets +seed=2        pass    2.4      11,843 ns  34      35 of 72
++test=boundary              pass    4.3      88,608 ns  34      30 of 72
+==========================  ======  =======  =========  ======  ========
 
 The whole target took 27 s. The wall times depend on the machine's load, and
 a first trial of the same runs by hand, with other work on the machine, took
