@@ -234,6 +234,16 @@ corners, with derates removed, for all 172 outputs, the LEF's pins equal the
 final DEF's, and the GDS holds the DEF's cells master for master (views
 spot-check, run 010).
 
+Neither Liberty view gives a minimum load for any pin, so the chip needs to put
+no particular load on the block's outputs. Timed inside the block with the
+kit's FF Liberty, 86 gate outputs lie below a min_capacitance by up to 5.4 fF,
+but none of them drives a port. They are RVT AND2, OR2, XOR2, XNOR2 and AND5
+gates, each driving one or two inputs close by. Of the kit's libraries only the
+RVT SIMPLE library at FF gives min_capacitance, on 56 output pins, while the
+same cells at SS and TT and the LVT and SLVT cells at every corner give none.
+Sign-off's electrical check judges slew and maximum capacitance, and the FF
+minimum is left unjudged (run 011).
+
 Hand-back clock table
 ---------------------
 
