@@ -52,6 +52,7 @@ module fbc_tb;
   localparam int CORE_RESET_MIN = 16;
   localparam int RING_RESET_MIN = 8;
   localparam int LATENCY_LIMIT = 26;
+  localparam int LATENCY_PLANNED = 25;
   localparam real CYCLES_PER_TILE_LIMIT = 80.0;
   localparam real RING_HALF_NS = 2.5;
   localparam real RING_DRIVE_NS = 1.0;
@@ -1101,10 +1102,16 @@ module fbc_tb;
         latency = latency_q.size() ? latency_q[0] : 9999;
         label = t == 0 ? "cleared tile" : "flat top-left block";
         $display("latency %s, Rice k = %0d: %0d clocks", label, set - SET_RICE0, latency);
+        if (latency > worst) worst = latency;
         if (latency > LATENCY_LIMIT)
           fail($sformatf("latency %0d clocks on the %s at k = %0d, over %0d", latency, label, set - SET_RICE0,
                          LATENCY_LIMIT));
-        if (latency > worst) worst = latency;
+
+        // A coder that starts a clock after the trial's early signal still meets the limit, so these tiles
+        // must take exactly the planned count.
+        if (latency != LATENCY_PLANNED)
+          fail($sformatf("latency %0d clocks on the %s at k = %0d, planned %0d", latency, label, set - SET_RICE0,
+                         LATENCY_PLANNED));
       end
       queue_tiles(set, 2, set_tiles(set) - 2);
       wait_drained(set_tiles(set) * 120 + 400);
