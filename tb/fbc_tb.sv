@@ -1401,6 +1401,53 @@ module fbc_tb;
 
   // --- resets ------------------------------------------------------------------
 
+  // Reads IN_STALLS while a tile waits at a disabled input, with a core reset
+  // asserted in successive ring clocks after the block samples B2. The answer
+  // is either 0x02 with zero data, or ok with the snapshot taken before the
+  // reset. Once the ring side sees the reset, the node's read data drops to
+  // zero, and that must not reach B3 to B5 of an answer already given as ok,
+  // so IN_STALLS is let run past 255 first.
+  task automatic check_late_reset_reads();
+    logic [31:0] answer;
+    logic [7:0] status;
+    int low;
+    int high;
+    int answered;
+    int refused;
+    answered = 0;
+    refused = 0;
+    for (int p = 0; p < 6; p++) begin
+      core_edges(400);
+      if (in_stalls_seen < 256) fail("bench: IN_STALLS not counting past 255 before the read");
+      fork
+        ring_access(8'h00, 1'b0, REG_IN_STALLS, 32'h0, answer, status);
+        begin
+          wait (tx_busy);
+          wait_ring_cycle(tx_sample + 1);
+          low = in_stalls_seen - 1;
+          wait_ring_cycle(tx_sample + 2 + p);
+          #(RING_DRIVE_NS);
+          high = in_stalls_seen;
+          core_reset_pulse(CORE_RESET_MIN);
+        end
+      join
+      if (status === ST_CORE_RESET) begin
+        refused++;
+        if (answer !== 32'h0)
+          fail($sformatf("core reset %0d ring clocks after B2: status 02 with data %h", p, answer));
+      end else if (status === ST_OK) begin
+        answered++;
+        if (int'(answer) < low || int'(answer) > high)
+          fail($sformatf("core reset %0d ring clocks after B2: IN_STALLS read %0d, the snapshot lies in %0d to %0d",
+                         p, answer, low, high));
+      end else begin
+        fail($sformatf("core reset %0d ring clocks after B2: status %02h", p, status));
+      end
+    end
+    if (answered == 0 || refused == 0)
+      fail($sformatf("late core resets gave %0d ok and %0d core reset answers, expected both", answered, refused));
+  endtask
+
   task automatic test_resets(input int seed);
     logic [31:0] data;
     logic [31:0] answer;
@@ -1511,6 +1558,9 @@ module fbc_tb;
     join
     core_edges(300);
     if (tiles_in_seen != 0 || exp_q.size() != 0) fail("tiles taken while disabled after both resets");
+
+    // core resets that the ring side sees around the capture of B2
+    check_late_reset_reads();
     stop_pixels(1'b1);
     check_counters(STATUS_IDLE);
     reg_check(REG_CONTROL, 32'h0, "CONTROL after both resets");
