@@ -59,6 +59,8 @@ module fbc_tb;
   localparam int NODE_DELAY = 5;
   localparam real WATCHDOG_NS = 120_000.0;
   localparam real BOUNDARY_WATCHDOG_NS = 250_000.0;
+  localparam real LOCKED_WATCHDOG_NS = 3_000_000.0;
+  localparam int LOCKED_FLOOD = 65_536;
   localparam int MAX_ERRORS = 10;
 
   // ports
@@ -128,22 +130,33 @@ module fbc_tb;
 
   initial begin
     string test;
-    if ($value$plusargs("test=%s", test) && test == "boundary") #(BOUNDARY_WATCHDOG_NS);
+    void'($value$plusargs("test=%s", test));
+    if (test == "boundary") #(BOUNDARY_WATCHDOG_NS);
+    else if (test == "locked") #(LOCKED_WATCHDOG_NS);
     else #(WATCHDOG_NS);
     fail("watchdog expired");
     finish_run();
   end
 
-  // clocks
+  // clocks; core_clk stops low while core_clk_run is clear
   real period_ns = 0.68;
   real drive_ns = 0.17;
+  bit core_clk_run = 1'b1;
 
   initial begin
     if ($value$plusargs("period_ns=%f", period_ns)) begin
       if (period_ns <= 0.0) period_ns = 0.68;
     end
     drive_ns = period_ns / 4.0;
-    forever #(period_ns / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (core_clk_run) begin
+        core_clk = ~core_clk;
+      end else begin
+        core_clk = 1'b0;
+        wait (core_clk_run);
+      end
+    end
   end
 
   // ring_clk starts at an unrelated phase
@@ -1629,6 +1642,53 @@ module fbc_tb;
     check_counters(STATUS_ACTIVE);
   endtask
 
+  // --- locked ------------------------------------------------------------------
+
+  // LOCKED_WRITES through bit 16: 65,536 step writes while enabled, sent back
+  // to back with core_clk stopped, since only the ring side takes part. Every
+  // answer must come back locked and unchanged.
+  task automatic test_locked();
+    logic [127:0] sent;
+    logic [127:0] expected;
+    packet_t packet;
+    int sample;
+    int sample_q[$];
+
+    power_on(CORE_RESET_MIN + 4, RING_RESET_MIN + 2);
+    start(SET_MIXED);
+    reg_write(REG_STEP, 32'h0000_0011, ST_LOCKED);
+    reg_check(REG_LOCKED, 32'h1, "LOCKED");
+
+    // the answers are kept by the ring monitor and checked after the flood
+    core_edges(4);
+    core_clk_run = 1'b0;
+    rx_q.delete();
+    for (int n = 0; n < LOCKED_FLOOD; n++) begin
+      sent = make_packet(8'h00, 1'b1, 7'(REG_STEP + n % NUM_PROG), 32'(n));
+      ring_send(sent, 7, sample);
+      sample_q.push_back(sample);
+    end
+    ring_edges(NODE_DELAY + 8);
+    core_clk_run = 1'b1;
+    core_edges(8);
+
+    if (rx_q.size() != LOCKED_FLOOD)
+      fail($sformatf("%0d answers to %0d locked writes", rx_q.size(), LOCKED_FLOOD));
+    for (int n = 0; n < LOCKED_FLOOD && rx_q.size() != 0; n++) begin
+      packet = rx_q.pop_front();
+      expected = make_packet(8'hff, 1'b1, 7'(REG_STEP + n % NUM_PROG), 32'(n));
+      expected[55:48] = ST_LOCKED;
+      if (packet.len != 7 || packet.start != sample_q[n] + NODE_DELAY || packet.bytes[55:0] !== expected[55:0])
+        fail($sformatf("locked write %0d answered as %h, %0d bytes, %0d ring clocks after it was sent", n,
+                       packet.bytes[55:0], packet.len, packet.start - sample_q[n]));
+    end
+
+    reg_check(REG_LOCKED, 32'(LOCKED_FLOOD + 1), "LOCKED after the flood");
+    for (int i = 0; i < NUM_PROG; i++)
+      reg_check(7'(REG_STEP + i), cfg_mem[SET_MIXED * NUM_PROG + i] & STEP_MASK, $sformatf("STEP[%0d]", i));
+    check_counters(STATUS_ACTIVE);
+  endtask
+
   // --- gates -------------------------------------------------------------------
 
   // Register file ports through their clock gates: a pair of tiles into each bank in turn, so that the coder
@@ -1703,6 +1763,7 @@ module fbc_tb;
       "pixlast": test_pixlast();
       "resets": test_resets(seed);
       "boundary": test_boundary();
+      "locked": test_locked();
       "gates": test_gates();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
