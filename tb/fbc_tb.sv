@@ -1571,9 +1571,6 @@ module fbc_tb;
     join
     core_edges(300);
     if (tiles_in_seen != 0 || exp_q.size() != 0) fail("tiles taken while disabled after both resets");
-
-    // core resets that the ring side sees around the capture of B2
-    check_late_reset_reads();
     stop_pixels(1'b1);
     check_counters(STATUS_IDLE);
     reg_check(REG_CONTROL, 32'h0, "CONTROL after both resets");
@@ -1588,6 +1585,15 @@ module fbc_tb;
     end
     wait_drained(MIXED_TILES * 150 + 600);
     check_counters(STATUS_ACTIVE | STATUS_PIX_LAST_ERROR * (pix_errors_seen != 0));
+
+    // Core resets that the ring side sees around the capture of B2, last, so that the random timing of
+    // the steps above stays as it was.
+    set_enable(1'b0);
+    wait_status(STATUS_ACTIVE | STATUS_IDLE, STATUS_IDLE, 4);
+    queue_tiles(SET_MIXED, 0, 1);
+    check_late_reset_reads();
+    stop_pixels(1'b1);
+    check_counters(STATUS_IDLE);
   endtask
 
   // --- boundary ----------------------------------------------------------------
