@@ -52,12 +52,15 @@ module fbc_tb;
   localparam int CORE_RESET_MIN = 16;
   localparam int RING_RESET_MIN = 8;
   localparam int LATENCY_LIMIT = 26;
+  localparam int LATENCY_PLANNED = 25;
   localparam real CYCLES_PER_TILE_LIMIT = 80.0;
   localparam real RING_HALF_NS = 2.5;
   localparam real RING_DRIVE_NS = 1.0;
   localparam int NODE_DELAY = 5;
   localparam real WATCHDOG_NS = 120_000.0;
   localparam real BOUNDARY_WATCHDOG_NS = 250_000.0;
+  localparam real LOCKED_WATCHDOG_NS = 3_000_000.0;
+  localparam int LOCKED_FLOOD = 65_536;
   localparam int MAX_ERRORS = 10;
 
   // ports
@@ -127,22 +130,33 @@ module fbc_tb;
 
   initial begin
     string test;
-    if ($value$plusargs("test=%s", test) && test == "boundary") #(BOUNDARY_WATCHDOG_NS);
+    void'($value$plusargs("test=%s", test));
+    if (test == "boundary") #(BOUNDARY_WATCHDOG_NS);
+    else if (test == "locked") #(LOCKED_WATCHDOG_NS);
     else #(WATCHDOG_NS);
     fail("watchdog expired");
     finish_run();
   end
 
-  // clocks
+  // clocks; core_clk stops low while core_clk_run is clear
   real period_ns = 0.68;
   real drive_ns = 0.17;
+  bit core_clk_run = 1'b1;
 
   initial begin
     if ($value$plusargs("period_ns=%f", period_ns)) begin
       if (period_ns <= 0.0) period_ns = 0.68;
     end
     drive_ns = period_ns / 4.0;
-    forever #(period_ns / 2.0) core_clk = ~core_clk;
+    forever begin
+      #(period_ns / 2.0);
+      if (core_clk_run) begin
+        core_clk = ~core_clk;
+      end else begin
+        core_clk = 1'b0;
+        wait (core_clk_run);
+      end
+    end
   end
 
   // ring_clk starts at an unrelated phase
@@ -1102,10 +1116,16 @@ module fbc_tb;
         latency = latency_q.size() ? latency_q[0] : 9999;
         label = t == 0 ? "cleared tile" : "flat top-left block";
         $display("latency %s, Rice k = %0d: %0d clocks", label, set - SET_RICE0, latency);
+        if (latency > worst) worst = latency;
         if (latency > LATENCY_LIMIT)
           fail($sformatf("latency %0d clocks on the %s at k = %0d, over %0d", latency, label, set - SET_RICE0,
                          LATENCY_LIMIT));
-        if (latency > worst) worst = latency;
+
+        // A coder that starts a clock after the trial's early signal still meets the limit, so these tiles
+        // must take exactly the planned count.
+        if (latency != LATENCY_PLANNED)
+          fail($sformatf("latency %0d clocks on the %s at k = %0d, planned %0d", latency, label, set - SET_RICE0,
+                         LATENCY_PLANNED));
       end
       queue_tiles(set, 2, set_tiles(set) - 2);
       wait_drained(set_tiles(set) * 120 + 400);
@@ -1395,6 +1415,53 @@ module fbc_tb;
 
   // --- resets ------------------------------------------------------------------
 
+  // Reads IN_STALLS while a tile waits at a disabled input, with a core reset
+  // asserted in successive ring clocks after the block samples B2. The answer
+  // is either 0x02 with zero data, or ok with the snapshot taken before the
+  // reset. Once the ring side sees the reset, the node's read data drops to
+  // zero, and that must not reach B3 to B5 of an answer already given as ok,
+  // so IN_STALLS is let run past 255 first.
+  task automatic check_late_reset_reads();
+    logic [31:0] answer;
+    logic [7:0] status;
+    int low;
+    int high;
+    int answered;
+    int refused;
+    answered = 0;
+    refused = 0;
+    for (int p = 0; p < 6; p++) begin
+      core_edges(400);
+      if (in_stalls_seen < 256) fail("bench: IN_STALLS not counting past 255 before the read");
+      fork
+        ring_access(8'h00, 1'b0, REG_IN_STALLS, 32'h0, answer, status);
+        begin
+          wait (tx_busy);
+          wait_ring_cycle(tx_sample + 1);
+          low = in_stalls_seen - 1;
+          wait_ring_cycle(tx_sample + 2 + p);
+          #(RING_DRIVE_NS);
+          high = in_stalls_seen;
+          core_reset_pulse(CORE_RESET_MIN);
+        end
+      join
+      if (status === ST_CORE_RESET) begin
+        refused++;
+        if (answer !== 32'h0)
+          fail($sformatf("core reset %0d ring clocks after B2: status 02 with data %h", p, answer));
+      end else if (status === ST_OK) begin
+        answered++;
+        if (int'(answer) < low || int'(answer) > high)
+          fail($sformatf("core reset %0d ring clocks after B2: IN_STALLS read %0d, the snapshot lies in %0d to %0d",
+                         p, answer, low, high));
+      end else begin
+        fail($sformatf("core reset %0d ring clocks after B2: status %02h", p, status));
+      end
+    end
+    if (answered == 0 || refused == 0)
+      fail($sformatf("late core resets gave %0d ok and %0d core reset answers, expected both", answered, refused));
+  endtask
+
   task automatic test_resets(input int seed);
     logic [31:0] data;
     logic [31:0] answer;
@@ -1519,6 +1586,15 @@ module fbc_tb;
     end
     wait_drained(MIXED_TILES * 150 + 600);
     check_counters(STATUS_ACTIVE | STATUS_PIX_LAST_ERROR * (pix_errors_seen != 0));
+
+    // Core resets that the ring side sees around the capture of B2, last, so that the random timing of
+    // the steps above stays as it was.
+    set_enable(1'b0);
+    wait_status(STATUS_ACTIVE | STATUS_IDLE, STATUS_IDLE, 4);
+    queue_tiles(SET_MIXED, 0, 1);
+    check_late_reset_reads();
+    stop_pixels(1'b1);
+    check_counters(STATUS_IDLE);
   endtask
 
   // --- boundary ----------------------------------------------------------------
@@ -1570,6 +1646,53 @@ module fbc_tb;
       set_enable(1'b1);
       wait_drained(400);
     end
+    check_counters(STATUS_ACTIVE);
+  endtask
+
+  // --- locked ------------------------------------------------------------------
+
+  // LOCKED_WRITES through bit 16: 65,536 step writes while enabled, sent back
+  // to back with core_clk stopped, since only the ring side takes part. Every
+  // answer must come back locked and unchanged.
+  task automatic test_locked();
+    logic [127:0] sent;
+    logic [127:0] expected;
+    packet_t packet;
+    int sample;
+    int sample_q[$];
+
+    power_on(CORE_RESET_MIN + 4, RING_RESET_MIN + 2);
+    start(SET_MIXED);
+    reg_write(REG_STEP, 32'h0000_0011, ST_LOCKED);
+    reg_check(REG_LOCKED, 32'h1, "LOCKED");
+
+    // the answers are kept by the ring monitor and checked after the flood
+    core_edges(4);
+    core_clk_run = 1'b0;
+    rx_q.delete();
+    for (int n = 0; n < LOCKED_FLOOD; n++) begin
+      sent = make_packet(8'h00, 1'b1, 7'(REG_STEP + n % NUM_PROG), 32'(n));
+      ring_send(sent, 7, sample);
+      sample_q.push_back(sample);
+    end
+    ring_edges(NODE_DELAY + 8);
+    core_clk_run = 1'b1;
+    core_edges(8);
+
+    if (rx_q.size() != LOCKED_FLOOD)
+      fail($sformatf("%0d answers to %0d locked writes", rx_q.size(), LOCKED_FLOOD));
+    for (int n = 0; n < LOCKED_FLOOD && rx_q.size() != 0; n++) begin
+      packet = rx_q.pop_front();
+      expected = make_packet(8'hff, 1'b1, 7'(REG_STEP + n % NUM_PROG), 32'(n));
+      expected[55:48] = ST_LOCKED;
+      if (packet.len != 7 || packet.start != sample_q[n] + NODE_DELAY || packet.bytes[55:0] !== expected[55:0])
+        fail($sformatf("locked write %0d answered as %h, %0d bytes, %0d ring clocks after it was sent", n,
+                       packet.bytes[55:0], packet.len, packet.start - sample_q[n]));
+    end
+
+    reg_check(REG_LOCKED, 32'(LOCKED_FLOOD + 1), "LOCKED after the flood");
+    for (int i = 0; i < NUM_PROG; i++)
+      reg_check(7'(REG_STEP + i), cfg_mem[SET_MIXED * NUM_PROG + i] & STEP_MASK, $sformatf("STEP[%0d]", i));
     check_counters(STATUS_ACTIVE);
   endtask
 
@@ -1647,6 +1770,7 @@ module fbc_tb;
       "pixlast": test_pixlast();
       "resets": test_resets(seed);
       "boundary": test_boundary();
+      "locked": test_locked();
       "gates": test_gates();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
