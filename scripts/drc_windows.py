@@ -129,7 +129,7 @@ def main():
     parser.add_argument("--out", help="write the summary here as well")
     args = parser.parse_args()
 
-    lines = []
+    lines = ["Written by scripts/drc_windows.py from the drc folders of these sign-off runs.", ""]
     grid = None
     seen = {}
     for entry in args.runs:
