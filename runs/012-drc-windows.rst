@@ -1,0 +1,93 @@
+012 DRC over the die's windows, on the release 1.0 layout
+=========================================================
+
+Sign-off's drc cuts the die into 273 windows (21 columns of 9.566 um by 13
+rows of 9.678 um) and runs the deck on 55 of them, a fifth, in each run.
+``--seed N`` draws another 55. Release 1.0 had been judged on one draw, the
+default draw of its release run. Nine more draws on the same layout judged
+235 of the 273 windows, and none found a judged marker. The 38 windows left
+were not judged: 25 would have needed 13 more draws, and 13 were drawn by no
+seed tried.
+
+Layout and runs
+---------------
+
+Every draw read build/fbc/6_final.gds and 6_final.def of the release build of
+commit d36f13e (the build of runs/010-release.txt). A clean checkout of the
+release 1.0.1 commit later rebuilt the same DEF and synthesized netlist bit
+for bit (run 013). Each draw ran as::
+
+    signoff run signoff/fbc.toml --only drc --seed N -j 4 --out build/signoff/drc_seedN
+
+three at a time (seeds 34, 21 and 22 at ``-j 3``), 15 to 27 minutes each.
+``scripts/drc_windows.py`` reads which window each of a run's window GDS
+files holds. A window file holds the shapes that reach into its window, with
+about 0.6 um of margin, and whole cells and long wires that cross it, so the
+script takes the centres of the small shapes (2 um or less) and names the one
+window that, with 1.5 um of margin, holds nine tenths of them and more than
+any other. It fails when no window or two equal windows fit, or when the count
+differs from the 55 that the drc check reports. Given a folder with two of a
+run's 55 window files, it stopped with ``drc_windows: .../report.json says 55
+windows, .../drc holds 2``, and given a stopped draw, with ``no report.json``.
+
+Choosing the seeds
+------------------
+
+Drawn at random, 55 windows a run would need about 30 runs to reach every
+window, some 70 hours of one core. So the draws were chosen. Seeds 5 to 52
+were each started and stopped as soon as their 55 window files were cut,
+about three minutes in, before the deck ran, and their windows were read.
+Seeds 2, 3 and 4 were run in full first, and then the three seeds that added
+the most windows not yet judged, twice over (34, 21 and 22, then 23, 52 and
+9). The stopped seeds judged nothing, and count here only as the map of what
+the sampler draws.
+
+Results
+-------
+
+No draw found a judged marker. Each passed its three items (the GDS against
+the database, and the deck).
+
+==========  ========  ===========  ==============  ==============
+draw        windows   new windows  judged markers  stock markers
+==========  ========  ===========  ==============  ==============
+default     55        55           0               26,225
+seed 2      55        45           0               30,977
+seed 3      55        23           0               28,426
+seed 4      55        28           0               27,494
+seed 34     55        25           0               32,719
+seed 21     55        18           0               29,604
+seed 22     55        14           0               27,472
+seed 23     55        11           0               31,252
+seed 52     55        9            0               29,775
+seed 9      55        7            0               32,114
+==========  ========  ===========  ==============  ==============
+
+The ten draws judged 235 of the 273 windows (86.1% of the die). The stock
+markers lie in the 12 to 16 rules that stock blocks break too, which sign-off
+does not judge. The map of the windows by the draw that first judged each is
+runs/012-drc-windows.txt, written by ``scripts/drc_windows.py``.
+
+Windows not judged
+------------------
+
+Of the 38 windows left, 34 lie in the register file rows (rows 8 to 12, the
+north two fifths of the die), where most of a window is a register file drawn
+as an empty cell with its LEF pins, and the rest is routing over it and narrow
+channels of cells. The other four are at the south die edge or between the
+output register files and the edge: columns 19 of rows 2 and 4, column 0 of
+row 4 and column 2 of row 5.
+
+- 25 of them, the four above among them, were drawn by one of the stopped
+  seeds. Judging them would take 13 more full draws (seeds 16, 29, 25, 15,
+  27, 5, 39, 51, 30, 24, 13, 6 and 48 by the same choice), which were not run.
+- 13 were drawn by none of the 52 draws tried (the default and seeds 2 to 52):
+  columns 0 and 20 of rows 8 to 10, column 20 of rows 11 and 12, columns 2
+  and 7 of row 10, and columns 5, 10 and 18 of row 12. Drawn at random, 55 of
+  273 windows a time, one window would be missed by 52 draws about once in
+  120,000 times, so the sampler does not draw these windows, and no seed was
+  found that reaches them. Sign-off's drc has no other way to name a window,
+  so they stay unjudged.
+
+A judged marker in the windows left is still possible. Every marker found so
+far is in the stock rules.
