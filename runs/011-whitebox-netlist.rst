@@ -17,7 +17,7 @@ stage of run 010's release build of commit d36f13e (sha256 ``ae98dc46...``,
 the 34 register files as instances, 66,757 instances in all. The build folder
 was only read.
 
-The check ran from commit 2838ef8 on this branch, whose RTL, models and case
+The check ran from commit 2838ef8, whose RTL, models and case
 files are those of d36f13e. Its bench differs from d36f13e's by one line,
 which prints the probe count at the head of the cover report::
 

@@ -119,3 +119,33 @@ DRC the detailed router's violation count. Area is standard-cell area in um2
      - 0 (router), 0 (deck)
      - 66,723 placed
      - 9,928
+   * - 011-whitebox-netlist
+     - d36f13e (netlist), 2838ef8 (check)
+     - white-box bench on the final netlist, 11 of 11 runs pass
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 012-drc-windows
+     - d36f13e (layout)
+     - ten drc draws, 235 of 273 windows judged
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 judged (deck)
+     - n/a
+     - n/a
+   * - 013-release-1.0.1
+     - a2b2439
+     - whole sign-off at release bars, SIGNOFF PASS
+     - +21.9
+     - 0
+     - +5.8
+     - 0
+     - 0 (router), 0 (deck)
+     - 66,723 placed
+     - 9,928
