@@ -7,7 +7,9 @@ provide and what it receives with the block. Ports, registers and reset
 behaviour are in the interface specification, and the coding in the
 specification. Figures name the run that measured them. Unless another run is
 named they come from run 010, the build of commit d36f13e (release 1.0) that
-sign-off passed, and from its hand-off views.
+sign-off passed, and from its hand-off views. Release 1.0.1 (run 013) has
+the same layout, rebuilt bit for bit from its own commit, so every figure
+holds for it too.
 
 Outline and pins
 ----------------
@@ -242,7 +244,7 @@ gates, each driving one or two inputs close by. Of the kit's libraries only the
 RVT SIMPLE library at FF gives min_capacitance, on 56 output pins, while the
 same cells at SS and TT and the LVT and SLVT cells at every corner give none.
 Sign-off's electrical check judges slew and maximum capacitance, and the FF
-minimum is left unjudged (run 011).
+minimum is left unjudged (run 013).
 
 Hand-back clock table
 ---------------------
@@ -285,8 +287,10 @@ Known limits
   derated by 10% each way at every corner in place of 5%, and their power,
   and so the block's power and drop, rest on that view and on the macro power
   assumed from the specification (35.2 mW of the 72.4 mW).
-- Sign-off's DRC reads a sample of the die's windows, 55 of 273 in run 010,
-  so no run has read every window.
+- Sign-off's DRC reads 55 of the die's 273 windows a run. Ten draws on the
+  release layout judged 235 of them with no judged marker (run 012). The 38
+  left lie mostly over the register files, and 13 of them were drawn by no
+  seed tried.
 - The timing models carry no on-chip derate, so the chip applies its own to
   the block's arcs. They leave out exceptions given with -through or -to, so
   the arc from ring_rst_n to ring_out_frame, which the block leaves untimed,
