@@ -130,13 +130,25 @@ O0 and O1 ended each run at ten errors before the cover report. The check
 reported these runs as having no probe count. A netlist that lost a probe
 without losing its logic was not tried.
 
+Later runs
+----------
+
+The same check ran on the release 1.0.1 build of run 013 (commit a2b2439,
+whose synthesized and final netlists equal release 1.0's bit for bit):
+
+- on the synthesized netlist (build/fbc/synth.v, 59,292 instances) from X,
+  all eleven runs passed in 36 s with the counts of the final netlist;
+- on the final netlist from a random start, with the simulator's two-state
+  mode seeding every register and memory bit at random (seed 1), all eleven
+  runs passed in 60 minutes, the boundary run alone taking 21 minutes. The
+  gates run hit all 72 bins. A second seed was started and stopped, to leave
+  the cores to other runs.
+
 Not checked
 -----------
 
-- Only the final netlist was run. The release build folder keeps no
-  synthesized netlist, and the earlier stages' netlists were not run.
-- Every register started at X. A random start state, as sign-off's
-  gate-level simulation uses in Verilator, was not tried with this bench.
+- Of the netlists of earlier stages, none was run.
+- One random start state was tried, and only on the final netlist.
 - The cells ran without timing, so this says nothing about timing, and
   scan_en was never raised.
 - The check is in no other make target, in the landing checks or in the
