@@ -5,6 +5,7 @@ import argparse
 import glob
 import json
 import math
+import multiprocessing
 import os
 import re
 import sys
@@ -80,7 +81,12 @@ def locate(die, xs, ys):
     return found[0][1], columns, rows
 
 
-def read_run(folder):
+def locate_file(path):
+    die, xs, ys = read_window(path)
+    return locate(die, xs, ys)
+
+
+def read_run(folder, jobs):
     """Windows of one run: {(column, row): file}, the grid size, and the drc check's figures."""
     report_path = os.path.join(folder, "report.json")
     if not os.path.isfile(report_path):
@@ -95,9 +101,9 @@ def read_run(folder):
         raise SystemExit(f"drc_windows: no window GDS in {folder}/drc")
     windows = {}
     grid = None
-    for path in files:
-        die, xs, ys = read_window(path)
-        cell, columns, rows = locate(die, xs, ys)
+    with multiprocessing.Pool(jobs) as pool:
+        located = pool.map(locate_file, files)
+    for path, (cell, columns, rows) in zip(files, located):
         if cell is None:
             raise SystemExit(f"drc_windows: the small shapes of {path} lie in no single window")
         if cell in windows:
@@ -127,6 +133,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("runs", nargs="+", help="LABEL=FOLDER of a sign-off run with the drc check")
     parser.add_argument("--out", help="write the summary here as well")
+    parser.add_argument("--jobs", type=int, default=4, help="windows read at once")
     args = parser.parse_args()
 
     lines = ["Written by scripts/drc_windows.py from the drc folders of these sign-off runs.", ""]
@@ -134,7 +141,7 @@ def main():
     seen = {}
     for entry in args.runs:
         label, folder = entry.split("=", 1)
-        windows, run_grid, result = read_run(folder)
+        windows, run_grid, result = read_run(folder, args.jobs)
         if grid not in (None, run_grid):
             raise SystemExit(f"drc_windows: {folder} has another grid")
         grid = run_grid
