@@ -287,9 +287,9 @@ Known limits
   derated by 10% each way at every corner in place of 5%, and their power,
   and so the block's power and drop, rest on that view and on the macro power
   assumed from the specification (35.2 mW of the 72.4 mW).
-- Sign-off's DRC reads 55 of the die's 273 windows a run. Ten draws on the
-  release layout judged 235 of them with no judged marker (run 012). The 38
-  left lie mostly over the register files, and 13 of them were drawn by no
+- Sign-off's DRC reads 55 of the die's 273 windows a run. Eighteen draws on
+  the release layout judged 255 of them with no judged marker (run 012). The
+  18 left lie mostly over the register files, and 13 of them were drawn by no
   seed tried.
 - The timing models carry no on-chip derate, so the chip applies its own to
   the block's arcs. They leave out exceptions given with -through or -to, so

@@ -4,10 +4,10 @@
 Sign-off's drc cuts the die into 273 windows (21 columns of 9.566 um by 13
 rows of 9.678 um) and runs the deck on 55 of them, a fifth, in each run.
 ``--seed N`` draws another 55. Release 1.0 had been judged on one draw, the
-default draw of its release run. Nine more draws on the same layout judged
-235 of the 273 windows, and none found a judged marker. The 38 windows left
-were not judged: 25 would have needed 13 more draws, and 13 were drawn by no
-seed tried.
+default draw of its release run. Seventeen more draws on the same layout
+judged 255 of the 273 windows (93.4%), and none found a judged marker. Of the
+18 windows left, 5 would have needed five more draws, one window each, and 13
+were drawn by no seed tried.
 
 Layout and runs
 ---------------
@@ -19,7 +19,7 @@ for bit (run 013). Each draw ran as::
 
     signoff run signoff/fbc.toml --only drc --seed N -j 4 --out build/signoff/drc_seedN
 
-three at a time (seeds 34, 21 and 22 at ``-j 3``), 15 to 27 minutes each.
+three or four at a time, at two to four cores each, 15 to 27 minutes each.
 ``scripts/drc_windows.py`` reads which window each of a run's window GDS
 files holds. A window file holds the shapes that reach into its window, with
 about 0.6 um of margin, and whole cells and long wires that cross it, so the
@@ -37,10 +37,10 @@ Drawn at random, 55 windows a run would need about 30 runs to reach every
 window, some 70 hours of one core. So the draws were chosen. Seeds 5 to 52
 were each started and stopped as soon as their 55 window files were cut,
 about three minutes in, before the deck ran, and their windows were read.
-Seeds 2, 3 and 4 were run in full first, and then the three seeds that added
-the most windows not yet judged, twice over (34, 21 and 22, then 23, 52 and
-9). The stopped seeds judged nothing, and count here only as the map of what
-the sampler draws.
+Seeds 2, 3 and 4 were run in full first, and then, in four rounds, the seeds
+that added the most windows not yet judged (34, 21 and 22, then 23, 52 and 9,
+then 16, 29, 25 and 15, then 27, 5, 39 and 51). The stopped seeds judged
+nothing, and count here only as the map of what the sampler draws.
 
 Results
 -------
@@ -61,26 +61,34 @@ seed 22     55        14           0               27,472
 seed 23     55        11           0               31,252
 seed 52     55        9            0               29,775
 seed 9      55        7            0               32,114
+seed 16     55        4            0               28,843
+seed 29     55        3            0               27,820
+seed 25     55        3            0               28,699
+seed 15     55        2            0               29,148
+seed 27     55        2            0               28,455
+seed 5      55        2            0               27,655
+seed 39     55        2            0               28,328
+seed 51     55        2            0               27,427
 ==========  ========  ===========  ==============  ==============
 
-The ten draws judged 235 of the 273 windows (86.1% of the die). The stock
-markers lie in the 12 to 16 rules that stock blocks break too, which sign-off
+The eighteen draws judged 255 of the 273 windows (93.4% of the die). The
+stock markers lie in the 12 to 16 rules that stock blocks break too, which sign-off
 does not judge. The map of the windows by the draw that first judged each is
 runs/012-drc-windows.txt, written by ``scripts/drc_windows.py``.
 
 Windows not judged
 ------------------
 
-Of the 38 windows left, 34 lie in the register file rows (rows 8 to 12, the
+All 18 windows left but one lie in the register file rows (rows 8 to 12, the
 north two fifths of the die), where most of a window is a register file drawn
 as an empty cell with its LEF pins, and the rest is routing over it and narrow
-channels of cells. The other four are at the south die edge or between the
-output register files and the edge: columns 19 of rows 2 and 4, column 0 of
-row 4 and column 2 of row 5.
+channels of cells. The other is column 19 of row 4, beside the output
+register files.
 
-- 25 of them, the four above among them, were drawn by one of the stopped
-  seeds. Judging them would take 13 more full draws (seeds 16, 29, 25, 15,
-  27, 5, 39, 51, 30, 24, 13, 6 and 48 by the same choice), which were not run.
+- 5 of them (columns 12 and 14 of row 12, columns 10 and 12 of row 10, and
+  column 19 of row 4) were drawn by one of the stopped seeds. Judging them
+  would take five more full draws, one window each (seeds 30, 24, 13, 6 and
+  48), which were not run.
 - 13 were drawn by none of the 52 draws tried (the default and seeds 2 to 52):
   columns 0 and 20 of rows 8 to 10, column 20 of rows 11 and 12, columns 2
   and 7 of row 10, and columns 5, 10 and 18 of row 12. Drawn at random, 55 of

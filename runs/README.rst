@@ -131,7 +131,7 @@ DRC the detailed router's violation count. Area is standard-cell area in um2
      - n/a
    * - 012-drc-windows
      - d36f13e (layout)
-     - ten drc draws, 235 of 273 windows judged
+     - 18 drc draws, 255 of 273 windows judged
      - n/a
      - n/a
      - n/a
