@@ -4,10 +4,10 @@
 Sign-off's drc cuts the die into 273 windows (21 columns of 9.566 um by 13
 rows of 9.678 um) and runs the deck on 55 of them, a fifth, in each run.
 ``--seed N`` draws another 55. Release 1.0 had been judged on one draw, the
-default draw of its release run. Seventeen more draws on the same layout
-judged 255 of the 273 windows (93.4%), and none found a judged marker. Of the
-18 windows left, 5 would have needed five more draws, one window each, and 13
-were drawn by no seed tried.
+default draw of its release run. Twenty-two more draws on the same layout
+judged 260 of the 273 windows (95.2%), every window that any seed tried
+draws, and none found a judged marker. The 13 windows left were drawn by no
+seed tried.
 
 Layout and runs
 ---------------
@@ -39,7 +39,8 @@ were each started and stopped as soon as their 55 window files were cut,
 about three minutes in, before the deck ran, and their windows were read.
 Seeds 2, 3 and 4 were run in full first, and then, in four rounds, the seeds
 that added the most windows not yet judged (34, 21 and 22, then 23, 52 and 9,
-then 16, 29, 25 and 15, then 27, 5, 39 and 51). The stopped seeds judged
+then 16, 29, 25 and 15, then 27, 5, 39 and 51, and last 30, 24, 13, 6 and
+48, one new window each). The stopped seeds judged
 nothing, and count here only as the map of what the sampler draws.
 
 Results
@@ -69,9 +70,14 @@ seed 27     55        2            0               28,455
 seed 5      55        2            0               27,655
 seed 39     55        2            0               28,328
 seed 51     55        2            0               27,427
+seed 30     55        1            0               26,948
+seed 24     55        1            0               31,110
+seed 13     55        1            0               30,726
+seed 6      55        1            0               28,927
+seed 48     55        1            0               30,397
 ==========  ========  ===========  ==============  ==============
 
-The eighteen draws judged 255 of the 273 windows (93.4% of the die). The
+The 23 draws judged 260 of the 273 windows (95.2% of the die). The
 stock markers lie in the 12 to 16 rules that stock blocks break too, which sign-off
 does not judge. The map of the windows by the draw that first judged each is
 runs/012-drc-windows.txt, written by ``scripts/drc_windows.py``.
@@ -79,23 +85,16 @@ runs/012-drc-windows.txt, written by ``scripts/drc_windows.py``.
 Windows not judged
 ------------------
 
-All 18 windows left but one lie in the register file rows (rows 8 to 12, the
-north two fifths of the die), where most of a window is a register file drawn
-as an empty cell with its LEF pins, and the rest is routing over it and narrow
-channels of cells. The other is column 19 of row 4, beside the output
-register files.
-
-- 5 of them (columns 12 and 14 of row 12, columns 10 and 12 of row 10, and
-  column 19 of row 4) were drawn by one of the stopped seeds. Judging them
-  would take five more full draws, one window each (seeds 30, 24, 13, 6 and
-  48), which were not run.
-- 13 were drawn by none of the 52 draws tried (the default and seeds 2 to 52):
-  columns 0 and 20 of rows 8 to 10, column 20 of rows 11 and 12, columns 2
-  and 7 of row 10, and columns 5, 10 and 18 of row 12. Drawn at random, 55 of
-  273 windows a time, one window would be missed by 52 draws about once in
-  120,000 times, so the sampler does not draw these windows, and no seed was
-  found that reaches them. Sign-off's drc has no other way to name a window,
-  so they stay unjudged.
+The 13 windows left were drawn by none of the 52 draws tried (the default
+and seeds 2 to 52): columns 0 and 20 of rows 8 to 10, column 20 of rows 11
+and 12, columns 2 and 7 of row 10, and columns 5, 10 and 18 of row 12. All
+lie in the register file rows (rows 8 to 12, the north two fifths of the
+die), mostly at its east and west edges, where most of a window is a register
+file drawn as an empty cell with its LEF pins. Drawn at random, 55 of 273
+windows a time, one window would be missed by 52 draws about once in 120,000
+times, so the sampler does not draw these windows, and no seed was found that
+reaches them. Sign-off's drc has no other way to name a window, so they stay
+unjudged.
 
 A judged marker in the windows left is still possible. Every marker found so
 far is in the stock rules.

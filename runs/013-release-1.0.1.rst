@@ -18,9 +18,9 @@ release record            README said the release commit was tagged,  the releas
                           and no clone holds a tag                    tag is claimed
 mutant reasons            reasons headed 15, 104 and 105 under a      each reason under the number that run 010
                           table naming 14, 105 and 106                prints (14, 105, 106)
-DRC over the die          55 of 273 windows judged, one draw          255 of 273 judged by 18 draws, no judged
-                                                                      marker (run 012); 18 left, 13 of them
-                                                                      drawn by none of 52 draws tried
+DRC over the die          55 of 273 windows judged, one draw          260 of 273 judged by 23 draws, no judged
+                                                                      marker (run 012); the 13 left drawn by
+                                                                      none of 52 draws tried
 seed 2 mutant draw        plain bench 93.3% and 70.0% (at the bar),   96.7% and 80.0% after tests for the draw;
                           six survivors                               held-out seed 3: 93.3% and 70.0%
 equivalence statement     "equivalence closed"                        what each of three comparisons proved, on
@@ -120,7 +120,7 @@ sign-off run is runs/013-release.txt.
 Not done
 --------
 
-- The 18 drc windows left (run 012).
+- The 13 drc windows that no seed draws (run 012).
 - Tests for the seven survivors of the held-out seed 3 draw, and proofs for
   the seed 2 survivors answered by reasons.
 - The white-box bench from more than one random start (run 011 ran one, on

@@ -131,7 +131,7 @@ DRC the detailed router's violation count. Area is standard-cell area in um2
      - n/a
    * - 012-drc-windows
      - d36f13e (layout)
-     - 18 drc draws, 255 of 273 windows judged
+     - 23 drc draws, 260 of 273 windows judged
      - n/a
      - n/a
      - n/a
