@@ -37,11 +37,11 @@ Drawn at random, 55 windows a run would need about 30 runs to reach every
 window, some 70 hours of one core. So the draws were chosen. Seeds 5 to 52
 were each started and stopped as soon as their 55 window files were cut,
 about three minutes in, before the deck ran, and their windows were read.
-Seeds 2, 3 and 4 were run in full first, and then, in four rounds, the seeds
+Seeds 2, 3 and 4 were run in full first, and then, in five rounds, the seeds
 that added the most windows not yet judged (34, 21 and 22, then 23, 52 and 9,
 then 16, 29, 25 and 15, then 27, 5, 39 and 51, and last 30, 24, 13, 6 and
-48, one new window each). The stopped seeds judged
-nothing, and count here only as the map of what the sampler draws.
+48, one new window each). The stopped seeds judged nothing, and count here
+only as the map of what the sampler draws.
 
 Results
 -------
