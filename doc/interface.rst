@@ -151,13 +151,14 @@ Status codes:
 code   name         meaning
 =====  ===========  =========================================================
 0x00   none         no node took the packet (the sender's value)
-0x01   ok           read or write done
+0x01   ok           read or write done; in release 1.1 also a write to STATUS
 0x02   core reset   a core register was accessed while the core was in reset
                     or before its answer came back; read data is zero and a
                     write is dropped
 0x03   locked       a step table write while locked (see below), dropped and
                     counted in LOCKED_WRITES
-0x04   read only    a write to a read-only register, dropped
+0x04   read only    a write to a read-only register, dropped (in release 1.1
+                    not STATUS, see `Clearing PIX_LAST_ERROR`_)
 0x05   no register  no register at this address; read data is zero
 =====  ===========  =========================================================
 
@@ -203,8 +204,9 @@ With NUM_STEPS = 6 the step table entries STEP[0] to STEP[4] are at 0x01 to
    * - 0x10
      - STATUS
      - core
-     - RO
-     - bit 0 IDLE, bit 1 ACTIVE, bit 2 PIX_LAST_ERROR (sticky)
+     - RO; bit 2 W1C in release 1.1
+     - bit 0 IDLE, bit 1 ACTIVE, bit 2 PIX_LAST_ERROR (sticky). Release 1.1:
+       a write with data bit 2 set clears PIX_LAST_ERROR
    * - 0x11
      - TILES_IN
      - core
@@ -248,6 +250,33 @@ through two ring_clk stages in time for B2 to leave with the value. This needs
 about three core_clk cycles within one ring_clk cycle, which the 680 ps period
 gives with room. With core_clk stopped or in reset the answer is 0x02 with zero
 data.
+
+Clearing PIX_LAST_ERROR
+-----------------------
+
+This is release 1.1 behaviour. In release 1.0 STATUS is read only, a write to
+it answers 0x04, and only a core reset clears PIX_LAST_ERROR.
+
+In release 1.1 a ring write to STATUS with data bit 2 set clears
+PIX_LAST_ERROR. Bits 0 and 1 and the other data bits are ignored, PIX_ERRORS
+still counts every discarded tile, and every other register is unchanged.
+The write answers 0x01 in B6 as it commits, whether or not the bit was set,
+so the clear is posted: the node does not wait for the core. If the ring side
+sees the core in reset when B6 arrives, the write answers 0x02 and is dropped.
+
+The ring side sets a clear request at the commit and holds it until the core's
+acknowledge comes back through a two-stage synchronizer, or until a ring
+reset. The core takes the request through a two-stage synchronizer and clears
+the bit on its rising edge, within four core clocks of the commit. The whole
+handshake ends five to seven ring clocks after the commit, before the next
+packet can commit a write. A read of STATUS in the next packet takes its
+snapshot three ring clocks (about 22 core clocks) after the commit, so it
+sees the bit cleared unless a new error has come since.
+
+For example, after a tile with an early pix_last a read of STATUS returns
+0x00000006 (ACTIVE and PIX_LAST_ERROR). The sender then writes 0x00000004 to
+STATUS, gets status 0x01 back, and the next read returns 0x00000002 while
+PIX_ERRORS keeps its count.
 
 Enable and configuration
 ------------------------
@@ -388,6 +417,38 @@ one resource in the same clock or the same short window.
        the node passes the rest of the packet on with the frame low.
    * - ring reset while the core is busy
      - The core sees ENABLE fall and drains with its copy.
+   * - STATUS write with data bit 2 set, core running (release 1.1)
+     - Status 0x01. PIX_LAST_ERROR is cleared in the core within four core
+       clocks of the commit at B6, and a read of STATUS in any later packet
+       sees it cleared unless a new error came after the clear.
+   * - STATUS write with data bit 2 clear (release 1.1)
+     - Status 0x01, and nothing changes.
+   * - STATUS write while the ring side sees the core in reset (release 1.1)
+     - Status 0x02 and the write is dropped. The ring side learns of a core
+       reset, and of its end, 10 to 15 ns late, so a write just after the end
+       of a core reset can still answer 0x02 while the core runs and may
+       already have set the bit again. It is dropped all the same, and the
+       sender must write again.
+   * - new pix_last error in the same core clock as a clear (release 1.1)
+     - The error wins. The bit stays set, and PIX_ERRORS counts the tile, so
+       no error is lost. An error in any later clock sets the bit again.
+   * - second clear while the first is still crossing (release 1.1)
+     - Both answer 0x01 and the bit ends cleared. A commit while the request
+       is still high leaves it high, and a request that falls and rises again
+       is held for at least one ring_clk cycle, which the core always sees as
+       a new rising edge. Two clears never cancel.
+   * - ring reset against a clear (release 1.1)
+     - A ring reset never clears the bit by itself. It returns the request to
+       none, and no reset can make a request. A clear whose B6 arrives at or
+       after the first ring_clk edge at which the node is in reset is dropped.
+       A clear committed at an earlier edge takes effect: the request stays
+       high at least until the next ring_clk edge, 5 ns, which the core
+       samples about seven times.
+   * - core reset against a clear (release 1.1)
+     - The bit is 0 after the reset. A request left pending across the reset
+       is taken within the first three core clocks after the reset ends. The
+       earliest new error can set the bit 11 core clocks after the reset ends,
+       so such a clear never removes an error that came after the reset.
 
 Scan
 ----
