@@ -10,6 +10,8 @@ PYTHON ?= python3
 TOOL_THREADS ?= 8
 
 FBC_BUILD ?= build/fbc
+FBC_DESIGN_FILE ?= design.json
+export FBC_DESIGN_FILE
 FBC_DESIGN := $(PYTHON) scripts/design_info.py
 FBC_TOP := $(shell $(FBC_DESIGN) top)
 FBC_RTL := $(shell $(FBC_DESIGN) files)
@@ -38,7 +40,7 @@ define fbc_key
 endef
 
 # synthesis
-FBC_SYNTH_INPUTS := design.json $(FBC_RTL) constraints/fbc_func.sdc constraints/fbc_common.tcl tools/synth.tcl
+FBC_SYNTH_INPUTS := $(FBC_DESIGN_FILE) $(FBC_RTL) constraints/fbc_func.sdc constraints/fbc_common.tcl tools/synth.tcl
 
 .PHONY: synth
 synth: $(FBC_BUILD)/synth.v
@@ -121,13 +123,13 @@ endef
 bench: $(FBC_VERILATED)
 	$(call fbc_bench_runs,bench_verilator,$(FBC_VERILATED))
 
-$(FBC_VERILATED): design.json $(FBC_BENCH_SOURCES)
+$(FBC_VERILATED): $(FBC_DESIGN_FILE) $(FBC_BENCH_SOURCES)
 	rm -rf $(FBC_BUILD)/verilator
 	$(VERILATOR) --binary --timing -Wno-fatal -j $(TOOL_THREADS) --top-module $(FBC_BENCH_TOP) \
 		$(FBC_BENCH_INC) -Mdir $(FBC_BUILD)/verilator $(FBC_BENCH_SOURCES) > $(FBC_BUILD)/verilator.log 2>&1 \
 		|| { tail -n 30 $(FBC_BUILD)/verilator.log; exit 1; }
 
-bench-sim: design.json $(FBC_BENCH_SOURCES)
+bench-sim: $(FBC_DESIGN_FILE) $(FBC_BENCH_SOURCES)
 	$(call fbc_bench_runs,bench_sim,$(SIM) sim --top $(FBC_BENCH_TOP) --seed 1 $(FBC_BENCH_INC) $(FBC_BENCH_SOURCES))
 
 # the team's tools must be installed on the machine
