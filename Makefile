@@ -146,3 +146,28 @@ signoff: views
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory equiv-final || status=1; \
 	exit $$status
+
+# Release 1.1: the PIX_LAST_ERROR clear, as an ECO on release 1.0's routed database. The patches in eco/ are applied
+# to a copy of the RTL, model, bench and cases in the ECO's build folder, which eco/design.json describes.
+ECO_BUILD := build/fbc_status_clear
+ECO_SOURCE := $(ECO_BUILD)/src
+ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch eco/cases.patch)
+ECO_COPIED := $(shell git ls-files rtl tb model tests 2>/dev/null || find rtl tb model tests -type f)
+
+.PHONY: eco-source
+eco-source: $(ECO_SOURCE)/patched
+
+$(ECO_BUILD)/source.key: fbc-content-check
+	$(call fbc_key,$(ECO_COPIED) $(ECO_PATCHES))
+
+$(ECO_SOURCE)/patched: $(ECO_BUILD)/source.key
+	rm -rf $(ECO_SOURCE)
+	mkdir -p $(ECO_SOURCE)
+	tar cf - $(ECO_COPIED) | tar xf - -C $(ECO_SOURCE)
+	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
+	touch $@
+
+# the patched RTL, through the release's synthesis script
+.PHONY: eco-synth
+eco-synth: eco-source
+	$(MAKE) --no-print-directory FBC_BUILD=$(ECO_BUILD) FBC_DESIGN_FILE=eco/design.json synth

@@ -1,13 +1,14 @@
 #!/usr/bin/env python3
-"""Print one field of design.json for make: top, files, macros, bench_top, bench_files, bench_inc, plusargs."""
+"""Print one field of a design description (design.json, or FBC_DESIGN_FILE) for make: top, files, macros, bench_top, bench_files, bench_inc, plusargs."""
 
 import json
+import os
 import sys
 
 
 def main():
     field = sys.argv[1]
-    path = sys.argv[2] if len(sys.argv) > 2 else "design.json"
+    path = sys.argv[2] if len(sys.argv) > 2 else os.environ.get("FBC_DESIGN_FILE", "design.json")
     with open(path) as stream:
         design = json.load(stream)
     bench = design.get("bench") or {}
