@@ -26,6 +26,31 @@ STAGES := floorplan place cts route eco final
 .PHONY: all $(STAGES) gds lef lib netlist spef sdc pictures
 all: final gds
 
+# Release 1.1 layout: the changed registers' cones from the patched synthesis, then the ECO script on the start
+# database. The changed and added registers are named here; equivalence with the patched synthesis shows that
+# no other register changed.
+ECO_CHANGED := u_regs.pix_error_sticky?_* u_ring_node.answer_status[[]0[]]?_* u_ring_node.answer_status[[]2[]]?_*
+ECO_ADDED := u_regs.clear_request?_* u_regs.clear_seen?_* u_regs.u_sync_clear.* u_regs.u_sync_clear_acknowledge.*
+ECO_INPUTS = $(ECO_START) $(ECO_CHAINS) $(B)/synth.v eco/status_clear.tcl eco/cones.py flow/scan.tcl flow/clock.tcl
+
+define eco_layout
+$(B)/eco.key: fbc-content-check
+	$$(call fbc_key,$(ECO_INPUTS) $(FLOW_COMMON))
+
+$(B)/6_final.odb: $(B)/eco.key
+	$(PYTHON) eco/cones.py --netlist $(B)/synth.v --tcl $(B)/cones.tcl \
+		--lef "$(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef" \
+		$(foreach macro,$(shell $(FBC_DESIGN) macros),--lef $(PLATFORM_DIR)/lef/$(macro).lef --macro $(macro)) \
+		$(foreach register,$(ECO_CHANGED),--changed '$(register)') $(foreach register,$(ECO_ADDED),--added '$(register)') \
+		> $(B)/cones.txt || { cat $(B)/cones.txt; exit 1; }
+	cat $(B)/cones.txt
+	FBC_ECO_START=$(ECO_START) FBC_ECO_CHAINS=$(ECO_CHAINS) FBC_ECO_CONES=$(B)/cones.tcl \
+		$(LAYOUT) eco/status_clear.tcl > $(B)/eco.log 2>&1 || { tail -n 30 $(B)/eco.log; exit 1; }
+	@grep -E '^eco: (before|routed|repaired|repair|cells|nets|route round)' $(B)/eco.log
+
+$(B)/scan_chains.txt $(B)/6_final.def $(B)/6_final.v $(B)/6_final.sdc: $(B)/6_final.odb ;
+endef
+
 # one stage: name, result, script, inputs
 define stage
 $(1): $(B)/$(2).odb
@@ -38,12 +63,18 @@ $(B)/$(2).odb: $(B)/$(1).key
 	@grep -E '^(outline|floorplan|scan|cts|route|eco|final):' $(B)/$(1).log || true
 endef
 
+# In the release 1.1 build (ECO_START set, see below) the final database comes from the ECO script instead.
+ifeq ($(ECO_START),)
 $(eval $(call stage,floorplan,2_floorplan,flow/floorplan.tcl,$(B)/synth.v flow/pdn.tcl flow/scan.tcl))
 $(eval $(call stage,place,3_place,flow/place.tcl,$(B)/2_floorplan.odb flow/scan.tcl flow/clock.tcl))
 $(eval $(call stage,cts,4_cts,flow/cts.tcl,$(B)/3_place.odb flow/scan.tcl flow/clock.tcl tools/layout_hooks.tcl))
 $(eval $(call stage,route,5_route,flow/route.tcl,$(B)/4_cts.odb flow/scan.tcl flow/clock.tcl tools/layout_hooks.tcl))
 $(eval $(call stage,eco,5_1_eco,flow/eco.tcl,$(B)/5_route.odb flow/clock.tcl tools/layout_hooks.tcl))
 $(eval $(call stage,final,6_final,flow/final.tcl,$(B)/5_1_eco.odb flow/scan.tcl flow/clock.tcl tools/layout_hooks.tcl))
+$(B)/scan_chains.txt: $(B)/3_place.odb ;
+else
+$(eval $(call eco_layout))
+endif
 
 # each stage writes its netlist beside its database
 $(B)/%.v: $(B)/%.odb ;
@@ -97,7 +128,6 @@ sdc: $(foreach mode,$(VIEW_MODES),$(B)/fbc_top_$(mode).sdc)
 spef: $(foreach corner,$(VIEW_CORNERS),$(B)/6_final_$(corner).spef)
 lef: $(B)/fbc_top.lef
 lib: $(foreach corner,$(VIEW_CORNERS),$(B)/fbc_top_$(corner).lib)
-$(B)/scan_chains.txt: $(B)/3_place.odb ;
 
 $(B)/6_final.gds: $(B)/6_final.odb scripts/merge_gds.py
 	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(B)/6_final.def --out $@ \
@@ -171,3 +201,14 @@ $(ECO_SOURCE)/patched: $(ECO_BUILD)/source.key
 .PHONY: eco-synth
 eco-synth: eco-source
 	$(MAKE) --no-print-directory FBC_BUILD=$(ECO_BUILD) FBC_DESIGN_FILE=eco/design.json synth
+
+# The ECO's layout, GDS and views in its own build folder, on release 1.0's final database
+ECO_MAKE = $(MAKE) --no-print-directory FBC_BUILD=$(ECO_BUILD) FBC_DESIGN_FILE=eco/design.json \
+	ECO_START=$(B)/6_final.odb ECO_CHAINS=$(B)/scan_chains.txt
+
+.PHONY: eco-layout eco-views
+eco-layout: eco-synth $(B)/6_final.odb $(B)/scan_chains.txt
+	$(ECO_MAKE) $(ECO_BUILD)/6_final.odb
+
+eco-views: eco-layout
+	$(ECO_MAKE) views
