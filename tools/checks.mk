@@ -53,7 +53,7 @@ check-scan-shift: check-stage
 		--simulator "$(CHECK_SIM_NETLIST)"
 
 check-xprop:
-	$(PYTHON) scripts/xprop_test --design design.json --netlist $(FBC_BUILD)/synth.v --cells $(CHECK_CELLS) \
+	$(PYTHON) scripts/xprop_test --design $(FBC_DESIGN_FILE) --netlist $(FBC_BUILD)/synth.v --cells $(CHECK_CELLS) \
 		$(CHECK_MODELS) --work $(CHECK_DIR)/xprop --simulator "$(CHECK_SIM_RTL)" \
 		--netlist-simulator "$(CHECK_SIM_NETLIST)"
 
@@ -76,8 +76,9 @@ check-figures: check-stage
 
 # every run of sign-off's extra bench, on a netlist named by path, with scan_en held at 0 by the bench
 CHECK_NETLIST ?= $(FBC_BUILD)/6_final.v
+CHECK_CONFIG ?= signoff/fbc.toml
 
 check-whitebox-netlist:
-	$(PYTHON) scripts/whitebox_netlist_test --netlist $(CHECK_NETLIST) --config signoff/fbc.toml --design design.json \
+	$(PYTHON) scripts/whitebox_netlist_test --netlist $(CHECK_NETLIST) --config $(CHECK_CONFIG) --design $(FBC_DESIGN_FILE) \
 		--cells $(CHECK_CELLS) $(CHECK_MODELS) --work $(CHECK_DIR)/whitebox_$(basename $(notdir $(CHECK_NETLIST))) \
 		--simulator "$(CHECK_SIM_NETLIST)"
