@@ -13,6 +13,8 @@ include tools/tools.mk
 include tools/checks.mk
 
 B := $(FBC_BUILD)
+RELEASE_BUILD := build/fbc
+ECO_BUILD := build/fbc_status_clear
 export FBC_BUILD
 OPENROAD ?= openroad
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
@@ -31,6 +33,8 @@ all: final gds
 # no other register changed.
 ECO_CHANGED := u_regs.pix_error_sticky?_* u_ring_node.answer_status[[]0[]]?_* u_ring_node.answer_status[[]2[]]?_*
 ECO_ADDED := u_regs.clear_request?_* u_regs.clear_seen?_* u_regs.u_sync_clear.* u_regs.u_sync_clear_acknowledge.*
+ECO_START := $(RELEASE_BUILD)/6_final.odb
+ECO_CHAINS := $(RELEASE_BUILD)/scan_chains.txt
 ECO_INPUTS = $(ECO_START) $(ECO_CHAINS) $(B)/synth.v eco/status_clear.tcl eco/cones.py flow/scan.tcl flow/clock.tcl
 
 define eco_layout
@@ -63,8 +67,8 @@ $(B)/$(2).odb: $(B)/$(1).key
 	@grep -E '^(outline|floorplan|scan|cts|route|eco|final):' $(B)/$(1).log || true
 endef
 
-# In the release 1.1 build (ECO_START set, see below) the final database comes from the ECO script instead.
-ifeq ($(ECO_START),)
+# In the release 1.1 build folder the final database comes from the ECO script instead, on release 1.0's.
+ifneq ($(B),$(ECO_BUILD))
 $(eval $(call stage,floorplan,2_floorplan,flow/floorplan.tcl,$(B)/synth.v flow/pdn.tcl flow/scan.tcl))
 $(eval $(call stage,place,3_place,flow/place.tcl,$(B)/2_floorplan.odb flow/scan.tcl flow/clock.tcl))
 $(eval $(call stage,cts,4_cts,flow/cts.tcl,$(B)/3_place.odb flow/scan.tcl flow/clock.tcl tools/layout_hooks.tcl))
@@ -165,21 +169,25 @@ $(eval $(call clean_from,final,6))
 ci:
 	scripts/ci.sh
 
-# The whole sign-off: every stage to the hand-off views, the sign-off command on the result, then the project's own
-# checks and the proof of the final netlist against the RTL. SIGNOFF_FLAGS=--record writes the figures to
-# runs/signoff.csv.
+# The whole sign-off of both releases: every stage to the hand-off views of release 1.0 and the ECO of release 1.1,
+# the sign-off command on each, then the project's own checks and the proof of each final netlist against its RTL.
+# SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: views
+	$(MAKE) --no-print-directory eco-views
 	status=0; \
 	signoff run signoff/fbc.toml --out build/signoff/fbc $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory equiv-final || status=1; \
+	signoff run signoff/fbc_status_clear.toml --out build/signoff/fbc_status_clear $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory eco-own-checks || status=1; \
+	$(MAKE) --no-print-directory eco-check-floorplan || status=1; \
+	$(MAKE) --no-print-directory eco-equiv || status=1; \
 	exit $$status
 
 # Release 1.1: the PIX_LAST_ERROR clear, as an ECO on release 1.0's routed database. The patches in eco/ are applied
 # to a copy of the RTL, model, bench and cases in the ECO's build folder, which eco/design.json describes.
-ECO_BUILD := build/fbc_status_clear
 ECO_SOURCE := $(ECO_BUILD)/src
 ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch eco/cases.patch)
 ECO_COPIED := $(shell git ls-files rtl tb model tests 2>/dev/null || find rtl tb model tests -type f)
@@ -203,12 +211,22 @@ eco-synth: eco-source
 	$(MAKE) --no-print-directory FBC_BUILD=$(ECO_BUILD) FBC_DESIGN_FILE=eco/design.json synth
 
 # The ECO's layout, GDS and views in its own build folder, on release 1.0's final database
-ECO_MAKE = $(MAKE) --no-print-directory FBC_BUILD=$(ECO_BUILD) FBC_DESIGN_FILE=eco/design.json \
-	ECO_START=$(B)/6_final.odb ECO_CHAINS=$(B)/scan_chains.txt
+ECO_MAKE = $(MAKE) --no-print-directory FBC_BUILD=$(ECO_BUILD) FBC_DESIGN_FILE=eco/design.json
 
 .PHONY: eco-layout eco-views
-eco-layout: eco-synth $(B)/6_final.odb $(B)/scan_chains.txt
+eco-layout: eco-synth $(RELEASE_BUILD)/6_final.odb $(RELEASE_BUILD)/scan_chains.txt
 	$(ECO_MAKE) $(ECO_BUILD)/6_final.odb
 
 eco-views: eco-layout
 	$(ECO_MAKE) views
+
+# the project's own checks, the floorplan and scan targets and the proof against the patched RTL, on the ECO layout
+.PHONY: eco-own-checks eco-check-floorplan eco-equiv
+eco-own-checks: eco-layout
+	$(ECO_MAKE) own-checks
+
+eco-check-floorplan: eco-layout
+	$(PYTHON) scripts/check_floorplan.py --def $(ECO_BUILD)/6_final.def
+
+eco-equiv: eco-layout
+	$(ECO_MAKE) equiv-final
