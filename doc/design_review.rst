@@ -6,8 +6,11 @@ requirements and the plan. They worked concrete cases through it and reported
 the faults they could show. A second reading of the plan and the requirements
 added S1 and S2. The change of the register file clocks and of the outline
 after the first full pass was reviewed by reading it against the requirements
-and the built design, which gave G1 to G5. Every finding is below with the fix
-now in the specification and the bench run or flow step that covers it.
+and the built design, which gave G1 to G5. The release 1.1 change (the
+PIX_LAST_ERROR clear, made as an ECO on release 1.0) was read against the
+requirements, the plan and the built release 1.0 design, which gave E1 to E8.
+Every finding is below with the fix now in the specification and the bench run
+or flow step that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -170,3 +173,75 @@ now in the specification and the bench run or flow step that covers it.
        inside a 1.6:1 die fails.
      - The design figures judge the die's ratio.
      - the design figures, which failed on the old outline (1.07% off)
+   * - E1
+     - serious
+     - The ECO copies the new cones of pix_error_sticky and of the ring node's
+       status bits into the database, and the old gates that fed only those
+       pins are left dead and removed. The frozen placement check counts a
+       removed start cell as a failure, so the ECO's own sign-off fails.
+     - The ECO script lists every dead gate that it removes, and the ECO's
+       frozen table names exactly those, with their reason.
+     - the ECO's frozen check, with the eight removed gates listed in run 014
+   * - E2
+     - serious
+     - Cones can be cut only at registers and ports, so write_commit, the
+       address decode and the status encoding come in as second copies beside
+       the old ones. About 80 to 100 cells are added, against a target of
+       twice a 35-cell synthesized difference.
+     - The cells-added target is the union of the copied cones, counted in
+       the patched synthesis before the ECO runs, plus the repair buffers.
+     - the ECO's goals on cells added, moved and resized, with the counted
+       cones (88 gates and 6 registers) in run 014
+   * - E3
+     - serious
+     - With a toggle request, a ring reset returns the toggle to 0 while the
+       core still holds the old value, and the toggle's synchronizer can
+       resolve a clock before the reset's own. The core then sees a new
+       request and clears an error that no write cleared.
+     - The request is a level, set at the commit and returned to 0 by the
+       synchronized acknowledge or a ring reset, and the core clears on its
+       rise. No reset can make a request, and two clears can't cancel.
+     - bench run clear: a ring reset in each ring clock of a clear's transfer
+       and after it, with an error pending
+   * - E4
+     - serious
+     - Put into the nearest chain, a new ring_clk flop among core_clk flops
+       joins a core chain, where the shift-mode hold race between the clocks
+       is not seen, and a chain can end on a synchronizer's first stage.
+     - Each new flop joins the nearest chain of its own clock (chain 8 for
+       ring_clk), ahead of its nearest flop there, so it is never a chain's
+       last flop.
+     - the scan flush check and the floorplan and scan check on the ECO
+       database, with each new flop's chain in run 014
+   * - E5
+     - minor
+     - The margin from the clear to the next snapshot was given as 40 ns. From
+       the clear after B6 to the next packet's B2 there are 3 ring clocks,
+       15 ns or about 22 core clocks.
+     - Figure corrected in the interface. The clear needs 3 core clocks.
+     - bench run clear: a STATUS read in the packet right after a clear
+   * - E6
+     - minor
+     - Dropping a STATUS write in core reset was explained by the reset having
+       cleared the bit anyway. The ring side learns of a reset's end 10 to
+       15 ns late, and an error can be set again by then.
+     - Reason corrected in the interface. The outcome (0x02, dropped) stands.
+     - bench run clear: a clear in each ring clock around the end of a core
+       reset
+   * - E7
+     - minor
+     - Fill covers every free site and no repair step is named, so the new
+       cells have no site, and the new chain links and synchronizers get no
+       hold repair (release 1.0 holds at +5.8 ps at FF).
+     - The ECO removes the fill, repairs setup, hold and slew on the touched
+       nets at both corners with the old cells held, and refills with the
+       release's filler cells.
+     - the ECO's slack, electrical and drc checks
+   * - E8
+     - minor
+     - The root design description names release 1.0's RTL and bench, so the
+       ECO's bench, rtl, mutant and gate-level checks would judge the old
+       design, and the new crossing's flops match none of the crossing names.
+     - The ECO has its own design description for the patched copy, and its
+       configuration lists the new crossing.
+     - the ECO's bench, rtl, mutants, gatesim and crossings checks
