@@ -52,7 +52,7 @@ $(B)/6_final.odb: $(B)/eco.key
 		$(LAYOUT) eco/status_clear.tcl > $(B)/eco.log 2>&1 || { tail -n 30 $(B)/eco.log; exit 1; }
 	@grep -E '^eco: (before|routed|repaired|repair|cells|nets|route round)' $(B)/eco.log
 
-$(B)/scan_chains.txt $(B)/6_final.def $(B)/6_final.v $(B)/6_final.sdc: $(B)/6_final.odb ;
+$(B)/scan_chains.txt $(B)/6_final.def $(B)/6_final.v $(B)/6_final.sdc $(B)/eco_added_cells.txt: $(B)/6_final.odb ;
 endef
 
 # one stage: name, result, script, inputs
@@ -219,6 +219,14 @@ eco-layout: eco-synth $(RELEASE_BUILD)/6_final.odb $(RELEASE_BUILD)/scan_chains.
 
 eco-views: eco-layout
 	$(ECO_MAKE) views
+
+# the README's picture of the ECO layout, its new cells marked, committed
+.PHONY: eco-picture
+eco-picture: eco-layout scripts/floorplan_picture.py
+	$(KLAYOUT_PYTHON) scripts/floorplan_picture.py --def $(ECO_BUILD)/6_final.def --png doc/images/fbc_status_clear.png \
+		--width $(PICTURE_WIDTH) --mark $(ECO_BUILD)/eco_added_cells.txt \
+		$(foreach vt,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+		$(foreach macro,$(shell $(FBC_DESIGN) macros),--lef $(PLATFORM_DIR)/lef/$(macro).lef)
 
 # the project's own checks, the floorplan and scan targets and the proof against the patched RTL, on the ECO layout
 .PHONY: eco-own-checks eco-check-floorplan eco-equiv

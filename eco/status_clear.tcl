@@ -552,6 +552,12 @@ set added_total [expr {[llength $new_cells] + [llength $repair_cells]}]
 note "cells: [llength $eco_cells] cone cells, [llength $added_registers] registers and [llength $repair_cells] repair cells added ($added_total), [llength $removed] removed, $changed resized, $moved moved, $kept kept"
 note "nets: [dict size $touched] touched nets routed again"
 
+set stream [open $build_dir/eco_added_cells.txt w]
+foreach inst [concat $new_cells $repair_cells] {
+  puts $stream [$inst getName]
+}
+close $stream
+
 # Final database, netlist and constraints, as the release's final stage writes them
 write_sdc -no_timestamp $build_dir/6_final.sdc
 save_stage 6_final

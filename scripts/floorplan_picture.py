@@ -25,6 +25,7 @@ OTHER_MACRO_COLOR = 0xb07a30
 DENSITY_COLORS = [0xf2f2ef, 0xdadad5, 0xbebeb8, 0x9e9e98, 0x7c7c76]
 PIN_COLOR = 0xf05a1a
 GATE_COLOR = 0xffd21f
+MARK_COLOR = 0xd0202a
 OUTLINE_COLOR = 0x303030
 
 
@@ -137,6 +138,8 @@ def main():
     parser.add_argument("--gate-master", default="ICG", help="master prefix of the clock gates to mark")
     parser.add_argument("--gate-name", default="g_macro", help="part of the instance name of the clock gates to mark")
     parser.add_argument("--gate-size", type=float, default=2.6, help="edge of a clock gate mark in um")
+    parser.add_argument("--mark", help="file of instance names, one a line, to mark in red (an ECO's new cells)")
+    parser.add_argument("--mark-size", type=float, default=1.6, help="edge of a marked instance's square in um")
     args = parser.parse_args()
 
     units, die, rows, components = read_def(args.def_file)
@@ -165,7 +168,10 @@ def main():
         add_overlap(row_area, bin_size, box)
     row_region.merge()
 
-    macros, gates = [], []
+    macros, gates, marks = [], [], []
+    marked = set()
+    if args.mark:
+        marked = {line.strip() for line in open(args.mark) if line.strip()}
     cells = 0
     for name, master, x, y, orientation in components:
         size = sizes[master]
@@ -174,6 +180,8 @@ def main():
             macros.append((name, master, x, y, orientation))
         elif master.startswith(args.gate_master) and args.gate_name in name:
             gates.append(outline.center())
+        if name in marked:
+            marks.append(outline.center())
         if master in pins or master.startswith(PHYSICAL_PREFIXES):
             continue
         add_overlap(cell_area, bin_size, outline)
@@ -225,6 +233,12 @@ def main():
     gate_shapes = layer(GATE_COLOR, 0x000000)
     for center in gates:
         gate_shapes.insert(db.Box(center.x - half, center.y - half, center.x + half, center.y + half))
+    half = round(args.mark_size * units / 2)
+    mark_shapes = layer(MARK_COLOR, 0x000000)
+    for center in marks:
+        mark_shapes.insert(db.Box(center.x - half, center.y - half, center.x + half, center.y + half))
+    if args.mark and len(marks) != len(marked):
+        raise SystemExit(f"picture: {len(marked) - len(marks)} of the {len(marked)} marked instances are not in the DEF")
     layer(0, OUTLINE_COLOR, fill_on=False).insert(die)
 
     view = lay.LayoutView()
@@ -256,7 +270,7 @@ def main():
     total = sum(sum(line) for line in cell_area) / sum(sum(line) for line in row_area)
     print(f"picture: {args.png}, {args.width} x {height} pixels")
     print(f"picture: {len(macros)} macros with pin edges {edges}")
-    print(f"picture: {len(gates)} clock gates, {cells} standard cells on {total:.1%} of the rows")
+    print(f"picture: {len(gates)} clock gates, {len(marks)} marked cells, {cells} standard cells on {total:.1%} of the rows")
 
 
 if __name__ == "__main__":
