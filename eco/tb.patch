@@ -435,3 +435,99 @@
        default: fail($sformatf("unknown test %s", test_name));
      endcase
  
+--- a/tb/README.rst
++++ b/tb/README.rst
+@@ -113,6 +113,7 @@
+                              and after both resets, each cut into clocks
+                              where both ports transfer. Every port cover bin
+                              (below) must be hit.
+++test=clear                  (release 1.1) the PIX_LAST_ERROR clear, below.
+ ===========================  ===============================================
+ 
+ The boundary set tests the step decision where a few bits decide it. In the
+@@ -142,6 +143,85 @@
+ faults that can change no length, such as bit 0 of the largest-error code
+ stuck at 1, which only matters when every error is zero.
+ 
++Clearing PIX_LAST_ERROR (release 1.1)
++-------------------------------------
++
++In release 1.1 a write to STATUS answers 0x01, and with data bit 2 set it
++clears PIX_LAST_ERROR. The ring run therefore expects 0x01 for its write of
++all ones to STATUS and still 0x04 for the other core registers. The clear run
++judges the clear at the ports and through ring accesses alone. Its errors are
++one-beat tiles with pix_last high, which the block discards at once, so the
++bench knows the core clock of every error from the input port.
++
++Time is counted from the commit, which we take as the ring edge after the one
++at which the node samples B6, where it samples the byte after B6. The
++interface's three ring clocks from a commit to the snapshot of a read in the
++next packet hold from this edge and not from the one before. The interface
++gives no time for a discarded tile to reach STATUS, so the bench allows eight
++core clocks from its beat. It judges the order of an error and a clear only
++when the error's beat lies at least eight core clocks before the commit (the
++bit must end clear) or at least four after it (set, since the clear has
++landed by then).
++
++=========================  ==================================================
++case                       check
++=========================  ==================================================
++first access               both resets at their minimum lengths (16 core and
++                           8 ring clocks), then a clear with no error pending:
++                           0x01, and STATUS reads IDLE with every counter zero
++other core registers       writes of all ones to TILES_IN to PIX_ERRORS and to
++                           every STEP_COUNT answer 0x04 and change nothing
++bit 2 clear                with an error pending, writes of 0 and 0xfffffffb
++                           answer 0x01 and change nothing
++a clear                    0x01, then STATUS reads ACTIVE alone and
++                           PIX_ERRORS keeps its count
++back to back               six packets eight ring clocks apart: clear, read
++                           of STATUS, clear, write of all ones, read of
++                           STATUS, read of PIX_ERRORS, with a new error
++                           between the first read and the second clear. Every
++                           answer is 0x01, both reads see the bit clear and
++                           PIX_ERRORS counts both errors.
++against a new error        60 clears, each with an error placed from about 19
++                           core clocks before the commit to 10 after. The
++                           outcome may change only once over the offsets, and
++                           every offset from -12 to 6 must occur.
++mixed stream               kept tiles, a tile ended early and one missing its
++                           pix_last, then a clear, with every counter read
++core reset                 during a core reset, writes to STATUS and the other
++                           core registers and a read of STATUS answer 0x02
++end of a core reset        a clear committed at each ring edge from 3 before
++                           to 6 after the release of a core reset, the
++                           release 1 ns after an edge, with an error offered
++                           from the release. 0x02 up to 9 ns after the
++                           release and the bit left set, 0x01 from 19 ns
++                           (the ring side learns of the end within 15 ns),
++                           and never 0x02 after 0x01.
++core reset on a clear      with an error pending, a core reset of 16 clocks
++                           asserted from 20 core clocks before the commit to
++                           6 after, each once with an error offered from the
++                           release and once without. 0x02 is allowed only for
++                           a reset that began at least 14 core clocks (about
++                           10 ns) before the commit. The bit must read 0
++                           without the error and 1 with it, so that a clear
++                           still pending never removes it.
++ring reset on a clear      with an error pending, a ring reset of 8 clocks
++                           asserted after each ring edge 0 to 12 of a clear.
++                           The bit must stay set when the first edge in reset
++                           is at or before the commit (edges 0 to 6) and be
++                           clear from edge 7 on.
++after a ring reset         a clear in the first ring clock after a ring reset
++                           is passed on with the frame low and leaves the bit
++                           set. After another ring reset a clear as the first
++                           access answers 0x01 and clears it.
++=========================  ==================================================
++
++Every case reads PIX_ERRORS back against the bench's count of discarded
++tiles. A clear and an error in the same core clock cannot be told at the
++ports from an error one clock after the clear, because the bench does not
++know the clock in which either reaches the register. The sweep therefore
++shows that the error wins from the fourth core clock after the commit on,
++and not which of two adjacent clocks the design takes as the same one.
++
+ Register file ports
+ -------------------
+ 
