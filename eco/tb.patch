@@ -445,7 +445,7 @@
  ===========================  ===============================================
  
  The boundary set tests the step decision where a few bits decide it. In the
-@@ -142,6 +143,85 @@
+@@ -142,6 +143,166 @@
  faults that can change no length, such as bit 0 of the largest-error code
  stuck at 1, which only matters when every error is zero.
  
@@ -527,6 +527,87 @@
 +know the clock in which either reaches the register. The sweep therefore
 +shows that the error wins from the fourth core clock after the commit on,
 +and not which of two adjacent clocks the design takes as the same one.
++
++Sign-off of the clear run
++~~~~~~~~~~~~~~~~~~~~~~~~~
++
++These runs were made on commit 5bda75e, with rtl.patch and tb.patch applied
++by ``make eco-source`` and ``signoff run signoff/fbc_status_clear.toml -j 6``:
++
++=================================  ============================================
++run                                result
++=================================  ============================================
++``--only lock,design,bench``       All twelve runs pass, in 6.9 s of
++(build/signoff/eco-bench)          simulation, 0.69 s of it in the clear run.
++                                   The design check fails because the flow
++                                   configuration that eco/design.json names,
++                                   eco/status_clear.tcl, does not exist yet.
++``--only coverage,mutants``        Lines 99.7% (1,076 of 1,079) and branches
++(build/signoff/eco-mut)            99.8% (400 of 401), with fbc_coder.sv:165 to
++                                   167 unreached as in release 1.0. Mutants 29
++                                   of 30 and 18 of 20 with both benches, 28 of
++                                   30 (93.3%) and 18 of 20 (90.0%) with the
++                                   plain bench alone.
++=================================  ============================================
++
++In the clear run on the patched RTL, an error whose beat comes in the core
++clock after the commit or later leaves the bit set, and one in the commit's
++own clock or earlier is cleared. At the end of a core reset the clear answers
++0x02 up to ring edge 2 (9 ns) and 0x01 from edge 3 (14 ns). Against a core
++reset, 12 of the 54 clears answer 0x02.
++
++The default draw holds one mutant of the clear logic, 1 (clear_seen
++inverted), and the clear run catches it. The survivors of both benches are
++14, 105 and 106, the three of release 1.0's default draw, which are
++equivalent for the reasons given under `Default draw`_. Mutant 12 is again
++caught only by the white-box bench.
++
++Since the draw barely reaches the clear logic, ten changes of it were built
++by hand into copies of the patched RTL in the build folder, and the clear and
++ring runs were run on each:
++
++==================================================  ==========================
++change in fbc_regs                                  clear run
++==================================================  ==========================
++ring reset lost from clear_request                  fails (ring reset after
++                                                    edge 6 clears the bit)
++request raised while the ring side sees a core      fails (0x02 9 ns after the
++reset                                               end of a core reset, and
++                                                    the bit cleared)
++data bit 2 ignored                                  fails (a write of 0 clears)
++request kept high after the acknowledge             fails (a second clear has
++                                                    no effect)
++clear on the level of the synchronized request      fails (errors after the
++                                                    commit are lost)
++0x01 answered while the ring side sees a core       fails
++reset
++clear wins over an error in the same clock          passes
++acknowledge taken from the synchronizer output,     passes, equivalent
++one core clock early
++core reset lost from clear_seen                     passes, equivalent
++core reset lost from the request's synchronizer     passes, equivalent
++==================================================  ==========================
++
++The clear that wins a tie moves the turn of the sweep by one clock (cleared
++up to 1, set from 2), which the bench cannot tell from a later clear, as said
++above. It stays a weakness of a bench that sees only the ports. The three
++equivalent changes show at no port:
++
++- The acknowledge from the synchronizer output rises one core clock before
++  clear_seen, in the clock in which the clear takes effect. It still needs
++  two ring edges to reach the ring side, so the request never falls before
++  the core has taken it.
++- clear_seen without its reset follows the synchronizer's output, which the
++  reset holds at 0, so it is 0 from the second clock of any reset of the
++  specified length.
++- A synchronizer that a core reset does not clear passes a pending request
++  through during the reset, while clear_seen is held at 0. The clear then
++  takes effect in the first clock after the reset instead of the third, and
++  the reset has cleared the bit anyway.
++
++On release 1.0's RTL, the bench of 5bda75e, built with rtl/ in place of the
++patched copy, fails the clear run at its first access (a write to STATUS
++answered 0x04), and the ring run at its write to STATUS.
 +
  Register file ports
  -------------------
