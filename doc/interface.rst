@@ -264,7 +264,9 @@ The write answers 0x01 in B6 as it commits, whether or not the bit was set,
 so the clear is posted: the node does not wait for the core. If the ring side
 sees the core in reset when B6 arrives, the write answers 0x02 and is dropped.
 
-The ring side sets a clear request at the commit and holds it until the core's
+The write commits at the ring_clk edge after the one that samples B6 from
+ring_in_data, and the times below count from that edge. The ring side sets a
+clear request at the commit and holds it until the core's
 acknowledge comes back through a two-stage synchronizer, or until a ring
 reset. The core takes the request through a two-stage synchronizer and clears
 the bit on its rising edge, within four core clocks of the commit. The whole
