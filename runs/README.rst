@@ -149,3 +149,13 @@ DRC the detailed router's violation count. Area is standard-cell area in um2
      - 0 (router), 0 (deck)
      - 66,723 placed
      - 9,928
+   * - 014-release-1.1-eco
+     - cdcef67
+     - ECO on release 1.0's routed database, sign-off of the ECO layout
+     - +21.9
+     - 0
+     - +5.8
+     - 0 (incremental)
+     - 0 (router), 0 (deck, 55 windows)
+     - 66,809 placed (94 added, 8 removed)
+     - 9,937
