@@ -231,6 +231,14 @@ final database.
      - flow/place.tcl, flow/cts.tcl, flow/clock.tcl, flow/settings.tcl
      - the scripts themselves (see Clocks_)
 
+Release 1.1 has the same views under build/fbc_status_clear/, made by ``make
+eco-views`` from the ECO's final database with the same rules. Its outline,
+pins, pin order, placement of every release 1.0 cell and clock tree are
+release 1.0's (the ECO's frozen check, run 014), so the LEF abstract and the
+pin spans above hold for it. Its netlist has 94 more cells and 8 fewer, six of
+them registers that join chains 6 and 8, so release 1.1's scan chain order
+is build/fbc_status_clear/scan_chains.txt and not release 1.0's.
+
 The Liberty's clock-to-output was within 0.5 ps of the routed block's at both
 corners, with derates removed, for all 172 outputs, the LEF's pins equal the
 final DEF's, and the GDS holds the DEF's cells master for master (views
