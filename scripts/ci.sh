@@ -25,7 +25,7 @@ step() {
 }
 
 steps=(model cases function flow floorplan-targets early layout equivalence
-       eco-model eco-function eco-flow eco-floorplan-targets eco-layout eco-equivalence)
+       eco-model eco-function eco-flow eco-floorplan-targets eco-equivalence)
 
 make --no-print-directory eco-source > "$logs/eco-source.log" 2>&1 || cat "$logs/eco-source.log"
 
@@ -49,7 +49,9 @@ eco_front=$!
 step flow make final
 step floorplan-targets make check-floorplan
 
-# release 1.1: the ECO on the routed release 1.0 database, and its layout's targets
+# Release 1.1: the ECO on the routed release 1.0 database, and its layout's targets. The ECO script itself fails
+# on a router violation, a moved or resized old cell, negative slack or a pin over its limit. Sign-off's layout
+# checks of the ECO run in make signoff only: two of them beside each other ran out of memory in the routing check.
 step eco-flow make eco-layout
 step eco-floorplan-targets make eco-check-floorplan
 
@@ -61,12 +63,9 @@ step equivalence make equiv-final &
 equivalence=$!
 step eco-equivalence make eco-equiv &
 eco_equivalence=$!
-step eco-layout signoff run signoff/fbc_status_clear.toml \
-  --only placement,macros,grid,routing,sdc,constrained,exceptions,slack,frozen --out "$out/eco-layout" &
-eco_layout=$!
 step layout signoff run signoff/fbc.toml --only placement,macros,grid,routing,sdc,constrained,exceptions,slack \
   --out "$out/layout"
-wait $early $equivalence $front $eco_front $eco_equivalence $eco_layout
+wait $early $equivalence $front $eco_front $eco_equivalence
 
 passed=0
 failed=0
