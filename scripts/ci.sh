@@ -51,7 +51,8 @@ step floorplan-targets make check-floorplan
 
 # Release 1.1: the ECO on the routed release 1.0 database, and its layout's targets. The ECO script itself fails
 # on a router violation, a moved or resized old cell, negative slack or a pin over its limit. Sign-off's layout
-# checks of the ECO run in make signoff only: two of them beside each other ran out of memory in the routing check.
+# checks of the ECO run in make signoff only: beside release 1.0's, with a third sign-off run on the machine, both
+# routing checks ran out of memory.
 step eco-flow make eco-layout
 step eco-floorplan-targets make eco-check-floorplan
 
