@@ -159,3 +159,13 @@ DRC the detailed router's violation count. Area is standard-cell area in um2
      - 0 (router), 0 (deck, 55 windows)
      - 66,809 placed (94 added, 8 removed)
      - 9,937
+   * - 015-release-1.1
+     - 95ab636
+     - clean checkout, make signoff at release bars, SIGNOFF PASS on both releases
+     - +21.9
+     - 0
+     - +5.8
+     - 0
+     - 0 (router), 0 (deck)
+     - 66,809 placed (release 1.1)
+     - 9,937
