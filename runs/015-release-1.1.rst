@@ -33,7 +33,9 @@ proof against its RTL           equivalent                      equivalent, patc
 ==============================  ==============================  ==============================
 
 The sign-off lines are in runs/015-release.txt and the own checks' in
-runs/015-own-checks.txt.
+runs/015-own-checks.txt. The ECO's run in it is ``signoff run
+signoff/fbc_status_clear.toml --release`` with its own output folder. It left
+no miss, so signoff/pending stays empty.
 
 A first clean checkout of commit f5fb730 had run the same ``make signoff``
 (without the release bars) while a CI run of the same commit went on beside
