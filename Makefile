@@ -14,7 +14,6 @@ include tools/checks.mk
 
 B := $(FBC_BUILD)
 RELEASE_BUILD := build/fbc
-ECO_BUILD := build/fbc_status_clear
 export FBC_BUILD
 OPENROAD ?= openroad
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
@@ -28,33 +27,6 @@ STAGES := floorplan place cts route eco final
 .PHONY: all $(STAGES) gds lef lib netlist spef sdc pictures
 all: final gds
 
-# Release 1.1 layout: the changed registers' cones from the patched synthesis, then the ECO script on the start
-# database. The changed and added registers are named here; equivalence with the patched synthesis shows that
-# no other register changed.
-ECO_CHANGED := u_regs.pix_error_sticky?_* u_ring_node.answer_status[[]0[]]?_* u_ring_node.answer_status[[]2[]]?_*
-ECO_ADDED := u_regs.clear_request?_* u_regs.clear_seen?_* u_regs.u_sync_clear.* u_regs.u_sync_clear_acknowledge.*
-ECO_START := $(RELEASE_BUILD)/6_final.odb
-ECO_CHAINS := $(RELEASE_BUILD)/scan_chains.txt
-ECO_INPUTS = $(ECO_START) $(ECO_CHAINS) $(B)/synth.v eco/status_clear.tcl eco/cones.py flow/scan.tcl flow/clock.tcl
-
-define eco_layout
-$(B)/eco.key: fbc-content-check
-	$$(call fbc_key,$(ECO_INPUTS) $(FLOW_COMMON))
-
-$(B)/6_final.odb: $(B)/eco.key
-	$(PYTHON) eco/cones.py --netlist $(B)/synth.v --tcl $(B)/cones.tcl \
-		--lef "$(PLATFORM_DIR)/lef/asap7sc7p5t_28_*_1x_220121a.lef" \
-		$(foreach macro,$(shell $(FBC_DESIGN) macros),--lef $(PLATFORM_DIR)/lef/$(macro).lef --macro $(macro)) \
-		$(foreach register,$(ECO_CHANGED),--changed '$(register)') $(foreach register,$(ECO_ADDED),--added '$(register)') \
-		> $(B)/cones.txt || { cat $(B)/cones.txt; exit 1; }
-	cat $(B)/cones.txt
-	FBC_ECO_START=$(ECO_START) FBC_ECO_CHAINS=$(ECO_CHAINS) FBC_ECO_CONES=$(B)/cones.tcl \
-		$(LAYOUT) eco/status_clear.tcl > $(B)/eco.log 2>&1 || { tail -n 30 $(B)/eco.log; exit 1; }
-	@grep -E '^eco: (before|routed|repaired|repair|cells|nets|route round)' $(B)/eco.log
-
-$(B)/scan_chains.txt $(B)/6_final.def $(B)/6_final.v $(B)/6_final.sdc $(B)/eco_added_cells.txt: $(B)/6_final.odb ;
-endef
-
 # one stage: name, result, script, inputs
 define stage
 $(1): $(B)/$(2).odb
@@ -67,8 +39,6 @@ $(B)/$(2).odb: $(B)/$(1).key
 	@grep -E '^(outline|floorplan|scan|cts|route|eco|final):' $(B)/$(1).log || true
 endef
 
-# In the release 1.1 build folder the final database comes from the ECO script instead, on release 1.0's.
-ifneq ($(B),$(ECO_BUILD))
 $(eval $(call stage,floorplan,2_floorplan,flow/floorplan.tcl,$(B)/synth.v flow/pdn.tcl flow/scan.tcl))
 $(eval $(call stage,place,3_place,flow/place.tcl,$(B)/2_floorplan.odb flow/scan.tcl flow/clock.tcl))
 $(eval $(call stage,cts,4_cts,flow/cts.tcl,$(B)/3_place.odb flow/scan.tcl flow/clock.tcl tools/layout_hooks.tcl))
@@ -76,9 +46,6 @@ $(eval $(call stage,route,5_route,flow/route.tcl,$(B)/4_cts.odb flow/scan.tcl fl
 $(eval $(call stage,eco,5_1_eco,flow/eco.tcl,$(B)/5_route.odb flow/clock.tcl tools/layout_hooks.tcl))
 $(eval $(call stage,final,6_final,flow/final.tcl,$(B)/5_1_eco.odb flow/scan.tcl flow/clock.tcl tools/layout_hooks.tcl))
 $(B)/scan_chains.txt: $(B)/3_place.odb ;
-else
-$(eval $(call eco_layout))
-endif
 
 # each stage writes its netlist beside its database
 $(B)/%.v: $(B)/%.odb ;
@@ -169,72 +136,13 @@ $(eval $(call clean_from,final,6))
 ci:
 	scripts/ci.sh
 
-# The whole sign-off of both releases: every stage to the hand-off views of release 1.0 and the ECO of release 1.1,
-# the sign-off command on each, then the project's own checks and the proof of each final netlist against its RTL.
-# SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
+# The whole sign-off: every stage to the hand-off views, the sign-off command, then the project's own checks and
+# the proof of the final netlist against the RTL. SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: views
-	$(MAKE) --no-print-directory eco-views
 	status=0; \
 	signoff run signoff/fbc.toml --out build/signoff/fbc $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory equiv-final || status=1; \
-	signoff run signoff/fbc_status_clear.toml --out build/signoff/fbc_status_clear $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) --no-print-directory eco-own-checks || status=1; \
-	$(MAKE) --no-print-directory eco-check-floorplan || status=1; \
-	$(MAKE) --no-print-directory eco-equiv || status=1; \
 	exit $$status
-
-# Release 1.1: the PIX_LAST_ERROR clear, as an ECO on release 1.0's routed database. The patches in eco/ are applied
-# to a copy of the RTL, model, bench and cases in the ECO's build folder, which eco/design.json describes.
-ECO_SOURCE := $(ECO_BUILD)/src
-ECO_PATCHES := $(wildcard eco/rtl.patch eco/model.patch eco/tb.patch eco/cases.patch)
-ECO_COPIED := $(shell git ls-files rtl tb model tests 2>/dev/null || find rtl tb model tests -type f)
-
-.PHONY: eco-source
-eco-source: $(ECO_SOURCE)/patched
-
-$(ECO_BUILD)/source.key: fbc-content-check
-	$(call fbc_key,$(ECO_COPIED) $(ECO_PATCHES))
-
-$(ECO_SOURCE)/patched: $(ECO_BUILD)/source.key
-	rm -rf $(ECO_SOURCE)
-	mkdir -p $(ECO_SOURCE)
-	tar cf - $(ECO_COPIED) | tar xf - -C $(ECO_SOURCE)
-	for patch in $(ECO_PATCHES); do patch -s -p1 -d $(ECO_SOURCE) < $$patch || exit 1; done
-	touch $@
-
-# the patched RTL, through the release's synthesis script
-.PHONY: eco-synth
-eco-synth: eco-source
-	$(MAKE) --no-print-directory FBC_BUILD=$(ECO_BUILD) FBC_DESIGN_FILE=eco/design.json synth
-
-# The ECO's layout, GDS and views in its own build folder, on release 1.0's final database
-ECO_MAKE = $(MAKE) --no-print-directory FBC_BUILD=$(ECO_BUILD) FBC_DESIGN_FILE=eco/design.json
-
-.PHONY: eco-layout eco-views
-eco-layout: eco-synth $(RELEASE_BUILD)/6_final.odb $(RELEASE_BUILD)/scan_chains.txt
-	$(ECO_MAKE) $(ECO_BUILD)/6_final.odb
-
-eco-views: eco-layout
-	$(ECO_MAKE) views
-
-# the README's picture of the ECO layout, its new cells marked, committed
-.PHONY: eco-picture
-eco-picture: eco-layout scripts/floorplan_picture.py
-	$(KLAYOUT_PYTHON) scripts/floorplan_picture.py --def $(ECO_BUILD)/6_final.def --png doc/images/fbc_status_clear.png \
-		--width $(PICTURE_WIDTH) --mark $(ECO_BUILD)/eco_added_cells.txt \
-		$(foreach vt,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
-		$(foreach macro,$(shell $(FBC_DESIGN) macros),--lef $(PLATFORM_DIR)/lef/$(macro).lef)
-
-# the project's own checks, the floorplan and scan targets and the proof against the patched RTL, on the ECO layout
-.PHONY: eco-own-checks eco-check-floorplan eco-equiv
-eco-own-checks: eco-layout
-	$(ECO_MAKE) own-checks
-
-eco-check-floorplan: eco-layout
-	$(PYTHON) scripts/check_floorplan.py --def $(ECO_BUILD)/6_final.def
-
-eco-equiv: eco-layout
-	$(ECO_MAKE) equiv-final

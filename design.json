@@ -38,7 +38,7 @@
     "seconds": 5,
     "plusargs": ["+test=workload", "+test=latency", "+test=backpressure +seed=1", "+test=backpressure +seed=2",
                  "+test=ring", "+test=enable", "+test=pixlast", "+test=resets +seed=1", "+test=resets +seed=2",
-                 "+test=boundary", "+test=locked"]
+                 "+test=boundary", "+test=locked", "+test=clear"]
   },
   "spec": "doc/plan.rst",
   "model": "model/fbc_model.py",

@@ -403,16 +403,24 @@ class BlockResult:
     tiles_in: int
     pix_last_errors: int
     step_counts: list
+    pix_last_error: bool = False
 
 
-def run_block(beats, table):
-    """Tiles that leave the block for a stream of (data, tag, last) beats."""
+def pix_last_error_next(bit, error, clear):
+    """STATUS.PIX_LAST_ERROR after one step: an error wins over a clear from the ring in the same step."""
+    return error or (bit and not clear)
+
+
+def run_block(beats, table, clears=()):
+    """Tiles that leave the block for a stream of (data, tag, last) beats. A clear of PIX_LAST_ERROR lands
+    in the step of each beat index in clears, and index len(beats) clears after the stream."""
     result = BlockResult([], 0, 0, [0] * len(table))
     current = []
     tag = 0
     dropping = False
+    error_steps = set()
 
-    for data, beat_tag, last in beats:
+    for index, (data, beat_tag, last) in enumerate(beats):
         if dropping:
             dropping = not last
             continue
@@ -429,12 +437,16 @@ def run_block(beats, table):
                 result.step_counts[tile.step] += 1
             else:
                 result.pix_last_errors += 1
+                error_steps.add(index)
                 dropping = True
             current = []
         elif last:
             result.pix_last_errors += 1
+            error_steps.add(index)
             current = []
 
+    for index in range(len(beats) + 1):
+        result.pix_last_error = pix_last_error_next(result.pix_last_error, index in error_steps, index in clears)
     return result
 
 

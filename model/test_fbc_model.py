@@ -233,6 +233,26 @@ def test_block_pix_last():
         assert tile.words == fbc.encode_tile(beats, table).words
 
 
+def test_pix_last_error_clear():
+    assert fbc.pix_last_error_next(False, True, True)
+    assert fbc.pix_last_error_next(True, False, False)
+    assert not fbc.pix_last_error_next(True, False, True)
+
+    table = fbc.default_table(5)
+    beats = image_beats(lambda x, y: (x * 16, y * 16, 0, 255))
+    early = [(beats[0], 0x000B01, True)]
+    kept = [(data, 0x000B02 if i == 0 else 0, i == 63) for i, data in enumerate(beats)]
+    stream = early + kept + early
+
+    assert fbc.run_block(stream, table).pix_last_error
+    assert not fbc.run_block(early + kept, table, clears={30}).pix_last_error
+    assert not fbc.run_block(stream, table, clears={len(stream)}).pix_last_error
+    for clears in ({0}, {1}, {65}):
+        result = fbc.run_block(stream, table, clears=clears)
+        assert result.pix_last_error and result.pix_last_errors == 2 and result.tiles_in == 1
+    assert fbc.run_block(early + kept, table, clears={0}).pix_last_error
+
+
 def test_registers():
     assert fbc.COARSEST.register() == 0x00000001
     assert fbc.DEFAULT_PROGRAMMED[0].register() == 0x00032380

@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# The checks that run at every landing, for release 1.0 and for the release 1.1 ECO. Each step is run even when an earlier one failed, so that the log
+# The checks that run at every landing. Each step is run even when an earlier one failed, so that the log
 # shows every miss; the last line counts them. The model, case and function steps need no layout, so they run
 # beside the layout flow, and the early, layout and equivalence steps run side by side once the flow is done.
 # Each step's output is printed whole when it ends.
@@ -24,10 +24,7 @@ step() {
   return $status
 }
 
-steps=(model cases function flow floorplan-targets early layout equivalence
-       eco-model eco-function eco-flow eco-floorplan-targets eco-equivalence)
-
-make --no-print-directory eco-source > "$logs/eco-source.log" 2>&1 || cat "$logs/eco-source.log"
+steps=(model cases function flow floorplan-targets early layout equivalence)
 
 # reference model, generated cases and sign-off's function checks, beside the flow
 (
@@ -37,36 +34,19 @@ make --no-print-directory eco-source > "$logs/eco-source.log" 2>&1 || cat "$logs
 ) &
 front=$!
 
-# release 1.1: the same function checks on the patched copy, made once here before anything reads it
-(
-  step eco-model python3 build/fbc_status_clear/src/model/test_fbc_model.py
-  step eco-function signoff run signoff/fbc_status_clear.toml --only lock,design,bench,coverage,mutants \
-    --out "$out/eco-function"
-) &
-eco_front=$!
-
 # the flow at full size through detailed routing, and the placed design's targets
 step flow make final
 step floorplan-targets make check-floorplan
 
-# Release 1.1: the ECO on the routed release 1.0 database, and its layout's targets. The ECO script itself fails
-# on a router violation, a moved or resized old cell, negative slack or a pin over its limit. Sign-off's layout
-# checks of the ECO run in make signoff only: beside release 1.0's, with a third sign-off run on the machine, both
-# routing checks ran out of memory.
-step eco-flow make eco-layout
-step eco-floorplan-targets make eco-check-floorplan
-
 # the early check on the placed DEF, the routed design's constraints, macros, supplies, routes and slack against
-# signoff/pending, and the last netlist of the flow against the RTL
+# tb/pending, and the last netlist of the flow against the RTL
 step early signoff run signoff/fbc.toml --early "$build/3_place.def" --out "$out/early" &
 early=$!
 step equivalence make equiv-final &
 equivalence=$!
-step eco-equivalence make eco-equiv &
-eco_equivalence=$!
 step layout signoff run signoff/fbc.toml --only placement,macros,grid,routing,sdc,constrained,exceptions,slack \
   --out "$out/layout"
-wait $early $equivalence $front $eco_front $eco_equivalence
+wait $early $equivalence $front
 
 passed=0
 failed=0

@@ -85,3 +85,8 @@ max = 26.0
 figure = "die_area_um2"
 min = 25250.0
 max = 25300.0
+
+# release 1.2: block power on the workload run at most 67 mW, against 72.36 mW in release 1.1
+[[goal]]
+figure = "power_mw"
+max = 67.0

@@ -298,6 +298,7 @@ module fbc_tb;
   bit first_start_after_drain = 1'b0;
   int tiles_in_seen = 0;
   int pix_errors_seen = 0;
+  int error_cycle = 0;
   int tiles_out_seen = 0;
   int in_stalls_seen = 0;
   int out_stalls_seen = 0;
@@ -360,10 +361,12 @@ module fbc_tb;
         exp_q.push_back('{tile: job.tile, in_cycle: core_cycle});
       end else begin
         pix_errors_seen++;
+        error_cycle = core_cycle;
       end
       in_count = 0;
     end else if (in_count == 63) begin
       pix_errors_seen++;
+      error_cycle = core_cycle;
       in_dropping = 1'b1;
       in_count = 0;
     end else begin
@@ -704,6 +707,7 @@ module fbc_tb;
   packet_t rx_cur;
   bit rx_open = 1'b0;
   int unsigned ring_cycle = 0;
+  int unsigned core_at_ring = 0;
   int ring_up = 0;
   int tx_sample = 0;
   bit tx_busy = 1'b0;
@@ -713,6 +717,7 @@ module fbc_tb;
     logic [7:0] data;
     @(posedge ring_clk);
     ring_cycle++;
+    core_at_ring = core_cycle;
     frame = ring_out_frame;
     data = ring_out_data;
     if (ring_rst_n !== 1'b1) begin
@@ -1206,7 +1211,8 @@ module fbc_tb;
     reg_write(REG_STEP_LAST, 32'h0000_00ff, ST_READ_ONLY);
     reg_check(REG_STEP_LAST, 32'h1, "STEP[last]");
     reg_write(REG_LOCKED, 32'h5, ST_READ_ONLY);
-    for (int a = REG_STATUS; a <= REG_PIX_ERRORS; a++) reg_write(7'(a), 32'hffff_ffff, ST_READ_ONLY);
+    reg_write(REG_STATUS, 32'hffff_ffff, ST_OK);
+    for (int a = REG_TILES_IN; a <= REG_PIX_ERRORS; a++) reg_write(7'(a), 32'hffff_ffff, ST_READ_ONLY);
     for (int i = 0; i < NUM_STEPS; i++) reg_write(7'(REG_STEP_COUNT + i), 32'h3, ST_READ_ONLY);
     check_counters(STATUS_IDLE);
     reg_check(REG_LOCKED, 32'h0, "LOCKED");
@@ -1742,6 +1748,379 @@ module fbc_tb;
     check_counters(STATUS_ACTIVE | STATUS_PIX_LAST_ERROR * (pix_errors_seen != 0));
   endtask
 
+  // --- clear -------------------------------------------------------------------
+
+  // The interface gives no time for a discarded tile to reach STATUS. The bench allows it ERROR_CLOCKS core
+  // clocks from the tile's last beat, and judges the order of an error and a clear only when they lie
+  // further apart than that and the clear's own four clocks.
+  localparam int ERROR_CLOCKS = 8;
+  localparam int CLEAR_CLOCKS = 4;
+
+  // The node samples B6 at edge 6 of a packet and commits the write at edge 7, as it samples the byte after
+  // it. The three ring clocks from a commit to the next packet's snapshot hold from there.
+  localparam int COMMIT_EDGE = 7;
+  localparam logic [31:0] CLEAR = STATUS_PIX_LAST_ERROR;
+
+  int commit_core = 0;
+
+  // a one-beat tile with pix_last, discarded at the next tile start
+  task automatic queue_error();
+    queue_job(SET_MIXED, 0, 0, 1, 0, 0, 1'b0);
+  endtask
+
+  task automatic wait_errors(input int count, input int max_cycles);
+    int n;
+    n = 0;
+    while (pix_errors_seen < count && n < max_cycles) begin
+      @(posedge core_clk);
+      n++;
+    end
+    #(period_ns / 2.0);
+    if (pix_errors_seen < count) fail($sformatf("only %0d of %0d discarded tiles taken", pix_errors_seen, count));
+  endtask
+
+  task automatic make_error();
+    int count;
+    count = pix_errors_seen + 1;
+    queue_error();
+    wait_errors(count, 200);
+    core_edges(ERROR_CLOCKS);
+  endtask
+
+  // core clocks counted up to the commit edge of the packet being sent
+  task automatic watch_commit();
+    wait (tx_busy);
+    wait_ring_cycle(tx_sample + COMMIT_EDGE);
+    commit_core = core_at_ring;
+  endtask
+
+  // waits from the start of a packet until about the given core clock from its commit
+  task automatic wait_near_commit(input int offset);
+    int target;
+    wait (tx_busy);
+    wait_ring_cycle(tx_sample + COMMIT_EDGE - 3);
+    target = int'(core_at_ring) + int'(6.0 * RING_HALF_NS / period_ns) + offset;
+    while (int'(core_cycle) < target) begin
+      @(posedge core_clk);
+      #0.01;
+    end
+    #(drive_ns / 2.0);
+  endtask
+
+  task automatic read_error_bit(input logic [31:0] mask, input logic [31:0] others, output bit error,
+                                input string where);
+    logic [31:0] data;
+    reg_read(REG_STATUS, data, ST_OK);
+    error = data[2];
+    if ((data & mask & ~CLEAR) !== (others & mask))
+      fail($sformatf("%s: STATUS %h, expected %h in the bits other than PIX_LAST_ERROR", where, data, others));
+    reg_check(REG_PIX_ERRORS, pix_errors_seen, "PIX_ERRORS");
+  endtask
+
+  // A clear and a one-beat tile with pix_last, offered for about a given core clock from the commit. Returns
+  // the core clock of the tile's beat counted from the commit, and the bit.
+  task automatic clear_against_error(input int target, output int offset, output bit error);
+    int count;
+    count = pix_errors_seen + 1;
+    fork
+      reg_write(REG_STATUS, CLEAR, ST_OK);
+      watch_commit();
+      begin
+        wait_near_commit(target - 1);
+        queue_error();
+      end
+    join
+    wait_errors(count, 200);
+    core_edges(ERROR_CLOCKS);
+    offset = int'(error_cycle) - int'(commit_core);
+    read_error_bit(32'h3, STATUS_ACTIVE, error, $sformatf("error %0d core clocks after a clear", offset));
+  endtask
+
+  // The error must win from the clear's last clock on, and the outcome may change only once over the sweep.
+  task automatic check_clear_sweep();
+    int offset;
+    bit error;
+    int last_cleared;
+    int first_set;
+    bit seen[int];
+    last_cleared = -1000;
+    first_set = 1000;
+    for (int n = 0; n < 60; n++) begin
+      clear_against_error(n % 30 - 18, offset, error);
+      seen[offset] = 1'b1;
+      if (error && offset < first_set) first_set = offset;
+      if (!error && offset > last_cleared) last_cleared = offset;
+      if (!error && offset >= CLEAR_CLOCKS)
+        fail($sformatf("an error %0d core clocks after the commit of a clear was lost", offset));
+      if (error && offset <= -ERROR_CLOCKS)
+        fail($sformatf("an error %0d core clocks before the commit of a clear was not cleared", -offset));
+    end
+    for (int n = -ERROR_CLOCKS - 4; n <= CLEAR_CLOCKS + 2; n++)
+      if (!seen.exists(n)) fail($sformatf("bench: no error placed %0d core clocks after a commit", n));
+    if (last_cleared >= first_set)
+      fail($sformatf("clear against an error: cleared at %0d but set at %0d core clocks", last_cleared, first_set));
+    $display("clear against an error: cleared up to %0d, set from %0d core clocks after the commit", last_cleared,
+             first_set);
+  endtask
+
+  // Six packets back to back: clear, read, clear, clear, read, read of PIX_ERRORS, with an error pending and
+  // a new one between the first read's snapshot and the second clear.
+  task automatic check_back_to_back();
+    logic [127:0] sent[6];
+    logic [127:0] expected;
+    packet_t packet;
+    int sample[6];
+    int count;
+
+    make_error();
+    count = pix_errors_seen + 1;
+    sent[0] = make_packet(8'h00, 1'b1, REG_STATUS, CLEAR);
+    sent[1] = make_packet(8'h00, 1'b0, REG_STATUS, 32'h0);
+    sent[2] = sent[0];
+    sent[3] = make_packet(8'h00, 1'b1, REG_STATUS, 32'hffff_ffff);
+    sent[4] = sent[1];
+    sent[5] = make_packet(8'h00, 1'b0, REG_PIX_ERRORS, 32'h0);
+    rx_q.delete();
+    fork
+      for (int n = 0; n < 6; n++) ring_send(sent[n], 7, sample[n]);
+      begin
+        wait (tx_busy);
+        wait_ring_cycle(tx_sample + 12);
+        #(drive_ns);
+        queue_error();
+      end
+    join
+    ring_edges(NODE_DELAY + 4);
+    if (pix_errors_seen != count) fail("bench: the error between the clears was not taken");
+
+    if (rx_q.size() != 6) fail($sformatf("%0d answers to six packets back to back", rx_q.size()));
+    for (int n = 0; n < 6 && rx_q.size() != 0; n++) begin
+      packet = rx_q.pop_front();
+      expected = sent[n];
+      expected[7:0] = 8'hff;
+      expected[55:48] = ST_OK;
+      if (n == 1 || n == 4) expected[47:16] = STATUS_ACTIVE;
+      if (n == 5) expected[47:16] = pix_errors_seen;
+      if (packet.len != 7 || packet.start != sample[n] + NODE_DELAY || packet.bytes[55:0] !== expected[55:0])
+        fail($sformatf("packet %0d back to back answered as %h, expected %h", n, packet.bytes[55:0],
+                       expected[55:0]));
+    end
+
+    make_error();
+    check_counters(STATUS_ACTIVE | STATUS_PIX_LAST_ERROR);
+  endtask
+
+  // A clear committed p ring edges after a core reset ends, with a one-beat tile with pix_last offered from
+  // the release. The release lies 1 ns after a ring edge, so the commit is 5p - 1 ns after it.
+  task automatic check_clear_at_reset_end();
+    logic [31:0] answer;
+    logic [7:0] status;
+    int offset;
+    bit error;
+    bit answered;
+    string where;
+    answered = 1'b0;
+    for (int p = -3; p <= 6; p++) begin
+      core_reset_assert();
+      queue_error();
+      core_edges(CORE_RESET_MIN);
+      fork
+        ring_access(8'h00, 1'b1, REG_STATUS, CLEAR, answer, status);
+        watch_commit();
+        begin
+          wait (tx_busy);
+          wait_ring_cycle(tx_sample + COMMIT_EDGE - p);
+          #(RING_DRIVE_NS);
+          core_rst_n = 1'b1;
+        end
+      join
+      wait_errors(1, 100);
+      core_edges(40);
+      offset = int'(error_cycle) - int'(commit_core);
+      where = $sformatf("clear %0d ring edges after the end of a core reset", p);
+      read_error_bit(32'h3, STATUS_ACTIVE, error, where);
+
+      if (status === ST_CORE_RESET) begin
+        if (p >= 4 || answered) fail($sformatf("%s: status 02", where));
+        if (!error) fail($sformatf("%s: status 02, but the clear removed an error after the reset", where));
+      end else if (status === ST_OK) begin
+        if (p <= 2) fail($sformatf("%s: status 01", where));
+        answered = 1'b1;
+        if (offset <= -ERROR_CLOCKS && error)
+          fail($sformatf("%s: status 01, but the error %0d core clocks before the commit stayed", where, -offset));
+        if (offset >= CLEAR_CLOCKS && !error)
+          fail($sformatf("%s: the error %0d core clocks after the commit was lost", where, offset));
+      end else begin
+        fail($sformatf("%s: status %02h", where, status));
+      end
+      $display("%s: status %02h, error %0d core clocks after the commit, bit %0d", where, status, offset, error);
+    end
+  endtask
+
+  // A clear with an error pending and a core reset of the minimum length asserted k core clocks from the
+  // commit. The ring side may answer 0x02 only when the reset began at least 10 ns before the commit. The bit
+  // must be 0 after the reset, and set again by a tile with pix_last offered from the release, since a clear
+  // still pending lands before the earliest new error.
+  task automatic check_core_reset_against_clear();
+    logic [31:0] answer;
+    logic [7:0] status;
+    bit error;
+    int reset_core;
+    int offset;
+    int refused;
+    string where;
+    refused = 0;
+    for (int k = -20; k <= 6; k++) begin
+      for (int with_error = 0; with_error < 2; with_error++) begin
+        make_error();
+        fork
+          ring_access(8'h00, 1'b1, REG_STATUS, CLEAR, answer, status);
+          watch_commit();
+          begin
+            wait_near_commit(k);
+            reset_core = core_cycle;
+            core_reset_assert();
+            if (with_error) queue_error();
+            core_edges(CORE_RESET_MIN);
+            core_release();
+          end
+        join
+        offset = reset_core - int'(commit_core);
+        where = $sformatf("core reset %0d core clocks after the commit of a clear, %s", offset,
+                          with_error ? "an error after it" : "no error after it");
+        if (status === ST_CORE_RESET) refused++;
+        if (status !== ST_OK && (status !== ST_CORE_RESET || offset > -14))
+          fail($sformatf("%s: status %02h", where, status));
+        if (with_error) wait_errors(1, 100);
+        core_edges(40);
+        read_error_bit(32'h3, STATUS_ACTIVE, error, where);
+        if (error != with_error) fail($sformatf("%s: PIX_LAST_ERROR %0d", where, error));
+      end
+    end
+    $display("core reset against a clear: %0d of 54 writes answered 02", refused);
+  endtask
+
+  // A ring reset asserted after ring edge q of a clear, with an error pending. Only a clear committed before
+  // the first edge in reset may take effect.
+  task automatic check_ring_reset_against_clear();
+    logic [127:0] sent;
+    int sample;
+    bit error;
+    bit pending;
+    string where;
+    sent = make_packet(8'h00, 1'b1, REG_STATUS, CLEAR);
+    pending = 1'b0;
+    for (int q = 0; q <= 12; q++) begin
+      where = $sformatf("ring reset after ring edge %0d of a clear", q);
+      if (!pending) begin
+        set_enable(1'b1);
+        wait_status(STATUS_ACTIVE | STATUS_IDLE, STATUS_ACTIVE, 4);
+        make_error();
+      end
+      rx_q.delete();
+      fork
+        ring_send(sent, 7, sample);
+        begin
+          wait (tx_busy);
+          wait_ring_cycle(tx_sample + q);
+          #(RING_DRIVE_NS);
+          ring_reset_assert();
+        end
+      join
+      ring_edges(RING_RESET_MIN);
+      #(RING_DRIVE_NS);
+      ring_rst_n = 1'b1;
+      ring_edges(3);
+      read_error_bit(32'h0, 32'h0, error, where);
+      if (error != (q < COMMIT_EDGE)) fail($sformatf("%s: PIX_LAST_ERROR %0d", where, error));
+      pending = error;
+    end
+  endtask
+
+  task automatic test_clear();
+    logic [31:0] data;
+    logic [127:0] sent;
+    int sample;
+    bit error;
+
+    // both resets at their minimum lengths, then a clear as the first access, with no error pending
+    power_on(CORE_RESET_MIN, RING_RESET_MIN);
+    reg_write(REG_STATUS, CLEAR, ST_OK);
+    check_counters(STATUS_IDLE);
+
+    // the other core registers stay read only
+    for (int a = REG_TILES_IN; a <= REG_PIX_ERRORS; a++) reg_write(7'(a), 32'hffff_ffff, ST_READ_ONLY);
+    for (int i = 0; i < NUM_STEPS; i++) reg_write(7'(REG_STEP_COUNT + i), 32'hffff_ffff, ST_READ_ONLY);
+    check_counters(STATUS_IDLE);
+
+    // writes without bit 2, then a clear, with an error pending
+    start(SET_MIXED);
+    make_error();
+    check_counters(STATUS_ACTIVE | STATUS_PIX_LAST_ERROR);
+    reg_write(REG_STATUS, 32'h0000_0000, ST_OK);
+    reg_write(REG_STATUS, 32'hffff_fffb, ST_OK);
+    check_counters(STATUS_ACTIVE | STATUS_PIX_LAST_ERROR);
+    reg_write(REG_STATUS, CLEAR, ST_OK);
+    check_counters(STATUS_ACTIVE);
+
+    check_back_to_back();
+    check_clear_sweep();
+
+    // kept tiles and discarded ones in one stream, then a clear
+    queue_tiles(SET_MIXED, 0, 2);
+    queue_job(SET_MIXED, 2, 0, 20, 19, 0, 1'b0);
+    queue_tiles(SET_MIXED, 3, 1);
+    queue_job(SET_MIXED, 4, 0, 64, -1, 3, 1'b0);
+    queue_tiles(SET_MIXED, 5, 1);
+    wait_drained(6 * 200 + 400);
+    check_counters(STATUS_ACTIVE | STATUS_PIX_LAST_ERROR);
+    reg_write(REG_STATUS, CLEAR, ST_OK);
+    check_counters(STATUS_ACTIVE);
+
+    // core registers in core reset
+    make_error();
+    core_reset_assert();
+    core_edges(CORE_RESET_MIN + 8);
+    reg_write(REG_STATUS, CLEAR, ST_CORE_RESET);
+    for (int a = REG_TILES_IN; a <= REG_PIX_ERRORS; a++) reg_write(7'(a), 32'hffff_ffff, ST_CORE_RESET);
+    reg_write(REG_STEP_COUNT, 32'hffff_ffff, ST_CORE_RESET);
+    reg_read(REG_STATUS, data, ST_CORE_RESET);
+    core_release();
+    core_edges(40);
+    check_counters(STATUS_ACTIVE);
+
+    check_clear_at_reset_end();
+    check_core_reset_against_clear();
+    check_ring_reset_against_clear();
+
+    // A clear in the first ring clock after a ring reset is passed on with the frame low and ignored. After
+    // another ring reset a clear is the first access, and clears the bit.
+    set_enable(1'b1);
+    wait_status(STATUS_ACTIVE | STATUS_IDLE, STATUS_ACTIVE, 4);
+    make_error();
+    ring_reset_assert();
+    ring_edges(RING_RESET_MIN);
+    sent = make_packet(8'h00, 1'b1, REG_STATUS, CLEAR);
+    rx_q.delete();
+    fork
+      ring_send(sent, 7, sample);
+      begin
+        #(RING_DRIVE_NS + 1.0);
+        ring_rst_n = 1'b1;
+      end
+    join
+    ring_edges(NODE_DELAY + 4);
+    if (rx_q.size() != 0 || rx_open) fail("a clear in the first clock after ring reset was passed on");
+    read_error_bit(32'h0, 32'h0, error, "clear in the first clock after a ring reset");
+    if (!error) fail("a clear in the first clock after a ring reset cleared PIX_LAST_ERROR");
+    ring_reset_pulse(RING_RESET_MIN);
+    reg_write(REG_STATUS, CLEAR, ST_OK);
+    read_error_bit(32'h0, 32'h0, error, "clear as the first access after a ring reset");
+    if (error) fail("a clear as the first access after a ring reset left PIX_LAST_ERROR set");
+    wait_status(STATUS_ACTIVE | STATUS_IDLE, STATUS_IDLE, 4);
+    check_counters(STATUS_IDLE);
+  endtask
+
   // ---------------------------------------------------------------------------
 
   initial begin
@@ -1772,6 +2151,7 @@ module fbc_tb;
       "boundary": test_boundary();
       "locked": test_locked();
       "gates": test_gates();
+      "clear": test_clear();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
