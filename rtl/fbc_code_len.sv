@@ -4,7 +4,7 @@
 module fbc_code_len
   import fbc_pkg::*;
 (
-  input  logic                  clk,
+  input  logic [2:1]            stage_clk,
   input  logic [8*POINT_W-1:0]  point,
   input  logic [2:0]            k,
   output logic [8*4-1:0]        coord_len,
@@ -12,7 +12,7 @@ module fbc_code_len
 );
 
   // stage 1: per coordinate
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     for (int i = 0; i < 8; i++) begin
       logic signed [POINT_W-1:0] v;
       logic [POINT_W-1:0] u;
@@ -32,7 +32,7 @@ module fbc_code_len
   end
 
   // stage 2: group total
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     logic [GLEN_W-1:0] sum;
     sum = GLEN_W'(7);
     for (int i = 0; i < 8; i++) begin

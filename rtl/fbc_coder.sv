@@ -219,7 +219,7 @@ module fbc_coder
     .RESIDUAL_W(RES_W),
     .CLASS_FIXED(1'b0)
   ) u_quant (
-    .clk(clk),
+    .stage_clk({4{clk}}),
     .res(residual),
     .scale(res_scale),
     .chroma(side_res.chroma),
@@ -268,7 +268,7 @@ module fbc_coder
   logic [GLEN_W-1:0] group_len;
 
   fbc_code_len u_len (
-    .clk(clk),
+    .stage_clk({2{clk}}),
     .point(point),
     .k(quant_k),
     .coord_len(coord_len),

@@ -3,13 +3,15 @@
 // that the multiply spans the first two stages. The third stage rounds both D8
 // cosets from the low bits of y, picks the nearer one and the coordinate that
 // the parity fix moves, and the fourth adds the rounding to the floor of y.
+// Each stage has a clock of its own, so that a gated stage can hold while no
+// group passes it.
 module fbc_e8_quant
   import fbc_pkg::*;
 #(
   parameter int RESIDUAL_W = RES_W,
   parameter bit CLASS_FIXED = 1'b0
 ) (
-  input  logic                      clk,
+  input  logic [4:1]                stage_clk,
   input  logic [8*RESIDUAL_W-1:0]   res,
   input  logic [7:0]                scale,
   input  logic                      chroma,
@@ -37,7 +39,7 @@ module fbc_e8_quant
   logic signed [PROD_W-1:0] high_part [8];
   logic chroma_s1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     for (int i = 0; i < 8; i++) begin
       logic signed [RESIDUAL_W-1:0] r;
       logic signed [PROD_W:0] low_prod;
@@ -54,7 +56,7 @@ module fbc_e8_quant
   // stage 2: y = (r * c) >> 4 or >> 7, the low nibble shift taken in stage 1
   logic signed [Y_W-1:0] y [8];
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     for (int i = 0; i < 8; i++) begin
       logic signed [PROD_W-1:0] t;
       logic chroma_now;
@@ -73,7 +75,7 @@ module fbc_e8_quant
   logic signed [2:0] delta [8];
   logic take1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[3]) begin
     logic [3:0] err0 [8];
     logic [3:0] err1 [8];
     logic [7:0] therm0 [8];
@@ -153,7 +155,7 @@ module fbc_e8_quant
   end
 
   // stage 4: rounded point
-  always_ff @(posedge clk) begin
+  always_ff @(posedge stage_clk[4]) begin
     coset <= take1;
     for (int i = 0; i < 8; i++) begin
       point[POINT_W*i +: POINT_W] <= floor_y[i] + POINT_W'(delta[i]);

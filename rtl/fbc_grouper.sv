@@ -3,12 +3,15 @@
 // A luma and alpha group pair completes at every odd quad, and Co and Cg at
 // quad 7 of a block. The luma and Co groups go to their lanes in the clock
 // after they complete, and the alpha and Cg groups, whose means are
-// registered meanwhile, one clock later.
+// registered meanwhile, one clock later. Every bank that loads under a quad
+// or group condition, and the lane registers, which load only for a group that
+// goes to its lane, sits on a clock gate opened by that condition.
 module fbc_grouper
   import fbc_pkg::*;
 (
   input  logic                clk,
   input  logic                rst,
+  input  logic                scan_en,
   input  logic                quad_valid,
   input  logic [5:0]          quad_index,
   input  logic [3:0]          quad_slot,
@@ -59,13 +62,21 @@ module fbc_grouper
   logic [9:0]  left_luma_sum;
   logic [9:0]  left_alpha_sum;
 
-  always_ff @(posedge clk) begin
-    if (quad_valid & ~quad[0]) begin
-      left_luma <= quad_luma;
-      left_alpha <= quad_alpha;
-      left_luma_sum <= quad_luma_sum;
-      left_alpha_sum <= quad_alpha_sum;
-    end
+  logic left_clk;
+
+  fbc_clock_gate #(.BANK(1'b1)) u_left_gate (
+    .clk(clk),
+    .rst(rst),
+    .en(quad_valid & ~quad[0]),
+    .scan_en(scan_en),
+    .gclk(left_clk)
+  );
+
+  always_ff @(posedge left_clk) begin
+    left_luma <= quad_luma;
+    left_alpha <= quad_alpha;
+    left_luma_sum <= quad_luma_sum;
+    left_alpha_sum <= quad_alpha_sum;
   end
 
   // luma and alpha groups and their means
@@ -115,16 +126,24 @@ module fbc_grouper
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (odd_quad) begin
-      alpha_hold_last <= (quad_index == 6'd63);
-      alpha_hold_samples <= alpha_group;
-      alpha_hold_mean <= alpha_total[10:5];
-      luma_hold_samples <= luma_group;
-      la_write_slot <= quad_slot;
-      la_write_block <= block;
-      la_write_pair <= quad[2:1];
-    end
+  logic pair_clk;
+
+  fbc_clock_gate #(.BANK(1'b1)) u_pair_gate (
+    .clk(clk),
+    .rst(rst),
+    .en(odd_quad),
+    .scan_en(scan_en),
+    .gclk(pair_clk)
+  );
+
+  always_ff @(posedge pair_clk) begin
+    alpha_hold_last <= (quad_index == 6'd63);
+    alpha_hold_samples <= alpha_group;
+    alpha_hold_mean <= alpha_total[10:5];
+    luma_hold_samples <= luma_group;
+    la_write_slot <= quad_slot;
+    la_write_block <= block;
+    la_write_pair <= quad[2:1];
   end
 
   // chroma samples of the block and running sums
@@ -144,23 +163,39 @@ module fbc_grouper
 
   // each quad's samples into their own field, by a constant select
   for (genvar q = 0; q < 8; q++) begin : g_store
-    always_ff @(posedge clk) begin
-      if (quad_valid & (quad == 3'(q))) begin
-        co_store[11*q +: 11] <= quad_co;
-        cg_store[11*q +: 11] <= quad_cg;
-      end
+    logic store_clk;
+
+    fbc_clock_gate #(.BANK(1'b1)) u_store_gate (
+      .clk(clk),
+      .rst(rst),
+      .en(quad_valid & (quad == 3'(q))),
+      .scan_en(scan_en),
+      .gclk(store_clk)
+    );
+
+    always_ff @(posedge store_clk) begin
+      co_store[11*q +: 11] <= quad_co;
+      cg_store[11*q +: 11] <= quad_cg;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (quad_valid) begin
-      if (quad == 3'd0) begin
-        co_sum <= quad_co_wide;
-        cg_sum <= quad_cg_wide;
-      end else begin
-        co_sum <= co_total;
-        cg_sum <= cg_total;
-      end
+  logic sum_clk;
+
+  fbc_clock_gate #(.BANK(1'b1)) u_sum_gate (
+    .clk(clk),
+    .rst(rst),
+    .en(quad_valid),
+    .scan_en(scan_en),
+    .gclk(sum_clk)
+  );
+
+  always_ff @(posedge sum_clk) begin
+    if (quad == 3'd0) begin
+      co_sum <= quad_co_wide;
+      cg_sum <= quad_cg_wide;
+    end else begin
+      co_sum <= co_total;
+      cg_sum <= cg_total;
     end
   end
 
@@ -202,12 +237,20 @@ module fbc_grouper
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (block_end) begin
-      cg_hold_last <= (block == 3'd7);
-      cg_hold_samples <= {quad_cg, cg_store[76:0]};
-      cg_hold_mean <= cg_total[13:8];
-    end
+  logic block_clk;
+
+  fbc_clock_gate #(.BANK(1'b1)) u_block_gate (
+    .clk(clk),
+    .rst(rst),
+    .en(block_end),
+    .scan_en(scan_en),
+    .gclk(block_clk)
+  );
+
+  always_ff @(posedge block_clk) begin
+    cg_hold_last <= (block == 3'd7);
+    cg_hold_samples <= {quad_cg, cg_store[76:0]};
+    cg_hold_mean <= cg_total[13:8];
   end
 
   // tile buffer writes
@@ -253,12 +296,31 @@ module fbc_grouper
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The lane registers are read only with their valid, so each loads only for a
+  // group that goes to its lane.
+  logic la_lane_clk;
+  logic ch_lane_clk;
+
+  fbc_clock_gate #(.BANK(1'b1)) u_la_lane_gate (
+    .clk(clk),
+    .rst(rst),
+    .en(odd_quad | alpha_pending),
+    .scan_en(scan_en),
+    .gclk(la_lane_clk)
+  );
+
+  fbc_clock_gate #(.BANK(1'b1)) u_ch_lane_gate (
+    .clk(clk),
+    .rst(rst),
+    .en(block_end | cg_pending),
+    .scan_en(scan_en),
+    .gclk(ch_lane_clk)
+  );
+
+  always_ff @(posedge la_lane_clk) begin
     la_alpha <= ~odd_quad;
     la_first <= odd_quad & (quad_index == 6'd1);
     la_last <= ~odd_quad & alpha_pending & alpha_hold_last;
-    ch_first <= block_end & (block == 3'd0);
-    ch_last <= ~block_end & cg_pending & cg_hold_last;
     if (odd_quad) begin
       la_mean <= luma_total[10:5];
       la_res <= luma_res;
@@ -268,6 +330,11 @@ module fbc_grouper
         la_res[RES_W*i +: RES_W] <= {4'b0000, alpha_hold_samples[8*i +: 8]} - alpha_base;
       end
     end
+  end
+
+  always_ff @(posedge ch_lane_clk) begin
+    ch_first <= block_end & (block == 3'd0);
+    ch_last <= ~block_end & cg_pending & cg_hold_last;
     if (block_end) begin
       ch_res <= co_res;
     end else begin

@@ -3,12 +3,15 @@
 // event finds the slot it belongs to. A discarded tile gives its slot back and
 // the next tile takes the same one. A slot is started on the coder once it is
 // written and its decision is due (early pulse) or known, and freed when the
-// coder has issued its last read.
+// coder has issued its last read. Each slot's tag and decision, and the start
+// registers, sit on clock gates of their own and take an edge only when they
+// load.
 module fbc_slot_ctrl
   import fbc_pkg::*;
 (
   input  logic                 clk,
   input  logic                 rst,
+  input  logic                 scan_en,
   input  logic                 tile_open,
   input  logic [TAG_W-1:0]     tile_tag,
   input  logic                 tile_discard,
@@ -122,26 +125,58 @@ module fbc_slot_ctrl
   end
 
   // slot contents
-  always_ff @(posedge clk) begin
-    if (tile_open) begin
-      tag[alloc_ptr] <= tile_tag;
+  for (genvar i = 0; i < SLOTS; i++) begin : g_slot
+    logic tag_clk;
+    logic result_clk;
+
+    fbc_clock_gate #(.BANK(1'b1)) u_tag_gate (
+      .clk(clk),
+      .rst(rst),
+      .en(tile_open && alloc_ptr == 4'(i)),
+      .scan_en(scan_en),
+      .gclk(tag_clk)
+    );
+
+    fbc_clock_gate #(.BANK(1'b1)) u_result_gate (
+      .clk(clk),
+      .rst(rst),
+      .en(dec_valid && dec_ptr == 4'(i)),
+      .scan_en(scan_en),
+      .gclk(result_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      tag[i] <= tile_tag;
     end
-    if (dec_valid) begin
-      step[dec_ptr] <= dec_step;
-      length[dec_ptr] <= dec_length;
+
+    always_ff @(posedge result_clk) begin
+      step[i] <= dec_step;
+      length[i] <= dec_length;
     end
-    if (can_start) begin
-      start_slot <= code_ptr;
-      start_tag <= tag[code_ptr];
-      if (dec_valid && dec_ptr == code_ptr) begin
-        start_decided <= 1'b1;
-        start_step <= dec_step;
-        start_length <= dec_length;
-      end else begin
-        start_decided <= decided[code_ptr];
-        start_step <= step[code_ptr];
-        start_length <= length[code_ptr];
-      end
+  end
+
+  // start registers
+  logic start_clk;
+
+  fbc_clock_gate #(.BANK(1'b1)) u_start_gate (
+    .clk(clk),
+    .rst(rst),
+    .en(can_start),
+    .scan_en(scan_en),
+    .gclk(start_clk)
+  );
+
+  always_ff @(posedge start_clk) begin
+    start_slot <= code_ptr;
+    start_tag <= tag[code_ptr];
+    if (dec_valid && dec_ptr == code_ptr) begin
+      start_decided <= 1'b1;
+      start_step <= dec_step;
+      start_length <= dec_length;
+    end else begin
+      start_decided <= decided[code_ptr];
+      start_step <= step[code_ptr];
+      start_length <= length[code_ptr];
     end
   end
 

@@ -138,6 +138,7 @@ module fbc_top
   fbc_grouper u_grouper (
     .clk(core_clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .quad_valid(quad_valid),
     .quad_index(quad_index),
     .quad_slot(quad_slot),
@@ -217,8 +218,11 @@ module fbc_top
   logic              dec_early;
 
   fbc_trial u_trial (
+    .core_clk(core_clk),
     .clk(trial_clk),
     .rst(core_rst),
+    .busy(trial_busy),
+    .scan_en(scan_en),
     .la_valid(la_valid),
     .la_alpha(la_alpha),
     .la_first(la_first),
@@ -254,6 +258,7 @@ module fbc_top
   fbc_slot_ctrl u_slot_ctrl (
     .clk(core_clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .tile_open(tile_open),
     .tile_tag(tile_tag),
     .tile_discard(tile_discard),

@@ -3,11 +3,17 @@
 // group a clock at all NUM_STEPS entries and adds the group lengths to one
 // counter per entry. When both lanes have counted their last group, the lane
 // counts are added and the lowest entry that fits in a tile is chosen.
+// Every stage of a lane is a register bank on a clock gate of its own, opened
+// by the valid of the group that enters the stage, so a bank holds while no
+// group passes it.
 module fbc_trial
   import fbc_pkg::*;
 (
+  input  logic                        core_clk,
   input  logic                        clk,
   input  logic                        rst,
+  input  logic                        busy,
+  input  logic                        scan_en,
   input  logic                        la_valid,
   input  logic                        la_alpha,
   input  logic                        la_first,
@@ -72,6 +78,36 @@ module fbc_trial
   wire la_end = la_count & la_last_pipe[DEPTH];
   wire ch_end = ch_count & ch_last_pipe[DEPTH];
 
+  // Stage clocks. Stage s loads the group that the lane's valid pipeline holds
+  // at tap s: the quantizer takes taps 0 to 3, the length unit taps 4 and 5 and
+  // the lane counters tap 6. The unit's busy flag is part of every enable, so
+  // no bank sees an edge that the trial gate would not pass.
+  logic [DEPTH:0] la_stage_valid;
+  logic [DEPTH:0] ch_stage_valid;
+  logic [DEPTH:0] la_stage_clk;
+  logic [DEPTH:0] ch_stage_clk;
+
+  assign la_stage_valid = {la_valid_pipe, la_valid};
+  assign ch_stage_valid = {ch_valid_pipe, ch_valid};
+
+  for (genvar s = 0; s <= DEPTH; s++) begin : g_stage
+    fbc_clock_gate #(.BANK(1'b1)) u_la_gate (
+      .clk(core_clk),
+      .rst(rst),
+      .en(busy & la_stage_valid[s]),
+      .scan_en(scan_en),
+      .gclk(la_stage_clk[s])
+    );
+
+    fbc_clock_gate #(.BANK(1'b1)) u_ch_gate (
+      .clk(core_clk),
+      .rst(rst),
+      .en(busy & ch_stage_valid[s]),
+      .scan_en(scan_en),
+      .gclk(ch_stage_clk[s])
+    );
+  end
+
   // pad after the lane's third group, which is group 2 of the tile
   logic [1:0] la_index;
   logic [1:0] la_index_now;
@@ -118,7 +154,7 @@ module fbc_trial
     end
 
     // k of the group entering the length unit, chosen a clock ahead
-    always_ff @(posedge clk) begin
+    always_ff @(posedge la_stage_clk[E8_LATENCY-1]) begin
       la_k <= la_alpha_pipe[E8_LATENCY-1] ? la_entry.k_alpha : la_entry.k_luma;
     end
 
@@ -126,7 +162,7 @@ module fbc_trial
       .RESIDUAL_W(LUMA_RES_W),
       .CLASS_FIXED(1'b1)
     ) u_la_quant (
-      .clk(clk),
+      .stage_clk(la_stage_clk[E8_LATENCY-1:0]),
       .res(la_res_narrow),
       .scale(la_entry.scale),
       .chroma(1'b0),
@@ -135,7 +171,7 @@ module fbc_trial
     );
 
     fbc_code_len u_la_len (
-      .clk(clk),
+      .stage_clk(la_stage_clk[DEPTH-1:E8_LATENCY]),
       .point(la_point),
       .k(la_k),
       .coord_len(la_coord_len),
@@ -146,7 +182,7 @@ module fbc_trial
       .RESIDUAL_W(RES_W),
       .CLASS_FIXED(1'b1)
     ) u_ch_quant (
-      .clk(clk),
+      .stage_clk(ch_stage_clk[E8_LATENCY-1:0]),
       .res(ch_res),
       .scale(ch_entry.scale),
       .chroma(1'b1),
@@ -155,7 +191,7 @@ module fbc_trial
     );
 
     fbc_code_len u_ch_len (
-      .clk(clk),
+      .stage_clk(ch_stage_clk[DEPTH-1:E8_LATENCY]),
       .point(ch_point),
       .k(ch_entry.k_chroma),
       .coord_len(ch_coord_len),
@@ -163,18 +199,17 @@ module fbc_trial
     );
 
     // lane counters, the luma and alpha one starting with the header
-    always_ff @(posedge clk) begin
+    always_ff @(posedge la_stage_clk[DEPTH]) begin
       logic [TLEN_W-1:0] la_sum;
       la_sum = (la_restart ? TLEN_W'(HEADER_BITS) : la_total[j]) + TLEN_W'(la_length);
       if (la_pad && la_sum < TLEN_W'(WORD_W)) begin
         la_sum = TLEN_W'(WORD_W);
       end
-      if (la_count) begin
-        la_total[j] <= la_sum;
-      end
-      if (ch_count) begin
-        ch_total[j] <= (ch_restart ? '0 : ch_total[j]) + TLEN_W'(ch_length);
-      end
+      la_total[j] <= la_sum;
+    end
+
+    always_ff @(posedge ch_stage_clk[DEPTH]) begin
+      ch_total[j] <= (ch_restart ? '0 : ch_total[j]) + TLEN_W'(ch_length);
     end
   end
 
@@ -220,7 +255,18 @@ module fbc_trial
     end
   end
 
-  always_ff @(posedge clk) begin
+  // the decision registers load only at launch
+  logic decision_clk;
+
+  fbc_clock_gate #(.BANK(1'b1)) u_decision_gate (
+    .clk(core_clk),
+    .rst(rst),
+    .en(busy & launch),
+    .scan_en(scan_en),
+    .gclk(decision_clk)
+  );
+
+  always_ff @(posedge decision_clk) begin
     logic [TLEN_W-1:0] sum [NUM_STEPS];
     logic [STEP_W-1:0] pick;
     pick = STEP_W'(NUM_STEPS - 1);
@@ -230,10 +276,8 @@ module fbc_trial
         pick = STEP_W'(j);
       end
     end
-    if (launch) begin
-      dec_step <= pick;
-      dec_length <= sum[pick];
-    end
+    dec_step <= pick;
+    dec_length <= sum[pick];
   end
 
   // a lane must not restart while its count waits for the other lane
