@@ -3,9 +3,8 @@
 // event finds the slot it belongs to. A discarded tile gives its slot back and
 // the next tile takes the same one. A slot is started on the coder once it is
 // written and its decision is due (early pulse) or known, and freed when the
-// coder has issued its last read. Each slot's tag and decision, and the start
-// registers, sit on clock gates of their own and take an edge only when they
-// load.
+// coder has issued its last read. Each slot's tag, and the start registers,
+// sit on clock gates of their own and take an edge only when they load.
 module fbc_slot_ctrl
   import fbc_pkg::*;
 (
@@ -127,7 +126,6 @@ module fbc_slot_ctrl
   // slot contents
   for (genvar i = 0; i < SLOTS; i++) begin : g_slot
     logic tag_clk;
-    logic result_clk;
 
     fbc_clock_gate #(.BANK(1'b1)) u_tag_gate (
       .clk(clk),
@@ -137,21 +135,17 @@ module fbc_slot_ctrl
       .gclk(tag_clk)
     );
 
-    fbc_clock_gate #(.BANK(1'b1)) u_result_gate (
-      .clk(clk),
-      .rst(rst),
-      .en(dec_valid && dec_ptr == 4'(i)),
-      .scan_en(scan_en),
-      .gclk(result_clk)
-    );
-
     always_ff @(posedge tag_clk) begin
       tag[i] <= tile_tag;
     end
+  end
 
-    always_ff @(posedge result_clk) begin
-      step[i] <= dec_step;
-      length[i] <= dec_length;
+  // Only the three step bits of a slot's decision reach the coder's logic, too few
+  // for a gate of their own.
+  always_ff @(posedge clk) begin
+    if (dec_valid) begin
+      step[dec_ptr] <= dec_step;
+      length[dec_ptr] <= dec_length;
     end
   end
 

@@ -255,18 +255,7 @@ module fbc_trial
     end
   end
 
-  // the decision registers load only at launch
-  logic decision_clk;
-
-  fbc_clock_gate #(.BANK(1'b1)) u_decision_gate (
-    .clk(core_clk),
-    .rst(rst),
-    .en(busy & launch),
-    .scan_en(scan_en),
-    .gclk(decision_clk)
-  );
-
-  always_ff @(posedge decision_clk) begin
+  always_ff @(posedge clk) begin
     logic [TLEN_W-1:0] sum [NUM_STEPS];
     logic [STEP_W-1:0] pick;
     pick = STEP_W'(NUM_STEPS - 1);
@@ -276,8 +265,10 @@ module fbc_trial
         pick = STEP_W'(j);
       end
     end
-    dec_step <= pick;
-    dec_length <= sum[pick];
+    if (launch) begin
+      dec_step <= pick;
+      dec_length <= sum[pick];
+    end
   end
 
   // a lane must not restart while its count waits for the other lane
