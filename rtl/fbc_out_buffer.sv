@@ -235,9 +235,24 @@ module fbc_out_buffer
     end
   end
 
+  // each entry's tag on a gate of its own, since a tag loads once a tile
+  for (genvar e = 0; e < 4; e++) begin : g_entry
+    logic tag_clk;
+
+    fbc_clock_gate #(.BANK(1'b1)) u_tag_gate (
+      .clk(clk),
+      .rst(rst),
+      .en(out_reserve & (reserve_pointer == 2'(e))),
+      .scan_en(scan_en),
+      .gclk(tag_clk)
+    );
+
+    always_ff @(posedge tag_clk) begin
+      tags[e] <= reserve_tag;
+    end
+  end
+
   always_ff @(posedge clk) begin
-    if (out_reserve)
-      tags[reserve_pointer] <= reserve_tag;
     if (wr_end)
       total[write_pointer] <= wr_words;
   end

@@ -14,6 +14,7 @@ module fbc_regs
   input  logic                          core_rst,
   input  logic                          ring_clk,
   input  logic                          ring_rst,
+  input  logic                          scan_en,
   input  logic                          access_start,
   input  logic [6:0]                    access_addr,
   input  logic                          access_write,
@@ -317,37 +318,64 @@ module fbc_regs
     end
   end
 
+  // Each counter sits on a clock gate opened by its event, so it takes an edge
+  // only when it counts. The gates are open in core reset, which clears them.
+  logic tiles_in_clk;
+  logic tiles_out_clk;
+  logic in_stalls_clk;
+  logic out_stalls_clk;
+  logic pix_errors_clk;
+
+  fbc_clock_gate #(.BANK(1'b1)) u_tiles_in_gate (.clk(core_clk), .rst(core_rst), .en(tile_in_event), .scan_en(scan_en), .gclk(tiles_in_clk));
+  fbc_clock_gate #(.BANK(1'b1)) u_tiles_out_gate (.clk(core_clk), .rst(core_rst), .en(tile_out_event), .scan_en(scan_en), .gclk(tiles_out_clk));
+  fbc_clock_gate #(.BANK(1'b1)) u_in_stalls_gate (.clk(core_clk), .rst(core_rst), .en(in_stall_event), .scan_en(scan_en), .gclk(in_stalls_clk));
+  fbc_clock_gate #(.BANK(1'b1)) u_out_stalls_gate (.clk(core_clk), .rst(core_rst), .en(out_stall_event), .scan_en(scan_en), .gclk(out_stalls_clk));
+  fbc_clock_gate #(.BANK(1'b1)) u_pix_errors_gate (.clk(core_clk), .rst(core_rst), .en(pix_error_event), .scan_en(scan_en), .gclk(pix_errors_clk));
+
+  always_ff @(posedge tiles_in_clk) begin
+    tiles_in <= core_rst ? 32'd0 : tiles_in + 32'd1;
+  end
+
+  always_ff @(posedge tiles_out_clk) begin
+    tiles_out <= core_rst ? 32'd0 : tiles_out + 32'd1;
+  end
+
+  always_ff @(posedge in_stalls_clk) begin
+    in_stalls <= core_rst ? 32'd0 : in_stalls + 32'd1;
+  end
+
+  always_ff @(posedge out_stalls_clk) begin
+    out_stalls <= core_rst ? 32'd0 : out_stalls + 32'd1;
+  end
+
+  always_ff @(posedge pix_errors_clk) begin
+    pix_errors <= core_rst ? 32'd0 : pix_errors + 32'd1;
+  end
+
+  for (genvar i = 0; i < NUM_STEPS; i++) begin : g_step_count
+    logic count_clk;
+
+    fbc_clock_gate #(.BANK(1'b1)) u_gate (
+      .clk(core_clk),
+      .rst(core_rst),
+      .en(decision_event & (decision_step == STEP_W'(i))),
+      .scan_en(scan_en),
+      .gclk(count_clk)
+    );
+
+    always_ff @(posedge count_clk) begin
+      step_counts[i] <= core_rst ? 32'd0 : step_counts[i] + 32'd1;
+    end
+  end
+
+  // a new error wins over a clear in the same clock
   always_ff @(posedge core_clk) begin
     if (core_rst) begin
-      tiles_in <= 32'd0;
-      tiles_out <= 32'd0;
-      in_stalls <= 32'd0;
-      out_stalls <= 32'd0;
-      pix_errors <= 32'd0;
       pix_error_sticky <= 1'b0;
-      for (int i = 0; i < NUM_STEPS; i++) begin
-        step_counts[i] <= 32'd0;
-      end
-    end else begin
-      if (tile_in_event)
-        tiles_in <= tiles_in + 32'd1;
-      if (tile_out_event)
-        tiles_out <= tiles_out + 32'd1;
-      if (in_stall_event)
-        in_stalls <= in_stalls + 32'd1;
-      if (out_stall_event)
-        out_stalls <= out_stalls + 32'd1;
-      // a new error wins over a clear in the same clock
-      if (pix_error_event) begin
-        pix_errors <= pix_errors + 32'd1;
-        pix_error_sticky <= 1'b1;
-      end else if (clear_event) begin
-        pix_error_sticky <= 1'b0;
-      end
-      for (int i = 0; i < NUM_STEPS; i++) begin
-        if (decision_event & (decision_step == STEP_W'(i)))
-          step_counts[i] <= step_counts[i] + 32'd1;
-      end
+    end else if (pix_error_event) begin
+      pix_error_sticky <= 1'b1;
+    end else if (clear_event) begin
+      pix_error_sticky <= 1'b0;
     end
   end
 

@@ -416,6 +416,7 @@ module fbc_top
     .core_rst(core_rst),
     .ring_clk(ring_clk),
     .ring_rst(ring_rst),
+    .scan_en(scan_en),
     .access_start(access_start),
     .access_addr(access_addr),
     .access_write(access_write),
