@@ -471,6 +471,73 @@ its enable at its own clock, ahead of the macro pins. Decoded from the group
 count, the chroma read enable of bank 7 missed the gate's setup by 8.4 ps at
 global route.
 
+Register clock gating
+---------------------
+
+Besides the three unit gates and the 42 register file gates, 60 bank gates
+give a register bank a clock edge only in a clock where the bank loads. A bank
+is the registers of one unit that share a load condition. Every bank gate is
+an fbc_clock_gate instance in the RTL with ``BANK`` set, which maps to an
+ICGx4 in SLVT. We instantiate the gates rather than let synthesis infer them,
+so that each enable, including its unit's busy term, is written where it can
+be read and checked, every gate takes scan_en at its test pin and is held open
+by its domain's reset in one place, and the gates keep stable names for the
+flow and the clock tables. The gates are opened by registers, or by a decode of
+registers in the clock before, because a gate samples its enable at its own
+clock pin, which leads its flops by the gate's delay.
+
+=============  =================================  =====  ==============================  =========
+unit           bank                               flops  load condition                  gates
+=============  =================================  =====  ==============================  =========
+fbc_trial      quantizer stages 1 to 4, luma and  2,250  the lane's valid at taps 0 to   4
+               alpha (six steps)                         3 of its valid pipeline
+fbc_trial      quantizer stages 1 to 4, chroma    2,475  the same, chroma lane           4
+fbc_trial      length stages 1 and 2, each lane   390    taps 4 and 5                    4
+fbc_trial      lane counts, each lane             140    la_count, ch_count (tap 6)      2
+fbc_grouper    left quad of a pair                84     an even quad                    1
+fbc_grouper    pair hold and write address        144    an odd quad                     1
+fbc_grouper    chroma store, one field a quad     176    quad q of a block               8
+fbc_grouper    chroma sums                        28     every quad                      1
+fbc_grouper    block hold                         95     the last quad of a block        1
+fbc_grouper    lane registers, luma and alpha     75     a group goes to the lane        1
+fbc_grouper    lane registers, chroma             98     a group goes to the lane        1
+fbc_slot_ctrl  slot tags                          384    tile_open for that slot         16
+fbc_slot_ctrl  start registers                    32     can_start                       1
+fbc_out_buffer tile tags                          96     out_reserve for that entry      4
+fbc_regs       core-side counters                 352    the counter's registered event  11
+=============  =================================  =====  ==============================  =========
+
+The flop counts are the synthesized netlist's. A gate of the trial takes the
+trial's busy flag into its own enable and sits on core_clk, so no flop is
+behind two gates and a bank never sees an edge that the trial gate would not
+pass. The trial gate keeps only what no bank gate takes, which is the lanes'
+control pipelines and the step table copies.
+
+Two kinds of bank loaded on every clock before release 1.2 were given a load
+enable from their stage's valid. In the trial, a stage's registers are read
+only by the next stage, which now loads only when the group moves on, and the
+lane counts add only under la_count and ch_count, so a stage that holds while
+no group passes it is never read. The grouper's lane registers (la_res,
+la_mean, la_alpha, la_first, la_last, and ch_res, ch_first, ch_last) are read
+only by the trial's first stage and valid pipeline, and only the first is
+clocked with the lane's valid. The control bits enter the trial's valid
+pipeline on every clock, but each is used there only together with the valid
+bit beside it.
+
+The step table copies in the trial (la_entry and ch_entry) stay on the trial
+gate, which opens on cfg_load and holds open for 31 clocks. Opened by a lane's
+valid, a copy would still hold the old entry at the edge that scales the first
+group of the tile after a new table, while the coder reads the new one.
+
+Ungated are the port registers, the reset synchronizers, the crossing flops
+(among them cfg_steps and the snapshot), the ring_clk registers and every bank
+of fewer than eight flops, so every port shows in every cycle what it showed
+before. The coder and packer pipelines load on nearly every clock of a
+sustained stream and stay on their unit gates. The slot decisions and the
+trial's decision register keep a plain load enable, because only their three
+step bits reach logic (the lengths feed an assertion alone), too few for a
+gate.
+
 Power grid
 ----------
 

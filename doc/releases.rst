@@ -1,0 +1,50 @@
+Release notes
+=============
+
+Each release is named by its commit. The repository holds no tag. A release
+is rebuilt and signed off from a clean checkout of its commit on an empty
+build folder::
+
+    git checkout COMMIT
+    make signoff SIGNOFF_FLAGS=--release
+
+Release 1.1 (95ab636)
+---------------------
+
+A ring write to STATUS with data bit 2 set clears PIX_LAST_ERROR, and a write
+to STATUS answers 0x01 (0x02, dropped, while the ring side sees the core in
+reset). The ring side raises a level request at the write's commit, the core
+takes it through a synchronizer and clears the bit on its rise, and a new
+error in the same clock wins. The bench gained its twelfth run
+(``+test=clear``).
+
+Release 1.1 was made as an ECO on release 1.0's routed database. The changed
+registers' cones were copied from the patched synthesis (94 cells added, 8 dead
+gates removed, no old cell moved or resized), and the touched nets were routed
+again. Slack did not change (+21.9 ps setup at SS, +5.8 ps hold at FF). At
+that commit ``make signoff`` rebuilds release 1.0 and then the ECO, and signs
+off both. It gave SIGNOFF PASS on both at the release bars (run 015), with
+72.36 mW on the workload.
+
+Release 1.2 folds the change into the sources, so from then on the clear is
+part of the RTL, the model and the bench, and the ECO flow is gone.
+
+Release 1.0.1 (a2b2439)
+-----------------------
+
+Release 1.0.1 changed no RTL, script or layout. It added written reasons for
+the surviving mutants, bench tests for the survivors of the seed 2 draw and
+the locked run, the proof of the final netlist inside ``make signoff``, 22 more
+DRC draws (260 of the die's 273 windows judged with no marker, run 012) and the
+white-box bench on the final netlist (run 011). It was signed off at the
+release bars with 29 checks passed (run 013), and its DEF rebuilt bit for bit
+equal to release 1.0's.
+
+Release 1.0 (d36f13e)
+---------------------
+
+The first sign-off of the full design (run 010): six candidate steps, 59,258
+synthesized cells, 34 register files each on its own clock gate, +21.9 ps
+setup at SS and +5.8 ps hold at FF, 72.4 mW on the workload and a static drop
+of 2.43% on VDD and 1.58% on VSS. The release run gave SIGNOFF PASS with 29
+checks passed.
