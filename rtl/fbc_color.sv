@@ -7,6 +7,7 @@
 module fbc_color (
   input  logic         clk,
   input  logic         rst,
+  input  logic         scan_en,
   input  logic         beat_valid,
   input  logic [127:0] beat_data,
   input  logic [5:0]   beat_index,
@@ -61,7 +62,14 @@ module fbc_color (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // each stage loads only with a beat, since the next reads it only then
+  logic s1_clk;
+  logic s2_clk;
+
+  fbc_clock_gate #(.BANK(1'b1)) u_s1_gate (.clk(clk), .rst(rst), .en(beat_valid), .scan_en(scan_en), .gclk(s1_clk));
+  fbc_clock_gate #(.BANK(1'b1)) u_s2_gate (.clk(clk), .rst(rst), .en(s1_valid), .scan_en(scan_en), .gclk(s2_clk));
+
+  always_ff @(posedge s1_clk) begin
     s1_index <= beat_index;
     s1_slot <= beat_slot;
     s1_t <= t_next;
@@ -106,7 +114,7 @@ module fbc_color (
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge s2_clk) begin
     quad_index <= s1_index;
     quad_slot <= s1_slot;
     quad_luma <= luma_next;

@@ -163,7 +163,21 @@ module fbc_out_buffer
     end
   end
 
-  always_ff @(posedge clk) begin
+  // The queue loads only on a push or a pop, both of which need a held beat or a
+  // beat arriving while the port register holds one. The gate opens on that and
+  // leaves out cmp_ready, a port input late in the clock, so the load enables
+  // below stay and decide the load.
+  logic queue_clk;
+
+  fbc_clock_gate #(.BANK(1'b1)) u_queue_gate (
+    .clk(clk),
+    .rst(rst),
+    .en((fifo_count != 2'd0) | (incoming_valid & cmp_valid_reg)),
+    .scan_en(scan_en),
+    .gclk(queue_clk)
+  );
+
+  always_ff @(posedge queue_clk) begin
     if (fifo_pop) begin
       fifo_data[0] <= fifo_data[1];
       fifo_entry[0] <= fifo_entry[1];

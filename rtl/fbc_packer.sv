@@ -7,8 +7,11 @@
 module fbc_packer
   import fbc_pkg::*;
 (
+  input  logic                    core_clk,
   input  logic                    clk,
   input  logic                    rst,
+  input  logic                    busy,
+  input  logic                    scan_en,
   input  logic                    code_valid,
   input  logic [CODE_W-1:0]       code_bits,
   input  logic [GLEN_W-1:0]       code_len,
@@ -100,12 +103,15 @@ module fbc_packer
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (emit) begin
-      wr_data <= merged[WORD_W-1:0];
-      wr_word <= word_index;
-      wr_words <= (WORD_IDX_W + 1)'(word_index) + 1'b1;
-    end
+  // the write word loads once a word is full, on a gate that takes the packer's busy flag
+  logic word_clk;
+
+  fbc_clock_gate #(.BANK(1'b1)) u_word_gate (.clk(core_clk), .rst(rst), .en(busy & emit), .scan_en(scan_en), .gclk(word_clk));
+
+  always_ff @(posedge word_clk) begin
+    wr_data <= merged[WORD_W-1:0];
+    wr_word <= word_index;
+    wr_words <= (WORD_IDX_W + 1)'(word_index) + 1'b1;
   end
 
   always_ff @(posedge clk) begin

@@ -95,6 +95,7 @@ module fbc_top
   fbc_color u_color (
     .clk(core_clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .beat_valid(beat_valid),
     .beat_data(beat_data),
     .beat_index(beat_index),
@@ -355,8 +356,11 @@ module fbc_top
   logic [WORD_IDX_W:0]   wr_words;
 
   fbc_packer u_packer (
+    .core_clk(core_clk),
     .clk(packer_clk),
     .rst(core_rst),
+    .busy(packer_busy),
+    .scan_en(scan_en),
     .code_valid(code_valid),
     .code_bits(code_bits),
     .code_len(code_len),
