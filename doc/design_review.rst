@@ -9,7 +9,9 @@ after the first full pass was reviewed by reading it against the requirements
 and the built design, which gave G1 to G5. The release 1.1 change (the
 PIX_LAST_ERROR clear, made as an ECO on release 1.0) was read against the
 requirements, the plan and the built release 1.0 design, which gave E1 to E8.
-Every finding is below with the fix now in the specification and the bench run
+The release 1.2 change (register clock gating for power) was read against the
+requirements, the plan, the kit's Liberty, the RTL and the release 1.0 clock
+tables, which gave P1 to P4. Every finding is below with the fix now in the specification and the bench run
 or flow step that covers it.
 
 .. list-table::
@@ -245,3 +247,47 @@ or flow step that covers it.
      - The ECO has its own design description for the patched copy, and its
        configuration lists the new crossing.
      - the ECO's bench, rtl, mutants, gatesim and crossings checks
+   * - P1
+     - serious
+     - A bank gate as an ICGx1 with 32 scan flops (about 20 fF with wire)
+       gives 118 to 152 ps of delay and over 200 ps of slew at SS, fails the
+       clock slew limit at the typical corner, takes 100 to 120 ps from its
+       enable path and lands its flops 90 to 125 ps later than aimed, where the
+       worst register file pairs already use 49.1 and 45.4 ps of the 60 ps.
+     - Bank gates are ICGx4 in SLVT. The enable budget counts the gate's lead,
+       every enable comes from registers, and the tree balances each gate's
+       flops with the free flops.
+     - sign-off's clocks, electrical and slack (gating) checks, and the clock
+       tables at SS and FF, which list every bank gate with the arrival spread
+       of its flops
+   * - P2
+     - serious
+     - The trial's step table copies (la_entry and ch_entry) matter only under
+       a lane's valid, but opened by that valid they would scale the first
+       group after a new table with the old entry while the coder uses the
+       new one, and a tile counted just under 4,096 bits could overflow.
+     - The copies stay on the trial gate, which opens on cfg_load and holds
+       open for 31 clocks. Only banks loaded from the stage before them get a
+       valid enable.
+     - the gating bench's retable run, which rewrites the step table between
+       tiles and sends the next tile in the first clock that pix_ready allows,
+       seen failing on an RTL whose copies load under the lanes' valid
+   * - P3
+     - minor
+     - With the tree balanced at SS, a gate's delay shrinks 2.3:1 at FF against
+       1.5:1 for the buffers, so gated flops land about a quarter of the gate's
+       delay earlier than free ones, and the write clocks' 12.8 ps lead over
+       their launching flops at FF shrinks where a gated bank launches.
+     - The plan says earlier, not later. The write branches' lead is read at
+       FF wherever a gated bank launches into a register file, and hold at FF
+       is repaired.
+     - sign-off's hold slack at FF and the FF clock table
+   * - P4
+     - minor
+     - A mutant that holds a new gate's enable at 1 only wastes power, shows at
+       no port, and survives the design's own bench, as a register file gate's
+       did in release 1.0.
+     - Each drawn survivor of that kind gets a written reason, and the gating
+       bench counts every gate's clock edges against the traffic it sends.
+     - sign-off's mutants check, tb/README.rst and the gating bench's gate
+       edge run

@@ -34,6 +34,7 @@ module fbc_regs
   output logic [NUM_PROG*ENTRY_W-1:0]   cfg_steps,
   output logic                          active,
   output logic                          cfg_load,
+  output logic                          cfg_copying,
   output logic                          accept_tiles
 );
 
@@ -261,6 +262,7 @@ module fbc_regs
   end
 
   assign accept_tiles = active & enable_core & ~draining & (copy_age == 3'd4);
+  assign cfg_copying = copy_age != 3'd4;
 
   fbc_sync #(.RESET_VALUE(1'b0)) u_sync_idle (.clk(ring_clk), .rst(ring_rst), .d(idle), .q(core_idle_ring));
 

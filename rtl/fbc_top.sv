@@ -39,6 +39,7 @@ module fbc_top
   logic [NUM_PROG*ENTRY_W-1:0] cfg_steps;
   logic                        accept_tiles;
   logic                        cfg_load;
+  logic                        cfg_copying;
   logic                        core_empty;
 
   // input port
@@ -235,6 +236,7 @@ module fbc_top
     .ch_last(ch_last),
     .ch_res(ch_res),
     .cfg_steps(cfg_steps),
+    .cfg_copying(cfg_copying),
     .dec_valid(dec_valid),
     .dec_step(dec_step),
     .dec_length(dec_length),
@@ -440,6 +442,7 @@ module fbc_top
     .cfg_steps(cfg_steps),
     .active(),
     .cfg_load(cfg_load),
+    .cfg_copying(cfg_copying),
     .accept_tiles(accept_tiles)
   );
 

@@ -25,6 +25,7 @@ module fbc_trial
   input  logic                        ch_last,
   input  logic [8*RES_W-1:0]          ch_res,
   input  logic [NUM_PROG*ENTRY_W-1:0] cfg_steps,
+  input  logic                        cfg_copying,
   output logic                        dec_valid,
   output logic [STEP_W-1:0]           dec_step,
   output logic [TLEN_W-1:0]           dec_length,
@@ -124,6 +125,19 @@ module fbc_trial
     end
   end
 
+  // The step table copies load in the clocks after a configuration copy, which
+  // ends before the first tile is taken. Never gate them by a lane's valid:
+  // the first group after a new table would be scaled with the old entry.
+  logic entry_clk;
+
+  fbc_clock_gate #(.BANK(1'b1)) u_entry_gate (
+    .clk(core_clk),
+    .rst(rst),
+    .en(busy & cfg_copying),
+    .scan_en(scan_en),
+    .gclk(entry_clk)
+  );
+
   // candidates
   logic [TLEN_W-1:0] la_total [NUM_STEPS];
   logic [TLEN_W-1:0] ch_total [NUM_STEPS];
@@ -144,7 +158,7 @@ module fbc_trial
     // Each lane keeps its own copy of the entry, so that the scale's fan-out
     // into the multipliers stays inside the lane. The table changes only while idle.
     if (j < NUM_PROG) begin : g_prog
-      always_ff @(posedge clk) begin
+      always_ff @(posedge entry_clk) begin
         la_entry <= cfg_steps[ENTRY_W*j +: ENTRY_W];
         ch_entry <= cfg_steps[ENTRY_W*j +: ENTRY_W];
       end
