@@ -266,9 +266,9 @@ or flow step that covers it.
        a lane's valid, but opened by that valid they would scale the first
        group after a new table with the old entry while the coder uses the
        new one, and a tile counted just under 4,096 bits could overflow.
-     - The copies stay on the trial gate, which opens on cfg_load and holds
-       open for 31 clocks. Only banks loaded from the stage before them get a
-       valid enable.
+     - The copies load under the configuration copy, in the four clocks after
+       cfg_load, before the input takes a tile. Only banks loaded from the
+       stage before them get a valid enable.
      - the gating bench's retable run, which rewrites the step table between
        tiles and sends the next tile in the first clock that pix_ready allows,
        seen failing on an RTL whose copies load under the lanes' valid

@@ -474,7 +474,7 @@ global route.
 Register clock gating
 ---------------------
 
-Besides the three unit gates and the 42 register file gates, 60 bank gates
+Besides the three unit gates and the 42 register file gates, 65 bank gates
 give a register bank a clock edge only in a clock where the bank loads. A bank
 is the registers of one unit that share a load condition. Every bank gate is
 an fbc_clock_gate instance in the RTL with ``BANK`` set, which maps to an
@@ -494,6 +494,9 @@ fbc_trial      quantizer stages 1 to 4, luma and  2,250  the lane's valid at tap
 fbc_trial      quantizer stages 1 to 4, chroma    2,475  the same, chroma lane           4
 fbc_trial      length stages 1 and 2, each lane   390    taps 4 and 5                    4
 fbc_trial      lane counts, each lane             140    la_count, ch_count (tap 6)      2
+fbc_trial      step table copies                  125    the four clocks after a         1
+                                                         configuration copy
+fbc_color      stages 1 and 2                     268    a beat enters the stage         2
 fbc_grouper    left quad of a pair                84     an even quad                    1
 fbc_grouper    pair hold and write address        144    an odd quad                     1
 fbc_grouper    chroma store, one field a quad     176    quad q of a block               8
@@ -503,18 +506,31 @@ fbc_grouper    lane registers, luma and alpha     75     a group goes to the lan
 fbc_grouper    lane registers, chroma             98     a group goes to the lane        1
 fbc_slot_ctrl  slot tags                          384    tile_open for that slot         16
 fbc_slot_ctrl  start registers                    32     can_start                       1
+fbc_packer     write word                         139    a word is full (emit)           1
 fbc_out_buffer tile tags                          96     out_reserve for that entry      4
+fbc_out_buffer output queue                       262    a held beat, or a beat arriving 1
+                                                         while the port register is full
 fbc_regs       core-side counters                 352    the counter's registered event  11
 =============  =================================  =====  ==============================  =========
 
-The flop counts are the synthesized netlist's. A gate of the trial takes the
-trial's busy flag into its own enable and sits on core_clk, so no flop is
-behind two gates and a bank never sees an edge that the trial gate would not
-pass. The trial gate keeps only what no bank gate takes, which is the lanes'
-control pipelines and the step table copies.
+The flop counts are the synthesized netlist's. A gate of the trial or the
+packer takes its unit's busy flag into its own enable and sits on core_clk, so
+no flop is behind two gates and a bank never sees an edge that the unit gate
+would not pass. The trial gate keeps only what no bank gate takes, which is the
+lanes' control pipelines.
 
-Two kinds of bank loaded on every clock before release 1.2 were given a load
-enable from their stage's valid. In the trial, a stage's registers are read
+The output queue's gate is the one whose enable is wider than the bank's load
+condition. A push or pop also depends on cmp_ready, a port input that arrives
+340 ps into the clock, too late for a gate that samples its enable ahead of its
+flops. The gate opens whenever a beat is held in the queue, or one arrives
+while the port register is full, and the queue keeps its own load enables
+inside, so its contents are the same in every cycle. Under a held output with
+beats queued the gate stays open.
+
+Three kinds of bank loaded on every clock before release 1.2 were given a load
+enable from their stage's valid. The color stages are read only by the next
+stage and the grouper, both of which take them only under quad_valid or
+s1_valid. In the trial, a stage's registers are read
 only by the next stage, which now loads only when the group moves on, and the
 lane counts add only under la_count and ch_count, so a stage that holds while
 no group passes it is never read. The grouper's lane registers (la_res,
@@ -524,10 +540,13 @@ clocked with the lane's valid. The control bits enter the trial's valid
 pipeline on every clock, but each is used there only together with the valid
 bit beside it.
 
-The step table copies in the trial (la_entry and ch_entry) stay on the trial
-gate, which opens on cfg_load and holds open for 31 clocks. Opened by a lane's
-valid, a copy would still hold the old entry at the edge that scales the first
-group of the tile after a new table, while the coder reads the new one.
+The step table copies in the trial (la_entry and ch_entry) load in the four
+clocks after a configuration copy, while copy_age counts up in fbc_regs. They
+therefore take the new table at the first edge after cfg_steps changes, as
+they did on the trial gate, and the input takes no tile until copy_age reaches
+4. Opened by a lane's valid instead, a copy would still hold the old entry at
+the edge that scales the first group of the tile after a new table, while the
+coder reads the new one.
 
 Ungated are the port registers, the reset synchronizers, the crossing flops
 (among them cfg_steps and the snapshot), the ring_clk registers and every bank
