@@ -1,0 +1,888 @@
+// White-box testbench of fbc_top for step table rewrites and clock gate edge counts, one run per +test=NAME.
+`timescale 1ns / 1ps
+
+module fbc_gating_tb;
+
+  `include "fbc_cases.svh"
+  `include "retable_cases.svh"
+
+  localparam int NUM_STEPS = CASES_NUM_STEPS;
+  localparam int NUM_PROG = NUM_STEPS - 1;
+
+  // case sets, one after another in the case memories
+  localparam int WORKLOAD_BASE = 0;
+  localparam int MIXED_BASE = WORKLOAD_BASE + WORKLOAD_TILES;
+  localparam int RETABLE_BASE = MIXED_BASE + MIXED_TILES;
+  localparam int ALL_TILES = RETABLE_BASE + RETABLE_TILES;
+
+  // registers
+  localparam logic [6:0] REG_CONTROL = 7'h00;
+  localparam logic [6:0] REG_STEP = 7'h01;
+  localparam logic [6:0] REG_STATUS = 7'h10;
+  localparam logic [6:0] REG_TILES_IN = 7'h11;
+  localparam logic [6:0] REG_TILES_OUT = 7'h12;
+  localparam logic [6:0] REG_IN_STALLS = 7'h13;
+  localparam logic [6:0] REG_OUT_STALLS = 7'h14;
+  localparam logic [6:0] REG_PIX_ERRORS = 7'h15;
+  localparam logic [6:0] REG_STEP_COUNT = 7'h18;
+  localparam logic [31:0] STEP_MASK = 32'h0007_77ff;
+  localparam logic [31:0] STATUS_IDLE = 32'h1;
+  localparam logic [31:0] STATUS_ACTIVE = 32'h2;
+  localparam logic [7:0] ST_OK = 8'h01;
+
+  localparam int SLOTS = 16;
+  localparam int BANKS = 8;
+  localparam int WORD_BITS = 128;
+  localparam int CORE_RESET_MIN = 16;
+  localparam int RING_RESET_MIN = 8;
+  localparam real RING_HALF_NS = 2.5;
+  localparam real RING_DRIVE_NS = 1.0;
+  localparam int NODE_DELAY = 5;
+  localparam int B6_EDGE = 6;
+  localparam int HOLD_CLOCKS = 256;
+  localparam int SCAN_CLOCKS = 8;
+  localparam int HELD_TILES = 4;
+  localparam int HELD_SETTLE = 200;
+  localparam real WATCHDOG_NS = 100_000.0;
+  localparam int MAX_ERRORS = 10;
+
+  // ports
+  logic core_clk = 1'b0;
+  logic core_rst_n = 1'b0;
+  logic pix_valid = 1'b0;
+  wire pix_ready;
+  logic [127:0] pix_data = '0;
+  logic [23:0] pix_tag = '0;
+  logic pix_last = 1'b0;
+  wire cmp_valid;
+  logic cmp_ready = 1'b0;
+  wire [127:0] cmp_data;
+  wire [23:0] cmp_tag;
+  logic ring_clk = 1'b0;
+  logic ring_rst_n = 1'b0;
+  logic [7:0] ring_in_data = '0;
+  logic ring_in_frame = 1'b0;
+  wire [7:0] ring_out_data;
+  wire ring_out_frame;
+  logic scan_en = 1'b0;
+  logic [8:0] scan_in = '0;
+  wire [8:0] scan_out;
+
+  fbc_top dut (
+    .core_clk(core_clk),
+    .core_rst_n(core_rst_n),
+    .pix_valid(pix_valid),
+    .pix_ready(pix_ready),
+    .pix_data(pix_data),
+    .pix_tag(pix_tag),
+    .pix_last(pix_last),
+    .cmp_valid(cmp_valid),
+    .cmp_ready(cmp_ready),
+    .cmp_data(cmp_data),
+    .cmp_tag(cmp_tag),
+    .ring_clk(ring_clk),
+    .ring_rst_n(ring_rst_n),
+    .ring_in_data(ring_in_data),
+    .ring_in_frame(ring_in_frame),
+    .ring_out_data(ring_out_data),
+    .ring_out_frame(ring_out_frame),
+    .scan_en(scan_en),
+    .scan_in(scan_in),
+    .scan_out(scan_out)
+  );
+
+  // failures
+  int errors = 0;
+  string test_name = "retable";
+
+  task automatic finish_run();
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $error("%0d check(s) failed in test %s", errors, test_name);
+      $display("BENCH FAIL");
+    end
+    $finish;
+  endtask
+
+  task automatic fail(input string message);
+    errors++;
+    $display("ERROR %0t [%s]: %s", $realtime, test_name, message);
+    if (errors >= MAX_ERRORS) finish_run();
+  endtask
+
+  initial begin
+    #(WATCHDOG_NS);
+    fail("watchdog expired");
+    finish_run();
+  end
+
+  // clocks
+  real period_ns = 0.68;
+  real drive_ns = 0.17;
+
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns)) begin
+      if (period_ns <= 0.0) period_ns = 0.68;
+    end
+    drive_ns = period_ns / 4.0;
+    forever begin
+      #(period_ns / 2.0);
+      core_clk = ~core_clk;
+    end
+  end
+
+  initial begin
+    #1.37;
+    forever #(RING_HALF_NS) ring_clk = ~ring_clk;
+  end
+
+  // case data
+  logic [127:0] pix_mem[ALL_TILES * 64];
+  logic [127:0] out_mem[ALL_TILES * 32];
+  logic [23:0] tag_mem[ALL_TILES];
+  logic [31:0] step_mem[ALL_TILES];
+  logic [31:0] len_mem[ALL_TILES];
+  logic [31:0] default_cfg[NUM_PROG];
+  logic [31:0] retable_cfg[RETABLE_TABLES * NUM_PROG];
+  logic [31:0] retable_table[RETABLE_TILES];
+
+  task automatic load_set(input int base, input int tiles, input string name);
+    $readmemh({"tests/cases/", name, ".pix.memh"}, pix_mem, base * 64, (base + tiles) * 64 - 1);
+    $readmemh({"tests/cases/", name, ".out.memh"}, out_mem, base * 32, (base + tiles) * 32 - 1);
+    $readmemh({"tests/cases/", name, ".tag.memh"}, tag_mem, base, base + tiles - 1);
+    $readmemh({"tests/cases/", name, ".step.memh"}, step_mem, base, base + tiles - 1);
+    $readmemh({"tests/cases/", name, ".len.memh"}, len_mem, base, base + tiles - 1);
+  endtask
+
+  task automatic load_cases();
+    load_set(WORKLOAD_BASE, WORKLOAD_TILES, "workload");
+    load_set(MIXED_BASE, MIXED_TILES, "mixed");
+    load_set(RETABLE_BASE, RETABLE_TILES, "retable");
+    $readmemh("tests/cases/workload.cfg.memh", default_cfg);
+    $readmemh("tests/cases/retable.cfg.memh", retable_cfg);
+    $readmemh("tests/cases/retable.table.memh", retable_table);
+    #0.001;
+    if (RETABLE_NUM_STEPS != NUM_STEPS)
+      fail($sformatf("retable cases made for %0d steps, the other sets for %0d", RETABLE_NUM_STEPS, NUM_STEPS));
+    for (int t = 0; t < ALL_TILES; t++) begin
+      if ($isunknown(tag_mem[t]) || $isunknown(step_mem[t]) || $isunknown(len_mem[t]) ||
+          $isunknown(out_mem[t * 32 + 31]) || $isunknown(pix_mem[t * 64 + 63]))
+        fail($sformatf("case tile %0d incomplete in the case files", t));
+      else if (step_mem[t] >= NUM_STEPS || len_mem[t] > 4096 || out_mem[t * 32][3:0] != step_mem[t][3:0])
+        fail($sformatf("case tile %0d: step %0d, length %0d, header %0d", t, step_mem[t], len_mem[t],
+                       out_mem[t * 32][3:0]));
+    end
+    for (int i = 0; i < RETABLE_TABLES * NUM_PROG; i++)
+      if ($isunknown(retable_cfg[i])) fail($sformatf("retable entry %0d missing", i));
+    for (int t = 0; t < RETABLE_TILES; t++)
+      if ($isunknown(retable_table[t]) || retable_table[t] >= RETABLE_TABLES)
+        fail($sformatf("retable tile %0d has no table", t));
+  endtask
+
+  function automatic string tile_label(input int tile);
+    if (tile >= RETABLE_BASE) return $sformatf("retable tile %0d", tile - RETABLE_BASE);
+    if (tile >= MIXED_BASE) return $sformatf("mixed tile %0d", tile - MIXED_BASE);
+    return $sformatf("workload tile %0d", tile - WORKLOAD_BASE);
+  endfunction
+
+  function automatic int code_words(input int tile);
+    return (int'(len_mem[tile]) + WORD_BITS - 1) / WORD_BITS;
+  endfunction
+
+  // ---------------------------------------------------------------------------
+  // Core side: pixel driver, input monitor and output scoreboard
+  // ---------------------------------------------------------------------------
+
+  int jobs[$];
+  int drive_tile = -1;
+  int drive_beat = 0;
+  bit offered = 1'b0;
+  int gap_pct = 0;
+  int ready_pct = 100;
+  int ready_run = 0;
+  bit cmp_block = 1'b0;
+
+  int exp_q[$];
+  int unsigned core_cycle = 0;
+  int core_up = 0;
+  int in_beat = 0;
+  int out_beat = 0;
+  bit prev_stalled = 1'b0;
+  logic [127:0] prev_data = '0;
+  logic [23:0] prev_tag = '0;
+  int wrong_beats = 0;
+  string first_wrong = "";
+  logic [3:0] out_header = '0;
+
+  int tiles_in_seen = 0;
+  int tiles_out_seen = 0;
+  int in_stalls_seen = 0;
+  int out_stalls_seen = 0;
+  int step_count_seen[NUM_STEPS];
+
+  // tiles since power-on, by the slot that held them, for the gate counts
+  int kept_since_reset = 0;
+  int slot_tiles[SLOTS];
+  int tiles_total = 0;
+  int words_total = 0;
+
+  // start of a tile against the first clock that allows it
+  bit ready_must_be_low = 1'b0;
+  bit watch_first_ready = 1'b0;
+  int first_ready_cycle = -1;
+  int start_tile = -1;
+  int start_cycle = -1;
+
+  task automatic clear_core_counts();
+    tiles_in_seen = 0;
+    tiles_out_seen = 0;
+    in_stalls_seen = 0;
+    out_stalls_seen = 0;
+    kept_since_reset = 0;
+    for (int i = 0; i < NUM_STEPS; i++) step_count_seen[i] = 0;
+  endtask
+
+  initial begin
+    clear_core_counts();
+    for (int s = 0; s < SLOTS; s++) slot_tiles[s] = 0;
+  end
+
+  task automatic input_side(input logic ready);
+    int slot;
+    if (ready_must_be_low && ready) begin
+      fail("pix_ready high while the block is disabled");
+      ready_must_be_low = 1'b0;
+    end
+    if (watch_first_ready && ready) begin
+      watch_first_ready = 1'b0;
+      first_ready_cycle = core_cycle;
+    end
+    if (in_beat != 0 && !ready) fail($sformatf("pix_ready low within a tile (beat %0d)", in_beat));
+    if (pix_valid && !ready && core_up > 2) in_stalls_seen++;
+    if (!(pix_valid && ready)) return;
+
+    if (in_beat == 0) begin
+      start_tile = drive_tile;
+      start_cycle = core_cycle;
+    end
+    if (in_beat == 63) begin
+      tiles_in_seen++;
+      exp_q.push_back(drive_tile);
+      slot = kept_since_reset % SLOTS;
+      slot_tiles[slot]++;
+      kept_since_reset++;
+      tiles_total++;
+      words_total += code_words(drive_tile);
+    end
+    in_beat = (in_beat + 1) % 64;
+    offered = 1'b0;
+    drive_beat++;
+    if (drive_beat == 64) drive_tile = -1;
+  endtask
+
+  task automatic output_side(input logic valid, input logic [127:0] data, input logic [23:0] tag);
+    int tile;
+    if (prev_stalled) begin
+      if (valid !== 1'b1) fail("cmp_valid fell while cmp_ready was low");
+      else if (data !== prev_data || tag !== prev_tag) fail("cmp_data or cmp_tag changed while stalled");
+    end
+    prev_stalled = valid === 1'b1 && !cmp_ready;
+    prev_data = data;
+    prev_tag = tag;
+    if (valid !== 1'b1) return;
+
+    if (!cmp_ready) out_stalls_seen++;
+    if (exp_q.size() == 0) begin
+      fail($sformatf("cmp_valid high with no tile expected (data %h)", data));
+      return;
+    end
+    if (!cmp_ready) return;
+
+    tile = exp_q[0];
+    if (tag !== tag_mem[tile] || data !== out_mem[tile * 32 + out_beat]) begin
+      if (wrong_beats == 0)
+        first_wrong = $sformatf("beat %0d data %h tag %h, expected %h tag %h", out_beat, data, tag,
+                                out_mem[tile * 32 + out_beat], tag_mem[tile]);
+      wrong_beats++;
+    end
+    if (out_beat == 0) out_header = data[3:0];
+    out_beat++;
+    if (out_beat == 32) begin
+      if (wrong_beats != 0)
+        fail($sformatf("%s: %0d of 32 beats wrong, step %0d in the header, expected %0d; first %s",
+                       tile_label(tile), wrong_beats, out_header, step_mem[tile], first_wrong));
+      void'(exp_q.pop_front());
+      out_beat = 0;
+      wrong_beats = 0;
+      tiles_out_seen++;
+      step_count_seen[step_mem[tile]]++;
+    end
+  endtask
+
+  // A bench reset is only applied with no tile in flight, so nothing is lost but the counts.
+  task automatic core_in_reset();
+    if (exp_q.size() != 0 || in_beat != 0) fail("core reset with tiles in flight");
+    exp_q.delete();
+    out_beat = 0;
+    wrong_beats = 0;
+    prev_stalled = 1'b0;
+    in_beat = 0;
+    clear_core_counts();
+  endtask
+
+  task automatic drive_pixels();
+    if (drive_tile < 0 && jobs.size() != 0) begin
+      drive_tile = jobs.pop_front();
+      drive_beat = 0;
+      offered = 1'b0;
+    end
+    if (drive_tile >= 0 && (offered || gap_pct == 0 || $urandom_range(99) >= gap_pct)) begin
+      offered = 1'b1;
+      pix_valid = 1'b1;
+      pix_data = pix_mem[drive_tile * 64 + drive_beat];
+      pix_tag = tag_mem[drive_tile];
+      pix_last = drive_beat == 63;
+    end else begin
+      pix_valid = 1'b0;
+      pix_last = 1'b0;
+    end
+  endtask
+
+  task automatic drive_cmp_ready();
+    if (cmp_block) begin
+      cmp_ready = 1'b0;
+    end else if (ready_pct >= 100) begin
+      cmp_ready = 1'b1;
+    end else if (ready_run > 0) begin
+      ready_run--;
+    end else begin
+      cmp_ready = $urandom_range(99) < ready_pct;
+      ready_run = $urandom_range(6);
+    end
+  endtask
+
+  always begin
+    logic ready;
+    logic valid;
+    logic [127:0] data;
+    logic [23:0] tag;
+    @(posedge core_clk);
+    core_cycle++;
+    ready = pix_ready;
+    valid = cmp_valid;
+    data = cmp_data;
+    tag = cmp_tag;
+    if (core_rst_n !== 1'b1) begin
+      core_up = 0;
+      if (ready !== 1'b0 || valid !== 1'b0)
+        fail($sformatf("pix_ready %b, cmp_valid %b at an edge in core reset", ready, valid));
+      core_in_reset();
+    end else begin
+      core_up++;
+      input_side(ready);
+      output_side(valid, data, tag);
+    end
+    #(drive_ns);
+    drive_pixels();
+    drive_cmp_ready();
+  end
+
+  // ---------------------------------------------------------------------------
+  // Ring side: driver, monitor and register accesses
+  // ---------------------------------------------------------------------------
+
+  typedef struct {
+    logic [55:0] bytes;
+    int len;
+    int start;
+  } packet_t;
+
+  packet_t rx_q[$];
+  packet_t rx_cur;
+  bit rx_open = 1'b0;
+  int unsigned ring_cycle = 0;
+  int tx_sample = 0;
+  bit tx_busy = 1'b0;
+
+  always begin
+    @(posedge ring_clk);
+    ring_cycle++;
+    if (ring_out_frame === 1'b1) begin
+      if (!rx_open) begin
+        rx_open = 1'b1;
+        rx_cur.bytes = '0;
+        rx_cur.len = 0;
+        rx_cur.start = ring_cycle;
+      end
+      if (rx_cur.len < 7) rx_cur.bytes[8 * rx_cur.len +: 8] = ring_out_data;
+      rx_cur.len++;
+    end else if (rx_open) begin
+      rx_open = 1'b0;
+      rx_q.push_back(rx_cur);
+    end
+  end
+
+  task automatic wait_ring_cycle(input int cycle);
+    while (ring_cycle < cycle) begin
+      @(posedge ring_clk);
+      #0.01;
+    end
+  endtask
+
+  // one packet for node 0; the answer must come back five ring clocks later with the count at 255
+  task automatic ring_access(input bit write, input logic [6:0] address, input logic [31:0] data,
+                             output logic [31:0] answer, output logic [7:0] status);
+    logic [55:0] sent;
+    int sample;
+    packet_t packet;
+    sent = {8'h00, data, write, address, 8'h00};
+    while (rx_open) @(posedge ring_clk);
+    rx_q.delete();
+    for (int i = 0; i < 7; i++) begin
+      @(posedge ring_clk);
+      #(RING_DRIVE_NS);
+      if (i == 0) begin
+        sample = ring_cycle + 1;
+        tx_sample = sample;
+        tx_busy = 1'b1;
+      end
+      ring_in_frame = 1'b1;
+      ring_in_data = sent[8 * i +: 8];
+    end
+    @(posedge ring_clk);
+    #(RING_DRIVE_NS);
+    ring_in_frame = 1'b0;
+    ring_in_data = 8'h00;
+    tx_busy = 1'b0;
+    while (rx_q.size() == 0 && ring_cycle < sample + NODE_DELAY + 12) @(posedge ring_clk);
+    #(RING_DRIVE_NS);
+    answer = '0;
+    status = 8'hxx;
+    if (rx_q.size() == 0) begin
+      fail($sformatf("no answer to the %s of 0x%02h", write ? "write" : "read", address));
+      return;
+    end
+    packet = rx_q.pop_front();
+    answer = packet.bytes[47:16];
+    status = packet.bytes[55:48];
+    if (packet.start != sample + NODE_DELAY || packet.len != 7 || packet.bytes[15:0] !== {sent[15:8], 8'hff})
+      fail($sformatf("answer %h of %0d bytes, %0d ring clocks after the packet", packet.bytes, packet.len,
+                     packet.start - sample));
+  endtask
+
+  task automatic reg_write(input logic [6:0] address, input logic [31:0] data);
+    logic [31:0] answer;
+    logic [7:0] status;
+    ring_access(1'b1, address, data, answer, status);
+    if (status !== ST_OK) fail($sformatf("write 0x%02h: status %02h", address, status));
+  endtask
+
+  task automatic reg_read(input logic [6:0] address, output logic [31:0] data);
+    logic [7:0] status;
+    ring_access(1'b0, address, 32'h0, data, status);
+    if (status !== ST_OK) fail($sformatf("read 0x%02h: status %02h", address, status));
+  endtask
+
+  task automatic reg_check(input logic [6:0] address, input logic [31:0] expected, input string name);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== expected) fail($sformatf("%s (0x%02h) reads %h, expected %h", name, address, data, expected));
+  endtask
+
+  // ---------------------------------------------------------------------------
+  // Sequences
+  // ---------------------------------------------------------------------------
+
+  task automatic core_edges(input int n);
+    repeat (n) @(posedge core_clk);
+  endtask
+
+  // Resets are asserted in the high half of a core clock, which the gate probes count from the next edge.
+  task automatic power_on();
+    core_rst_n = 1'b0;
+    ring_rst_n = 1'b0;
+    fork
+      begin
+        core_edges(CORE_RESET_MIN + 4);
+        #(period_ns / 3.0);
+        core_rst_n = 1'b1;
+      end
+      begin
+        repeat (RING_RESET_MIN + 2) @(posedge ring_clk);
+        #(RING_HALF_NS);
+        ring_rst_n = 1'b1;
+      end
+    join
+    repeat (3) @(posedge ring_clk);
+  endtask
+
+  task automatic core_reset_pulse();
+    @(posedge core_clk);
+    #(period_ns / 8.0);
+    core_rst_n = 1'b0;
+    core_edges(CORE_RESET_MIN + 4);
+    #(period_ns / 3.0);
+    core_rst_n = 1'b1;
+  endtask
+
+  task automatic program_table(input logic [31:0] entries[NUM_PROG]);
+    for (int i = 0; i < NUM_PROG; i++) reg_write(7'(REG_STEP + i), entries[i]);
+    for (int i = 0; i < NUM_PROG; i++)
+      reg_check(7'(REG_STEP + i), entries[i] & STEP_MASK, $sformatf("STEP[%0d]", i));
+  endtask
+
+  task automatic wait_status(input logic [31:0] mask, input logic [31:0] value, input int tries);
+    logic [31:0] data;
+    for (int i = 0; i < tries; i++) begin
+      reg_read(REG_STATUS, data);
+      if ((data & mask) == value) return;
+    end
+    fail($sformatf("STATUS stayed %h, waited for %h under mask %h", data, value, mask));
+  endtask
+
+  task automatic enable_and_wait();
+    reg_write(REG_CONTROL, 32'h1);
+    wait_status(STATUS_ACTIVE | STATUS_IDLE, STATUS_ACTIVE, 4);
+  endtask
+
+  task automatic wait_sent(input int max_cycles);
+    int n;
+    n = 0;
+    while ((jobs.size() != 0 || drive_tile >= 0) && n < max_cycles) begin
+      @(posedge core_clk);
+      n++;
+    end
+    #(period_ns / 2.0);
+    if (jobs.size() != 0 || drive_tile >= 0) fail($sformatf("tiles still to send after %0d clocks", max_cycles));
+  endtask
+
+  task automatic wait_drained(input int max_cycles);
+    int n;
+    n = 0;
+    while ((jobs.size() != 0 || drive_tile >= 0 || exp_q.size() != 0) && n < max_cycles) begin
+      @(posedge core_clk);
+      n++;
+    end
+    #(period_ns / 2.0);
+    if (jobs.size() != 0 || drive_tile >= 0 || exp_q.size() != 0)
+      fail($sformatf("traffic not drained after %0d clocks: %0d tile(s) still expected", max_cycles,
+                     exp_q.size()));
+  endtask
+
+  task automatic check_counters(input logic [31:0] status);
+    reg_check(REG_STATUS, status, "STATUS");
+    reg_check(REG_TILES_IN, tiles_in_seen, "TILES_IN");
+    reg_check(REG_TILES_OUT, tiles_out_seen, "TILES_OUT");
+    reg_check(REG_IN_STALLS, in_stalls_seen, "IN_STALLS");
+    reg_check(REG_OUT_STALLS, out_stalls_seen, "OUT_STALLS");
+    reg_check(REG_PIX_ERRORS, 32'h0, "PIX_ERRORS");
+    for (int i = 0; i < NUM_STEPS; i++)
+      reg_check(7'(REG_STEP_COUNT + i), step_count_seen[i], $sformatf("STEP_COUNT[%0d]", i));
+  endtask
+
+  // --- retable -------------------------------------------------------------------
+
+  task automatic retable_entries(input int table_index, output logic [31:0] entries[NUM_PROG]);
+    for (int i = 0; i < NUM_PROG; i++) entries[i] = retable_cfg[table_index * NUM_PROG + i];
+  endtask
+
+  // ENABLE cleared, IDLE awaited, the table rewritten and ENABLE set, with the tile already offered. Its first
+  // beat must go in at the first edge with pix_ready high after the node takes B6 of the ENABLE write.
+  task automatic switch_table(input int tile);
+    logic [31:0] entries[NUM_PROG];
+    int b6_cycle;
+    int n;
+    wait_sent(64 * RETABLE_TILES + 200);
+    reg_write(REG_CONTROL, 32'h0);
+    wait_status(STATUS_ACTIVE | STATUS_IDLE, STATUS_IDLE, 8);
+    if (exp_q.size() != 0) fail($sformatf("IDLE read with %0d tile(s) still expected", exp_q.size()));
+
+    ready_must_be_low = 1'b1;
+    jobs.push_back(RETABLE_BASE + tile);
+    retable_entries(retable_table[tile], entries);
+    program_table(entries);
+    start_tile = -1;
+    first_ready_cycle = -1;
+    b6_cycle = 0;
+    fork
+      reg_write(REG_CONTROL, 32'h1);
+      begin
+        wait (tx_busy);
+        wait_ring_cycle(tx_sample + B6_EDGE);
+        b6_cycle = core_cycle;
+        ready_must_be_low = 1'b0;
+        watch_first_ready = 1'b1;
+      end
+    join
+
+    n = 0;
+    while (start_tile != RETABLE_BASE + tile && n < 400) begin
+      @(posedge core_clk);
+      n++;
+    end
+    #(period_ns / 2.0);
+    if (start_tile != RETABLE_BASE + tile)
+      fail($sformatf("retable tile %0d not taken within 400 clocks of the ENABLE write", tile));
+    else if (start_cycle != first_ready_cycle)
+      fail($sformatf("retable tile %0d taken at clock %0d, pix_ready first high at clock %0d", tile, start_cycle,
+                     first_ready_cycle));
+    else
+      $display("NOTE retable tile %0d (table %0d) taken %0d core clocks after the node took B6 of the ENABLE write",
+               tile, retable_table[tile], start_cycle - b6_cycle);
+  endtask
+
+  task automatic test_retable();
+    logic [31:0] entries[NUM_PROG];
+    power_on();
+    reg_check(REG_STATUS, STATUS_IDLE, "STATUS");
+    retable_entries(retable_table[0], entries);
+    program_table(entries);
+    enable_and_wait();
+    for (int t = 0; t < RETABLE_TILES; t++) begin
+      if (t != 0 && retable_table[t] != retable_table[t - 1]) switch_table(t);
+      else jobs.push_back(RETABLE_BASE + t);
+    end
+    wait_drained(RETABLE_TILES * 120 + 400);
+    check_counters(STATUS_ACTIVE);
+  endtask
+
+  // --- gates ---------------------------------------------------------------------
+
+  localparam int MAX_GATES = fbc_gate_counts::MAX_GATES;
+  localparam int FUNCTIONAL = fbc_gate_counts::FUNCTIONAL;
+
+  int gate_family[MAX_GATES];
+  int gate_index[MAX_GATES];
+  int traffic_clk[MAX_GATES];
+  int traffic_gclk[MAX_GATES];
+  int hold_clk[MAX_GATES];
+  int hold_gclk[MAX_GATES];
+  int held_words = 0;
+  bit print_table = 1'b0;
+
+  // Every gate goes into at most one family, and every family must claim a gate.
+  task automatic classify_gates();
+    int claimed[$];
+    int index;
+    string name;
+    fbc_gate_counts::family_t family;
+    if (fbc_gate_counts::gates == 0) fail("no clock gate reports: the gate probe is not bound");
+    if (fbc_gate_counts::lost != 0) fail($sformatf("%0d clock gates past the probe's table", fbc_gate_counts::lost));
+    foreach (fbc_gate_counts::families[f]) claimed.push_back(0);
+    for (int g = 0; g < fbc_gate_counts::gates; g++) begin
+      name = fbc_gate_counts::gate_name[g];
+      gate_family[g] = -1;
+      gate_index[g] = -1;
+      foreach (fbc_gate_counts::families[f]) begin
+        family = fbc_gate_counts::families[f];
+        if (!fbc_gate_counts::name_matches(name, family.pattern, index)) continue;
+        if (gate_family[g] >= 0) begin
+          fail($sformatf("gate %s in the families %s and %s", name, fbc_gate_counts::families[gate_family[g]].name,
+                         family.name));
+          continue;
+        end
+        gate_family[g] = f;
+        gate_index[g] = index;
+        claimed[f]++;
+        if ((family.rule == fbc_gate_counts::BANK_TILES && (index < 0 || index >= BANKS)) ||
+            (family.rule == fbc_gate_counts::SLOT_TILES && (index < 0 || index >= SLOTS)))
+          fail($sformatf("gate %s: no bank or slot %0d", name, index));
+      end
+      if (gate_family[g] < 0) $display("NOTE gate %s is in no family and gets the hold check alone", name);
+    end
+    foreach (fbc_gate_counts::families[f]) begin
+      if (claimed[f] == 0)
+        fail($sformatf("family %s: no gate matches %s", fbc_gate_counts::families[f].name,
+                       fbc_gate_counts::families[f].pattern));
+    end
+    $display("GATES %0d clock gates in %0d families", fbc_gate_counts::gates, fbc_gate_counts::families.size());
+  endtask
+
+  task automatic take_counts(output int clk_counts[MAX_GATES], output int gclk_counts[MAX_GATES]);
+    for (int g = 0; g < MAX_GATES; g++) begin
+      clk_counts[g] = fbc_gate_counts::clk_edges[FUNCTIONAL][g];
+      gclk_counts[g] = fbc_gate_counts::gclk_edges[FUNCTIONAL][g];
+    end
+  endtask
+
+  // Gated edges out of reset since power-on against the traffic that the bench has sent.
+  task automatic check_families(input string phase);
+    int edges;
+    int expected;
+    int bank_tiles;
+    string name;
+    fbc_gate_counts::family_t family;
+    for (int g = 0; g < fbc_gate_counts::gates; g++) begin
+      if (gate_family[g] < 0) continue;
+      name = fbc_gate_counts::gate_name[g];
+      family = fbc_gate_counts::families[gate_family[g]];
+      edges = fbc_gate_counts::gclk_edges[FUNCTIONAL][g];
+      case (family.rule)
+        fbc_gate_counts::EACH_TILE: expected = family.per_tile * tiles_total;
+        fbc_gate_counts::BANK_TILES: begin
+          bank_tiles = slot_tiles[2 * gate_index[g]] + slot_tiles[2 * gate_index[g] + 1];
+          expected = family.per_tile * bank_tiles;
+        end
+        fbc_gate_counts::SLOT_TILES: expected = family.per_tile * slot_tiles[gate_index[g]];
+        fbc_gate_counts::CODE_WORDS, fbc_gate_counts::READ_WORDS: expected = words_total;
+        default: expected = -1;
+      endcase
+      if (family.rule == fbc_gate_counts::READ_WORDS) begin
+        if (edges > expected)
+          fail($sformatf("%s: gate %s took %0d edges, more than the %0d words written", phase, name, edges, expected));
+      end else if (expected >= 0 && edges != expected) begin
+        fail($sformatf("%s: gate %s took %0d edges, expected %0d (%s)", phase, name, edges, expected, family.name));
+      end
+    end
+    $display("NOTE %s: %0d tiles, %0d code words, gate counts checked", phase, tiles_total, words_total);
+  endtask
+
+  task automatic check_reads(input int clk_end[MAX_GATES], input int gclk_end[MAX_GATES], input int limit,
+                             input string phase);
+    int edges;
+    for (int g = 0; g < fbc_gate_counts::gates; g++) begin
+      if (gate_family[g] < 0 || fbc_gate_counts::families[gate_family[g]].rule != fbc_gate_counts::READ_WORDS)
+        continue;
+      edges = gclk_end[g] - traffic_gclk[g];
+      if (edges > limit)
+        fail($sformatf("%s: gate %s took %0d edges, more than %0d", phase, fbc_gate_counts::gate_name[g], edges,
+                       limit));
+      else
+        $display("NOTE %s: gate %s took %0d edges, at most %0d allowed", phase, fbc_gate_counts::gate_name[g],
+                 edges, limit);
+    end
+  endtask
+
+  // Over a stretch where nothing moves every gate must hold for at least one edge.
+  task automatic check_hold(input string phase);
+    int clk_now[MAX_GATES];
+    int gclk_now[MAX_GATES];
+    int clk_count;
+    int gclk_count;
+    @(posedge core_clk);
+    #(period_ns / 2.0);
+    take_counts(hold_clk, hold_gclk);
+    core_edges(HOLD_CLOCKS);
+    #(period_ns / 2.0);
+    take_counts(clk_now, gclk_now);
+    for (int g = 0; g < fbc_gate_counts::gates; g++) begin
+      clk_count = clk_now[g] - hold_clk[g];
+      gclk_count = gclk_now[g] - hold_gclk[g];
+      if (clk_count != HOLD_CLOCKS || gclk_count >= clk_count)
+        fail($sformatf("%s, %0d idle clocks: gate %s took %0d of %0d clk edges", phase, HOLD_CLOCKS,
+                       fbc_gate_counts::gate_name[g], gclk_count, clk_count));
+    end
+  endtask
+
+  // Gates are open in reset and in scan shift, so every clk edge in either must pass.
+  task automatic check_open(input int mode, input int edges, input string what);
+    int clk_count;
+    int gclk_count;
+    for (int g = 0; g < fbc_gate_counts::gates; g++) begin
+      clk_count = fbc_gate_counts::clk_edges[mode][g];
+      gclk_count = fbc_gate_counts::gclk_edges[mode][g];
+      if (clk_count < edges || gclk_count != clk_count)
+        fail($sformatf("gate %s took %0d of %0d clk edges %s", fbc_gate_counts::gate_name[g], gclk_count,
+                       clk_count, what));
+    end
+  endtask
+
+  task automatic report_table(input int clk_end[MAX_GATES], input int gclk_end[MAX_GATES]);
+    int clk_count;
+    int gclk_count;
+    for (int g = 0; g < fbc_gate_counts::gates; g++) begin
+      clk_count = clk_end[g] - traffic_clk[g];
+      gclk_count = gclk_end[g] - traffic_gclk[g];
+      $display("gate %s clk %0d gclk %0d share %0.1f", fbc_gate_counts::gate_name[g], clk_count, gclk_count,
+               clk_count == 0 ? 0.0 : 100.0 * gclk_count / clk_count);
+    end
+  endtask
+
+  // The workload set as one stream with no stalls, whose counts the table gives, the mixed set after a core
+  // reset with gaps on pix_valid and cmp_ready high 60% of the time, four tiles held in the output buffer,
+  // then a short scan shift.
+  task automatic test_gates();
+    int clk_end[MAX_GATES];
+    int gclk_end[MAX_GATES];
+    power_on();
+    classify_gates();
+    program_table(default_cfg);
+    enable_and_wait();
+
+    take_counts(traffic_clk, traffic_gclk);
+    for (int t = 0; t < WORKLOAD_TILES; t++) jobs.push_back(WORKLOAD_BASE + t);
+    wait_drained(WORKLOAD_TILES * 120 + 400);
+    take_counts(clk_end, gclk_end);
+    if (print_table) report_table(clk_end, gclk_end);
+    check_hold("after the workload");
+    check_families("workload");
+    check_counters(STATUS_ACTIVE);
+
+    core_reset_pulse();
+    check_open(fbc_gate_counts::IN_RESET, 2 * CORE_RESET_MIN, "in core reset");
+    wait_status(STATUS_ACTIVE | STATUS_IDLE, STATUS_ACTIVE, 4);
+    gap_pct = 30;
+    ready_pct = 60;
+    for (int t = 0; t < MIXED_TILES; t++) jobs.push_back(MIXED_BASE + t);
+    wait_drained(MIXED_TILES * 250 + 400);
+    check_hold("after the mixed set");
+    check_families("workload and mixed set");
+    check_counters(STATUS_ACTIVE);
+
+    // Word 0 of the first held tile passes from the packer straight into the port register, and every other
+    // word must be read from the output macros once.
+    gap_pct = 0;
+    ready_pct = 100;
+    cmp_block = 1'b1;
+    held_words = 0;
+    take_counts(traffic_clk, traffic_gclk);
+    for (int t = 0; t < HELD_TILES; t++) begin
+      jobs.push_back(WORKLOAD_BASE + t);
+      held_words += code_words(WORKLOAD_BASE + t);
+    end
+    wait_sent(HELD_TILES * 64 + 100);
+    core_edges(HELD_SETTLE);
+    check_hold("with the output held");
+    cmp_block = 1'b0;
+    wait_drained(HELD_TILES * 64 + 400);
+    take_counts(clk_end, gclk_end);
+    check_reads(clk_end, gclk_end, held_words - 1, "held output");
+    check_families("workload, mixed and held sets");
+    check_counters(STATUS_ACTIVE);
+
+    @(posedge core_clk);
+    #(period_ns / 8.0);
+    scan_en = 1'b1;
+    core_edges(SCAN_CLOCKS);
+    #(period_ns / 8.0);
+    scan_en = 1'b0;
+    check_open(fbc_gate_counts::IN_SCAN, SCAN_CLOCKS, "in scan shift");
+    core_reset_pulse();
+  endtask
+
+  // ---------------------------------------------------------------------------
+
+  initial begin
+    int seed;
+    $timeformat(-9, 1, " ns", 0);
+    if (!$value$plusargs("test=%s", test_name)) test_name = "retable";
+    if (!$value$plusargs("seed=%d", seed)) seed = 1;
+    print_table = $test$plusargs("gate_table");
+    void'($urandom(seed));
+    load_cases();
+    $display("test %s, seed %0d, core_clk %0.3f ns", test_name, seed, period_ns);
+
+    case (test_name)
+      "retable": test_retable();
+      "gates": test_gates();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+
+    core_edges(20);
+    if (exp_q.size() != 0) fail($sformatf("%0d tile(s) never came out", exp_q.size()));
+    $display("test %s done at %0t", test_name, $realtime);
+    finish_run();
+  end
+
+endmodule
