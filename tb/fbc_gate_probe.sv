@@ -2,36 +2,60 @@
 // the gating bench judges them by.
 package fbc_gate_counts;
 
-  // what a family's gated edges out of reset are checked against
+  // what a family's gated edges out of reset are checked against, '#' being the number in the gate's name
   typedef enum int {
-    EACH_TILE,   // per_tile edges for every tile taken
-    BANK_TILES,  // per_tile edges for every tile held in the bank whose number stands at '#'
-    SLOT_TILES,  // per_tile edges for every tile held in the slot whose number stands at '#'
-    CODE_WORDS,  // one edge for every word that a tile's code occupies
-    READ_WORDS,  // at most one edge for every word that a tile's code occupies
-    HOLD         // only the hold check that every gate gets
+    EACH_TILE,     // per_tile edges for every tile taken
+    BANK_TILES,    // per_tile edges for every tile held in tile buffer bank #
+    SLOT_TILES,    // per_tile edges for every tile held in slot #
+    ENTRY_TILES,   // per_tile edges for every tile held in output buffer entry #
+    STEP_TILES,    // per_tile edges for every tile coded at step #
+    ERROR_TILES,   // per_tile edges for every discarded tile
+    IN_STALL,      // one edge for every clock with pix_valid high and pix_ready low
+    OUT_STALL,     // one edge for every clock with cmp_valid high and cmp_ready low
+    CODE_WORDS,    // one edge for every word that a tile's code occupies
+    READ_WORDS,    // at most one edge for every word that a tile's code occupies
+    HOLD           // none, only the hold checks
   } rule_t;
 
   typedef struct {
     string name;
     string pattern;
+    int gates;
     rule_t rule;
     int per_tile;
   } family_t;
 
-  // Patterns are matched against the whole instance name below dut, and '#' stands for a decimal number.
-  // Every family must claim at least one gate and no gate may fall into two.
+  // Patterns are matched against the whole instance name below dut. Every gate must fall into exactly one
+  // family, and every family must hold exactly its number of gates.
   family_t families[] = '{
-    '{"luma read", "u_tile_buffer.g_gate[#].u_luma_read", BANK_TILES, 32},
-    '{"alpha read", "u_tile_buffer.g_gate[#].u_alpha_read", BANK_TILES, 32},
-    '{"chroma read", "u_tile_buffer.g_gate[#].u_chroma_read", BANK_TILES, 16},
-    '{"luma and alpha write", "u_tile_buffer.g_gate[#].u_la_write", BANK_TILES, 32},
-    '{"chroma write", "u_tile_buffer.g_gate[#].u_ch_write", BANK_TILES, 16},
-    '{"output write", "u_out_buffer.u_write_gate", CODE_WORDS, 0},
-    '{"output read", "u_out_buffer.u_read_gate", READ_WORDS, 0},
-    '{"trial unit", "u_trial_gate", HOLD, 0},
-    '{"coder unit", "u_coder_gate", HOLD, 0},
-    '{"packer unit", "u_packer_gate", HOLD, 0}
+    '{"luma read", "u_tile_buffer.g_gate[#].u_luma_read", 8, BANK_TILES, 32},
+    '{"alpha read", "u_tile_buffer.g_gate[#].u_alpha_read", 8, BANK_TILES, 32},
+    '{"chroma read", "u_tile_buffer.g_gate[#].u_chroma_read", 8, BANK_TILES, 16},
+    '{"luma and alpha write", "u_tile_buffer.g_gate[#].u_la_write", 8, BANK_TILES, 32},
+    '{"chroma write", "u_tile_buffer.g_gate[#].u_ch_write", 8, BANK_TILES, 16},
+    '{"output write", "u_out_buffer.u_write_gate", 1, CODE_WORDS, 0},
+    '{"output read", "u_out_buffer.u_read_gate", 1, READ_WORDS, 0},
+    '{"trial unit", "u_trial_gate", 1, HOLD, 0},
+    '{"coder unit", "u_coder_gate", 1, HOLD, 0},
+    '{"packer unit", "u_packer_gate", 1, HOLD, 0},
+    '{"trial stages, luma and alpha", "u_trial.g_stage[#].u_la_gate", 7, EACH_TILE, 64},
+    '{"trial stages, chroma", "u_trial.g_stage[#].u_ch_gate", 7, EACH_TILE, 16},
+    '{"left quad", "u_grouper.u_left_gate", 1, EACH_TILE, 32},
+    '{"pair hold", "u_grouper.u_pair_gate", 1, EACH_TILE, 32},
+    '{"chroma store", "u_grouper.g_store[#].u_store_gate", 8, EACH_TILE, 8},
+    '{"chroma sums", "u_grouper.u_sum_gate", 1, EACH_TILE, 64},
+    '{"block hold", "u_grouper.u_block_gate", 1, EACH_TILE, 8},
+    '{"lane registers, luma and alpha", "u_grouper.u_la_lane_gate", 1, EACH_TILE, 64},
+    '{"lane registers, chroma", "u_grouper.u_ch_lane_gate", 1, EACH_TILE, 16},
+    '{"slot tags", "u_slot_ctrl.g_slot[#].u_tag_gate", 16, SLOT_TILES, 1},
+    '{"start registers", "u_slot_ctrl.u_start_gate", 1, EACH_TILE, 1},
+    '{"output tile tags", "u_out_buffer.g_entry[#].u_tag_gate", 4, ENTRY_TILES, 1},
+    '{"TILES_IN", "u_regs.u_tiles_in_gate", 1, EACH_TILE, 1},
+    '{"TILES_OUT", "u_regs.u_tiles_out_gate", 1, EACH_TILE, 1},
+    '{"IN_STALLS", "u_regs.u_in_stalls_gate", 1, IN_STALL, 1},
+    '{"OUT_STALLS", "u_regs.u_out_stalls_gate", 1, OUT_STALL, 1},
+    '{"PIX_ERRORS", "u_regs.u_pix_errors_gate", 1, ERROR_TILES, 1},
+    '{"STEP_COUNT", "u_regs.g_step_count[#].u_gate", 6, STEP_TILES, 1}
   };
 
   // edges are counted apart by the state of the gate's rst and scan_en

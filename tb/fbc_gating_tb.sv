@@ -32,6 +32,7 @@ module fbc_gating_tb;
 
   localparam int SLOTS = 16;
   localparam int BANKS = 8;
+  localparam int ENTRIES = 4;
   localparam int WORD_BITS = 128;
   localparam int CORE_RESET_MIN = 16;
   localparam int RING_RESET_MIN = 8;
@@ -43,6 +44,7 @@ module fbc_gating_tb;
   localparam int SCAN_CLOCKS = 8;
   localparam int HELD_TILES = 4;
   localparam int HELD_SETTLE = 200;
+  localparam int SETTLE_CLOCKS = 4;
   localparam real WATCHDOG_NS = 100_000.0;
   localparam int MAX_ERRORS = 10;
 
@@ -221,11 +223,15 @@ module fbc_gating_tb;
   int out_stalls_seen = 0;
   int step_count_seen[NUM_STEPS];
 
-  // tiles since power-on, by the slot that held them, for the gate counts
+  // traffic since power-on, for the gate counts
   int kept_since_reset = 0;
   int slot_tiles[SLOTS];
+  int entry_tiles[ENTRIES];
+  int step_tiles[NUM_STEPS];
   int tiles_total = 0;
   int words_total = 0;
+  int in_stalls_total = 0;
+  int out_stalls_total = 0;
 
   // start of a tile against the first clock that allows it
   bit ready_must_be_low = 1'b0;
@@ -246,10 +252,11 @@ module fbc_gating_tb;
   initial begin
     clear_core_counts();
     for (int s = 0; s < SLOTS; s++) slot_tiles[s] = 0;
+    for (int e = 0; e < ENTRIES; e++) entry_tiles[e] = 0;
+    for (int i = 0; i < NUM_STEPS; i++) step_tiles[i] = 0;
   end
 
   task automatic input_side(input logic ready);
-    int slot;
     if (ready_must_be_low && ready) begin
       fail("pix_ready high while the block is disabled");
       ready_must_be_low = 1'b0;
@@ -259,7 +266,10 @@ module fbc_gating_tb;
       first_ready_cycle = core_cycle;
     end
     if (in_beat != 0 && !ready) fail($sformatf("pix_ready low within a tile (beat %0d)", in_beat));
-    if (pix_valid && !ready && core_up > 2) in_stalls_seen++;
+    if (pix_valid && !ready && core_up > 2) begin
+      in_stalls_seen++;
+      in_stalls_total++;
+    end
     if (!(pix_valid && ready)) return;
 
     if (in_beat == 0) begin
@@ -269,8 +279,9 @@ module fbc_gating_tb;
     if (in_beat == 63) begin
       tiles_in_seen++;
       exp_q.push_back(drive_tile);
-      slot = kept_since_reset % SLOTS;
-      slot_tiles[slot]++;
+      slot_tiles[kept_since_reset % SLOTS]++;
+      entry_tiles[kept_since_reset % ENTRIES]++;
+      step_tiles[step_mem[drive_tile]]++;
       kept_since_reset++;
       tiles_total++;
       words_total += code_words(drive_tile);
@@ -292,7 +303,10 @@ module fbc_gating_tb;
     prev_tag = tag;
     if (valid !== 1'b1) return;
 
-    if (!cmp_ready) out_stalls_seen++;
+    if (!cmp_ready) begin
+      out_stalls_seen++;
+      out_stalls_total++;
+    end
     if (exp_q.size() == 0) begin
       fail($sformatf("cmp_valid high with no tile expected (data %h)", data));
       return;
@@ -661,10 +675,11 @@ module fbc_gating_tb;
   int held_words = 0;
   bit print_table = 1'b0;
 
-  // Every gate goes into at most one family, and every family must claim a gate.
+  // Every gate must fall into exactly one family, and every family must hold its number of gates.
   task automatic classify_gates();
     int claimed[$];
     int index;
+    int limit;
     string name;
     fbc_gate_counts::family_t family;
     if (fbc_gate_counts::gates == 0) fail("no clock gate reports: the gate probe is not bound");
@@ -685,16 +700,23 @@ module fbc_gating_tb;
         gate_family[g] = f;
         gate_index[g] = index;
         claimed[f]++;
-        if ((family.rule == fbc_gate_counts::BANK_TILES && (index < 0 || index >= BANKS)) ||
-            (family.rule == fbc_gate_counts::SLOT_TILES && (index < 0 || index >= SLOTS)))
-          fail($sformatf("gate %s: no bank or slot %0d", name, index));
+        case (family.rule)
+          fbc_gate_counts::BANK_TILES: limit = BANKS;
+          fbc_gate_counts::SLOT_TILES: limit = SLOTS;
+          fbc_gate_counts::ENTRY_TILES: limit = ENTRIES;
+          fbc_gate_counts::STEP_TILES: limit = NUM_STEPS;
+          default: limit = 0;
+        endcase
+        if (limit != 0 && (index < 0 || index >= limit))
+          fail($sformatf("gate %s: no %s %0d", name, family.name, index));
       end
-      if (gate_family[g] < 0) $display("NOTE gate %s is in no family and gets the hold check alone", name);
+      if (gate_family[g] < 0) fail($sformatf("gate %s is in no family", name));
     end
     foreach (fbc_gate_counts::families[f]) begin
-      if (claimed[f] == 0)
-        fail($sformatf("family %s: no gate matches %s", fbc_gate_counts::families[f].name,
-                       fbc_gate_counts::families[f].pattern));
+      family = fbc_gate_counts::families[f];
+      if (claimed[f] != family.gates)
+        fail($sformatf("family %s: %0d gates match %s, expected %0d", family.name, claimed[f], family.pattern,
+                       family.gates));
     end
     $display("GATES %0d clock gates in %0d families", fbc_gate_counts::gates, fbc_gate_counts::families.size());
   endtask
@@ -706,13 +728,15 @@ module fbc_gating_tb;
     end
   endtask
 
-  // Gated edges out of reset since power-on against the traffic that the bench has sent.
+  // Gated edges out of reset since power-on against the traffic that the bench has sent. The counters' gates
+  // open a clock after their event, which may come a clock after the port shows it, so a few clocks pass first.
   task automatic check_families(input string phase);
     int edges;
     int expected;
-    int bank_tiles;
     string name;
     fbc_gate_counts::family_t family;
+    core_edges(SETTLE_CLOCKS);
+    #(period_ns / 2.0);
     for (int g = 0; g < fbc_gate_counts::gates; g++) begin
       if (gate_family[g] < 0) continue;
       name = fbc_gate_counts::gate_name[g];
@@ -720,11 +744,14 @@ module fbc_gating_tb;
       edges = fbc_gate_counts::gclk_edges[FUNCTIONAL][g];
       case (family.rule)
         fbc_gate_counts::EACH_TILE: expected = family.per_tile * tiles_total;
-        fbc_gate_counts::BANK_TILES: begin
-          bank_tiles = slot_tiles[2 * gate_index[g]] + slot_tiles[2 * gate_index[g] + 1];
-          expected = family.per_tile * bank_tiles;
-        end
+        fbc_gate_counts::BANK_TILES:
+          expected = family.per_tile * (slot_tiles[2 * gate_index[g]] + slot_tiles[2 * gate_index[g] + 1]);
         fbc_gate_counts::SLOT_TILES: expected = family.per_tile * slot_tiles[gate_index[g]];
+        fbc_gate_counts::ENTRY_TILES: expected = family.per_tile * entry_tiles[gate_index[g]];
+        fbc_gate_counts::STEP_TILES: expected = family.per_tile * step_tiles[gate_index[g]];
+        fbc_gate_counts::ERROR_TILES: expected = 0;
+        fbc_gate_counts::IN_STALL: expected = in_stalls_total;
+        fbc_gate_counts::OUT_STALL: expected = out_stalls_total;
         fbc_gate_counts::CODE_WORDS, fbc_gate_counts::READ_WORDS: expected = words_total;
         default: expected = -1;
       endcase
@@ -735,7 +762,8 @@ module fbc_gating_tb;
         fail($sformatf("%s: gate %s took %0d edges, expected %0d (%s)", phase, name, edges, expected, family.name));
       end
     end
-    $display("NOTE %s: %0d tiles, %0d code words, gate counts checked", phase, tiles_total, words_total);
+    $display("NOTE %s: %0d tiles, %0d code words, %0d input and %0d output stalls, gate counts checked", phase,
+             tiles_total, words_total, in_stalls_total, out_stalls_total);
   endtask
 
   task automatic check_reads(input int clk_end[MAX_GATES], input int gclk_end[MAX_GATES], input int limit,
@@ -754,8 +782,9 @@ module fbc_gating_tb;
     end
   endtask
 
-  // Over a stretch where nothing moves every gate must hold for at least one edge.
-  task automatic check_hold(input string phase);
+  // Over a stretch where nothing moves, every gate must hold for at least one edge, and with the output held,
+  // every gate without an edge count must.
+  task automatic check_hold(input string phase, input bit counted_too);
     int clk_now[MAX_GATES];
     int gclk_now[MAX_GATES];
     int clk_count;
@@ -767,6 +796,9 @@ module fbc_gating_tb;
     #(period_ns / 2.0);
     take_counts(clk_now, gclk_now);
     for (int g = 0; g < fbc_gate_counts::gates; g++) begin
+      if (!counted_too && gate_family[g] >= 0 &&
+          fbc_gate_counts::families[gate_family[g]].rule != fbc_gate_counts::HOLD)
+        continue;
       clk_count = clk_now[g] - hold_clk[g];
       gclk_count = gclk_now[g] - hold_gclk[g];
       if (clk_count != HOLD_CLOCKS || gclk_count >= clk_count)
@@ -800,8 +832,8 @@ module fbc_gating_tb;
   endtask
 
   // The workload set as one stream with no stalls, whose counts the table gives, the mixed set after a core
-  // reset with gaps on pix_valid and cmp_ready high 60% of the time, four tiles held in the output buffer,
-  // then a short scan shift.
+  // reset with gaps on pix_valid and cmp_ready high 60% of the time, four tiles offered while disabled and
+  // then held in the output buffer, and a short scan shift.
   task automatic test_gates();
     int clk_end[MAX_GATES];
     int gclk_end[MAX_GATES];
@@ -815,7 +847,7 @@ module fbc_gating_tb;
     wait_drained(WORKLOAD_TILES * 120 + 400);
     take_counts(clk_end, gclk_end);
     if (print_table) report_table(clk_end, gclk_end);
-    check_hold("after the workload");
+    check_hold("after the workload", 1'b1);
     check_families("workload");
     check_counters(STATUS_ACTIVE);
 
@@ -826,14 +858,17 @@ module fbc_gating_tb;
     ready_pct = 60;
     for (int t = 0; t < MIXED_TILES; t++) jobs.push_back(MIXED_BASE + t);
     wait_drained(MIXED_TILES * 250 + 400);
-    check_hold("after the mixed set");
+    check_hold("after the mixed set", 1'b1);
     check_families("workload and mixed set");
     check_counters(STATUS_ACTIVE);
 
-    // Word 0 of the first held tile passes from the packer straight into the port register, and every other
-    // word must be read from the output macros once.
+    // The first held tile waits at its start while the block is disabled, which the input stall counter
+    // sees. Word 0 of that tile passes from the packer straight into the port register, and every other word
+    // must be read from the output macros once.
     gap_pct = 0;
     ready_pct = 100;
+    reg_write(REG_CONTROL, 32'h0);
+    wait_status(STATUS_ACTIVE | STATUS_IDLE, STATUS_IDLE, 4);
     cmp_block = 1'b1;
     held_words = 0;
     take_counts(traffic_clk, traffic_gclk);
@@ -841,9 +876,10 @@ module fbc_gating_tb;
       jobs.push_back(WORKLOAD_BASE + t);
       held_words += code_words(WORKLOAD_BASE + t);
     end
+    enable_and_wait();
     wait_sent(HELD_TILES * 64 + 100);
     core_edges(HELD_SETTLE);
-    check_hold("with the output held");
+    check_hold("with the output held", 1'b0);
     cmp_block = 1'b0;
     wait_drained(HELD_TILES * 64 + 400);
     take_counts(clk_end, gclk_end);
