@@ -834,7 +834,7 @@ module fbc_gating_tb;
   // The workload set as one stream with no stalls, whose counts the table gives, the mixed set after a core
   // reset with gaps on pix_valid and cmp_ready high 60% of the time, four tiles offered while disabled and
   // then held in the output buffer, and a short scan shift.
-  task automatic test_gates();
+  task automatic test_gate_edges();
     int clk_end[MAX_GATES];
     int gclk_end[MAX_GATES];
     power_on();
@@ -911,7 +911,7 @@ module fbc_gating_tb;
 
     case (test_name)
       "retable": test_retable();
-      "gates": test_gates();
+      "gate_edges": test_gate_edges();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
