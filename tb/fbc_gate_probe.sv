@@ -1,5 +1,5 @@
-// Clock edge counts of every fbc_clock_gate, kept by a probe bound into each gate, and the gate families that
-// the gating bench judges them by.
+// Clock edge counts of every clock gate, kept by a probe bound into each gate's ICG cell, and the gate families
+// that the gating bench judges them by.
 package fbc_gate_counts;
 
   // what a family's gated edges out of reset are checked against, '#' being the number in the gate's name
@@ -58,7 +58,8 @@ package fbc_gate_counts;
     '{"STEP_COUNT", "u_regs.g_step_count[#].u_gate", 6, STEP_TILES, 1}
   };
 
-  // edges are counted apart by the state of the gate's rst and scan_en
+  // Edges are counted apart by the mode of the core domain, which the bench sets at every falling edge of
+  // core_clk, so that the edge at which the synchronized reset falls still counts as one in reset.
   localparam int FUNCTIONAL = 0;
   localparam int IN_RESET = 1;
   localparam int IN_SCAN = 2;
@@ -66,16 +67,20 @@ package fbc_gate_counts;
   localparam int MODES = 4;
   localparam int MAX_GATES = 1024;
 
+  int mode = UNKNOWN;
   int gates = 0;
   int lost = 0;
   string gate_name[MAX_GATES];
   int clk_edges[MODES][MAX_GATES];
   int gclk_edges[MODES][MAX_GATES];
 
-  // the instance name below dut, from the probe's own
-  function automatic string name_below_dut(input string path);
+  // The probe sits in the gate's ICG cell, which the RTL, the flattened RTL of the mutant runs and the
+  // netlists all keep, so the gate's name is the cell's path below dut less the cell's own branch inside
+  // fbc_clock_gate (g_macro.u_icg, g_bank.u_icg or g_register.u_icg). Escaped names lose their backslash.
+  function automatic string gate_name_of(input string path);
+    string name;
     int first;
-    int last;
+    int cut;
     first = 0;
     for (int i = 0; i + 5 <= path.len(); i++) begin
       if (path.substr(i, i + 4) == ".dut.") begin
@@ -83,14 +88,23 @@ package fbc_gate_counts;
         break;
       end
     end
-    last = path.len();
-    for (int i = path.len() - 1; i > first; i--) begin
-      if (path[i] == ".") begin
-        last = i;
-        break;
+    name = "";
+    for (int i = first; i < path.len(); i++)
+      if (path[i] != "\\" && path[i] != " ") name = {name, path.substr(i, i)};
+    for (int level = 0; level < 3; level++) begin
+      cut = -1;
+      for (int i = name.len() - 1; i > 0; i--) begin
+        if (name[i] == ".") begin
+          cut = i;
+          break;
+        end
       end
+      if (cut < 0) break;
+      if (level == 1 && name.substr(cut + 1, name.len() - 1) != "u_icg") break;
+      if (level == 2 && name.substr(cut + 1, cut + 2) != "g_") break;
+      name = name.substr(0, cut - 1);
     end
-    return path.substr(first, last - 1);
+    return name;
   endfunction
 
   function automatic int add_gate(input string path);
@@ -98,7 +112,7 @@ package fbc_gate_counts;
       lost++;
       return -1;
     end
-    gate_name[gates] = name_below_dut(path);
+    gate_name[gates] = gate_name_of(path);
     gates++;
     return gates - 1;
   endfunction
@@ -131,31 +145,18 @@ package fbc_gate_counts;
 endpackage
 
 module fbc_gate_probe (
-  input logic clk,
-  input logic rst,
-  input logic scan_en,
-  input logic gclk
+  input wire CLK,
+  input wire GCLK
 );
 
   int id = -1;
-  int mode = fbc_gate_counts::UNKNOWN;
 
   initial id = fbc_gate_counts::add_gate($sformatf("%m"));
 
-  // The mode is taken at the falling edge of clk, so that the edge at which the synchronized rst falls still
-  // counts as one in reset on both clocks. A reset asserted in the low half of a clock would count its first
-  // edge as functional, so the bench asserts its resets in the high half.
-  always @(negedge clk) begin
-    if (scan_en === 1'b1) mode = fbc_gate_counts::IN_SCAN;
-    else if (scan_en !== 1'b0) mode = fbc_gate_counts::UNKNOWN;
-    else if (rst === 1'b1) mode = fbc_gate_counts::IN_RESET;
-    else if (rst === 1'b0) mode = fbc_gate_counts::FUNCTIONAL;
-    else mode = fbc_gate_counts::UNKNOWN;
-  end
-
-  always @(posedge clk) if (id >= 0) fbc_gate_counts::clk_edges[mode][id]++;
-  always @(posedge gclk) if (id >= 0) fbc_gate_counts::gclk_edges[mode][id]++;
+  always @(posedge CLK) if (id >= 0) fbc_gate_counts::clk_edges[fbc_gate_counts::mode][id]++;
+  always @(posedge GCLK) if (id >= 0) fbc_gate_counts::gclk_edges[fbc_gate_counts::mode][id]++;
 
 endmodule
 
-bind fbc_clock_gate fbc_gate_probe u_gate_probe (.clk(clk), .rst(rst), .scan_en(scan_en), .gclk(gclk));
+bind ICGx1_ASAP7_75t_R fbc_gate_probe u_gate_probe (.CLK(CLK), .GCLK(GCLK));
+bind ICGx4_ASAP7_75t_SL fbc_gate_probe u_gate_probe (.CLK(CLK), .GCLK(GCLK));

@@ -402,6 +402,24 @@ module fbc_gating_tb;
     drive_cmp_ready();
   end
 
+  // The core domain's mode for the gate probes, taken at the falling edge of core_clk. The synchronized
+  // reset falls two edges after core_rst_n rises, through the two-stage synchronizer.
+  int edges_since_release = 0;
+
+  always @(posedge core_clk) begin
+    if (core_rst_n === 1'b1 && edges_since_release < 2) edges_since_release++;
+  end
+
+  always @(negedge core_clk) begin
+    if (core_rst_n !== 1'b1) edges_since_release = 0;
+    if (scan_en === 1'b1) fbc_gate_counts::mode = fbc_gate_counts::IN_SCAN;
+    else if (scan_en !== 1'b0) fbc_gate_counts::mode = fbc_gate_counts::UNKNOWN;
+    else if (core_rst_n === 1'b0 || (core_rst_n === 1'b1 && edges_since_release < 2))
+      fbc_gate_counts::mode = fbc_gate_counts::IN_RESET;
+    else if (core_rst_n === 1'b1) fbc_gate_counts::mode = fbc_gate_counts::FUNCTIONAL;
+    else fbc_gate_counts::mode = fbc_gate_counts::UNKNOWN;
+  end
+
   // ---------------------------------------------------------------------------
   // Ring side: driver, monitor and register accesses
   // ---------------------------------------------------------------------------
@@ -512,7 +530,8 @@ module fbc_gating_tb;
     repeat (n) @(posedge core_clk);
   endtask
 
-  // Resets are asserted in the high half of a core clock, which the gate probes count from the next edge.
+  // Resets are asserted in the high half of a core clock, so that the gate probes count in reset from the next
+  // edge on.
   task automatic power_on();
     core_rst_n = 1'b0;
     ring_rst_n = 1'b0;
