@@ -39,6 +39,7 @@ module fbc_top
   logic [NUM_PROG*ENTRY_W-1:0] cfg_steps;
   logic                        accept_tiles;
   logic                        cfg_load;
+  logic                        cfg_copying;
   logic                        core_empty;
 
   // input port
@@ -95,6 +96,7 @@ module fbc_top
   fbc_color u_color (
     .clk(core_clk),
     .rst(core_rst),
+    .scan_en(scan_en),
     .beat_valid(beat_valid),
     .beat_data(beat_data),
     .beat_index(beat_index),
@@ -234,6 +236,7 @@ module fbc_top
     .ch_last(ch_last),
     .ch_res(ch_res),
     .cfg_steps(cfg_steps),
+    .cfg_copying(cfg_copying),
     .dec_valid(dec_valid),
     .dec_step(dec_step),
     .dec_length(dec_length),
@@ -355,8 +358,11 @@ module fbc_top
   logic [WORD_IDX_W:0]   wr_words;
 
   fbc_packer u_packer (
+    .core_clk(core_clk),
     .clk(packer_clk),
     .rst(core_rst),
+    .busy(packer_busy),
+    .scan_en(scan_en),
     .code_valid(code_valid),
     .code_bits(code_bits),
     .code_len(code_len),
@@ -436,6 +442,7 @@ module fbc_top
     .cfg_steps(cfg_steps),
     .active(),
     .cfg_load(cfg_load),
+    .cfg_copying(cfg_copying),
     .accept_tiles(accept_tiles)
   );
 
