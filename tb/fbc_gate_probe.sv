@@ -4,17 +4,19 @@ package fbc_gate_counts;
 
   // what a family's gated edges out of reset are checked against, '#' being the number in the gate's name
   typedef enum int {
-    EACH_TILE,     // per_tile edges for every tile taken
-    BANK_TILES,    // per_tile edges for every tile held in tile buffer bank #
-    SLOT_TILES,    // per_tile edges for every tile held in slot #
-    ENTRY_TILES,   // per_tile edges for every tile held in output buffer entry #
-    STEP_TILES,    // per_tile edges for every tile coded at step #
-    ERROR_TILES,   // per_tile edges for every discarded tile
+    EACH_TILE,     // each edges for every tile taken
+    BANK_TILES,    // each edges for every tile held in tile buffer bank #
+    SLOT_TILES,    // each edges for every tile held in slot #
+    ENTRY_TILES,   // each edges for every tile held in output buffer entry #
+    STEP_TILES,    // each edges for every tile coded at step #
+    ERROR_TILES,   // each edges for every discarded tile
+    COPIES,        // each edges for every configuration copy
     IN_STALL,      // one edge for every clock with pix_valid high and pix_ready low
     OUT_STALL,     // one edge for every clock with cmp_valid high and cmp_ready low
     CODE_WORDS,    // one edge for every word that a tile's code occupies
     READ_WORDS,    // at most one edge for every word that a tile's code occupies
-    HOLD           // none, only the hold checks
+    HOLD,          // none, only the hold checks
+    IDLE_HOLD      // none, and only the hold check with no traffic at all
   } rule_t;
 
   typedef struct {
@@ -22,7 +24,7 @@ package fbc_gate_counts;
     string pattern;
     int gates;
     rule_t rule;
-    int per_tile;
+    int each;
   } family_t;
 
   // Patterns are matched against the whole instance name below dut. Every gate must fall into exactly one
@@ -38,6 +40,8 @@ package fbc_gate_counts;
     '{"trial unit", "u_trial_gate", 1, HOLD, 0},
     '{"coder unit", "u_coder_gate", 1, HOLD, 0},
     '{"packer unit", "u_packer_gate", 1, HOLD, 0},
+    '{"color stages", "u_color.u_s#_gate", 2, EACH_TILE, 64},
+    '{"step table copies", "u_trial.u_entry_gate", 1, COPIES, 4},
     '{"trial stages, luma and alpha", "u_trial.g_stage[#].u_la_gate", 7, EACH_TILE, 64},
     '{"trial stages, chroma", "u_trial.g_stage[#].u_ch_gate", 7, EACH_TILE, 16},
     '{"left quad", "u_grouper.u_left_gate", 1, EACH_TILE, 32},
@@ -49,7 +53,9 @@ package fbc_gate_counts;
     '{"lane registers, chroma", "u_grouper.u_ch_lane_gate", 1, EACH_TILE, 16},
     '{"slot tags", "u_slot_ctrl.g_slot[#].u_tag_gate", 16, SLOT_TILES, 1},
     '{"start registers", "u_slot_ctrl.u_start_gate", 1, EACH_TILE, 1},
+    '{"packer write word", "u_packer.u_word_gate", 1, CODE_WORDS, 0},
     '{"output tile tags", "u_out_buffer.g_entry[#].u_tag_gate", 4, ENTRY_TILES, 1},
+    '{"output queue", "u_out_buffer.u_queue_gate", 1, IDLE_HOLD, 0},
     '{"TILES_IN", "u_regs.u_tiles_in_gate", 1, EACH_TILE, 1},
     '{"TILES_OUT", "u_regs.u_tiles_out_gate", 1, EACH_TILE, 1},
     '{"IN_STALLS", "u_regs.u_in_stalls_gate", 1, IN_STALL, 1},

@@ -232,6 +232,7 @@ module fbc_gating_tb;
   int words_total = 0;
   int in_stalls_total = 0;
   int out_stalls_total = 0;
+  int config_copies = 0;
 
   // start of a tile against the first clock that allows it
   bit ready_must_be_low = 1'b0;
@@ -574,7 +575,9 @@ module fbc_gating_tb;
     fail($sformatf("STATUS stayed %h, waited for %h under mask %h", data, value, mask));
   endtask
 
+  // from a disabled, idle block, so that the core takes a copy of the table
   task automatic enable_and_wait();
+    config_copies++;
     reg_write(REG_CONTROL, 32'h1);
     wait_status(STATUS_ACTIVE | STATUS_IDLE, STATUS_ACTIVE, 4);
   endtask
@@ -638,6 +641,7 @@ module fbc_gating_tb;
     start_tile = -1;
     first_ready_cycle = -1;
     b6_cycle = 0;
+    config_copies++;
     fork
       reg_write(REG_CONTROL, 32'h1);
       begin
@@ -762,13 +766,14 @@ module fbc_gating_tb;
       family = fbc_gate_counts::families[gate_family[g]];
       edges = fbc_gate_counts::gclk_edges[FUNCTIONAL][g];
       case (family.rule)
-        fbc_gate_counts::EACH_TILE: expected = family.per_tile * tiles_total;
+        fbc_gate_counts::EACH_TILE: expected = family.each * tiles_total;
         fbc_gate_counts::BANK_TILES:
-          expected = family.per_tile * (slot_tiles[2 * gate_index[g]] + slot_tiles[2 * gate_index[g] + 1]);
-        fbc_gate_counts::SLOT_TILES: expected = family.per_tile * slot_tiles[gate_index[g]];
-        fbc_gate_counts::ENTRY_TILES: expected = family.per_tile * entry_tiles[gate_index[g]];
-        fbc_gate_counts::STEP_TILES: expected = family.per_tile * step_tiles[gate_index[g]];
+          expected = family.each * (slot_tiles[2 * gate_index[g]] + slot_tiles[2 * gate_index[g] + 1]);
+        fbc_gate_counts::SLOT_TILES: expected = family.each * slot_tiles[gate_index[g]];
+        fbc_gate_counts::ENTRY_TILES: expected = family.each * entry_tiles[gate_index[g]];
+        fbc_gate_counts::STEP_TILES: expected = family.each * step_tiles[gate_index[g]];
         fbc_gate_counts::ERROR_TILES: expected = 0;
+        fbc_gate_counts::COPIES: expected = family.each * config_copies;
         fbc_gate_counts::IN_STALL: expected = in_stalls_total;
         fbc_gate_counts::OUT_STALL: expected = out_stalls_total;
         fbc_gate_counts::CODE_WORDS, fbc_gate_counts::READ_WORDS: expected = words_total;
@@ -802,7 +807,7 @@ module fbc_gating_tb;
   endtask
 
   // Over a stretch where nothing moves, every gate must hold for at least one edge, and with the output held,
-  // every gate without an edge count must.
+  // every gate of a HOLD family must. The output queue's gate stays open while beats wait in the queue.
   task automatic check_hold(input string phase, input bit counted_too);
     int clk_now[MAX_GATES];
     int gclk_now[MAX_GATES];
@@ -870,8 +875,10 @@ module fbc_gating_tb;
     check_families("workload");
     check_counters(STATUS_ACTIVE);
 
+    // ENABLE survives the core reset, so the core takes a fresh copy of the table after it
     core_reset_pulse();
     check_open(fbc_gate_counts::IN_RESET, 2 * CORE_RESET_MIN, "in core reset");
+    config_copies++;
     wait_status(STATUS_ACTIVE | STATUS_IDLE, STATUS_ACTIVE, 4);
     gap_pct = 30;
     ready_pct = 60;
