@@ -29,7 +29,7 @@ steps=(model cases function flow floorplan-targets early layout equivalence)
 # reference model, generated cases and sign-off's function checks, beside the flow
 (
   step model python3 model/test_fbc_model.py
-  step cases sh -c 'python3 tests/cases/gen_cases.py && git diff --exit-code -- tests/cases'
+  step cases sh -c 'python3 tests/cases/gen_cases.py && python3 tests/cases/gen_retable.py && git diff --exit-code -- tests/cases'
   step function signoff run signoff/fbc.toml --only lock,design,bench,coverage,mutants --out "$out/function"
 ) &
 front=$!
