@@ -548,6 +548,27 @@ they did on the trial gate, and the input takes no tile until copy_age reaches
 the edge that scales the first group of the tile after a new table, while the
 coder reads the new one.
 
+Each bank gate is the root of a clock tree of its own, built before the tap's
+tree like the unit gates' trees (see Clocking), so the tap's tree sees the
+latency behind every gate and feeds it early by that much. A gate drives the
+root buffer of its tree, and its flops land with the free flops: at SS the
+bank gates' flops arrive between 236.6 and 271.5 ps, and every flop between
+251 and 284 ps (run 017).
+
+We also built the arrangement in which each gate is cloned by placement
+cluster to drive at most 32 flops with no buffer after it, the clones being fed
+one level above the leaves. It met timing, but its 368 gates take a clock edge
+in every cycle and the tree that feeds them is not gated, so the clock network
+drew 7.78 mW against 5.28 mW, and the block 69.14 mW against 66.59 mW with the
+same RTL (run 017). The trees behind the bank gates are kept for that reason.
+
+With the tree balanced at SS, a gate's delay shrinks more than a buffer's at
+FF, and the chroma store banks, which launch into the chroma macros' write
+ports, see their edge up to 6.2 ps before the write clock at FF, where the
+write branch was aimed 30 ps after the launching flops. The macros' 50 ps of
+hold there is made up by hold buffers on the write data, which the clock
+table's write lead line and the hold slack at FF show.
+
 Ungated are the port registers, the reset synchronizers, the crossing flops
 (among them cfg_steps and the snapshot), the ring_clk registers and every bank
 of fewer than eight flops, so every port shows in every cycle what it showed
