@@ -565,7 +565,7 @@ same RTL (run 017). The trees behind the bank gates are kept for that reason.
 With the tree balanced at SS, a gate's delay shrinks more than a buffer's at
 FF, and the chroma store banks, which launch into the chroma macros' write
 ports, see their edge up to 6.2 ps before the write clock at FF, where the
-write branch was aimed 30 ps after the launching flops. The macros' 50 ps of
+write branch is aimed 30 ps ahead of its launching flops. The macros' 50 ps of
 hold there is made up by hold buffers on the write data, which the clock
 table's write lead line and the hold slack at FF show.
 
