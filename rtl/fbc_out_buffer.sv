@@ -37,7 +37,8 @@ module fbc_out_buffer
   logic [5:0]       written [4];
   logic [3:0]       ended;
   logic [5:0]       total [4];
-  logic [TAG_W-1:0] tags [4];
+  // packed, since each entry's tag loads on a clock of its own
+  logic [3:0][TAG_W-1:0] tags;
 
   // read issue
   logic fifo_has_room;

@@ -279,7 +279,8 @@ module fbc_regs
   logic [31:0]          in_stalls;
   logic [31:0]          out_stalls;
   logic [31:0]          pix_errors;
-  logic [31:0]          step_counts [NUM_STEPS];
+  // packed, since each count loads on a clock of its own
+  logic [NUM_STEPS-1:0][31:0] step_counts;
   logic                 pix_error_sticky;
   logic                 clear_request_core;
   logic                 clear_seen;

@@ -49,7 +49,9 @@ module fbc_slot_ctrl
   logic [SLOTS-1:0] decided;
   logic [STEP_W-1:0] step [SLOTS];
   logic [TLEN_W-1:0] length [SLOTS];
-  logic [TAG_W-1:0] tag [SLOTS];
+  // Packed: each slot's tag loads on a clock of its own, and an unpacked array written on several clocks
+  // reads as a memory.
+  logic [SLOTS-1:0][TAG_W-1:0] tag;
 
   assign wr_slot = tile_open ? alloc_ptr : open_slot;
   assign slot_free = held != 5'(SLOTS);
