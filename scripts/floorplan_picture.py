@@ -138,7 +138,7 @@ def main():
     parser.add_argument("--gate-master", default="ICG", help="master prefix of the clock gates to mark")
     parser.add_argument("--gate-name", default="g_macro", help="part of the instance name of the clock gates to mark")
     parser.add_argument("--gate-size", type=float, default=2.6, help="edge of a clock gate mark in um")
-    parser.add_argument("--mark", help="file of instance names, one a line, to mark in red (an ECO's new cells)")
+    parser.add_argument("--mark", help="file of instance names, one a line, to mark in red")
     parser.add_argument("--mark-size", type=float, default=1.6, help="edge of a marked instance's square in um")
     args = parser.parse_args()
 
