@@ -5,11 +5,10 @@ hamartia-fbc is delivered as one flat hard block, eight of which sit in the
 GPU, one beside each render backend. This page gives what the chip level must
 provide and what it receives with the block. Ports, registers and reset
 behaviour are in the interface specification, and the coding in the
-specification. Figures name the run that measured them. Unless another run is
-named they come from run 010, the build of commit d36f13e (release 1.0) that
-sign-off passed, and from its hand-off views. Release 1.0.1 (run 013) has
-the same layout, rebuilt bit for bit from its own commit, so every figure
-holds for it too.
+specification. Figures name the run that measured them. The clocks, power and
+drop are release 1.2's (run 018). The outline, pins, macro placement and power
+grid have not changed since release 1.0, and the figures that name run 010,
+the build of release 1.0 that sign-off passed, hold for them.
 
 Outline and pins
 ----------------
@@ -52,8 +51,8 @@ Clocks
 
 The block builds its own tree from the core_clk pin: a trunk of three buffers
 on M6 and M7 to a tap near the centroid of the registers, the gated trees of
-the trial, coder and packer, the tap's tree to the other registers, and the
-macro subtree for the register files. The chip's spine delivers core_clk to
+the trial, coder and packer and of the 65 bank gates, the tap's tree to the
+other registers and the gates, and the macro subtree for the register files. The chip's spine delivers core_clk to
 the pin, and the chip balances the render backend and the L2 port against the
 block's insertion:
 
@@ -61,16 +60,17 @@ block's insertion:
 clock     corner    insertion at the          source
                     registers
 ========  ========  ========================  ==========================
-core_clk  SS        203.8 to 261.7 ps         timing model, run 010
-core_clk  SS        253.5 ps mean             sign-off, run 010
-core_clk  FF        135.2 to 179.7 ps         timing model, run 010
-core_clk  FF        171.9 ps mean             sign-off, run 010
-ring_clk  SS        75.3 to 82.2 ps           timing model, run 010
-ring_clk  FF        53.1 to 57.9 ps           timing model, run 010
+core_clk  SS        258.8 to 281.9 ps         tree stage, run 018
+core_clk  SS        247.3 ps mean             sign-off, run 018
+core_clk  FF        171.9 to 188.8 ps         tree stage, run 018
+core_clk  FF        167.7 ps mean             sign-off, run 018
+ring_clk  SS        101.3 to 102.7 ps         tree stage, run 018
+ring_clk  FF        67.1 to 68.8 ps           tree stage, run 018
 ========  ========  ========================  ==========================
 
-The timing models carry these as clock tree paths, at zero slew at the pin
-and without a driving cell. Sign-off reads the block's own constraints, which
+The tree stage's ranges are estimated from placement. The timing models carry
+the routed arrivals as clock tree paths, at zero slew at the pin and without a
+driving cell. Sign-off reads the block's own constraints, which
 drive every input from a BUFx4_ASAP7_75t_R, the clock ports included, so its
 means contain that cell. The block's limit is 380 ps of insertion and 60 ps of
 skew, and the views treat the clock ports as having no driving cell, so the
@@ -88,6 +88,15 @@ tap, aimed 30 ps ahead of the registers that launch into the macros. Each
 branch may take delay buffers at its root to reach its aim, and in run 010
 the read branch took one and the write branch none. The gates are held open
 while core_rst_n is asserted and while scan_en is high.
+
+Since release 1.2, 65 bank gates give 7,613 registers a clock edge only in
+the clocks where they load, opened by registered conditions (the
+specification's section on register clock gating lists them). Each is the root
+of a tree of its own, and like the unit gates' trees those are built before
+the tap's tree, which feeds each gate early by the latency behind it. They are
+held open in reset and in scan shift like the other gates. No port register,
+synchronizer or ring_clk register is behind a bank gate, so the ports behave
+exactly as in release 1.1.
 
 The clock tree is handed off as the layout scripts that build it, so the chip
 level can rebuild or adjust it with the same steps: flow/place.tcl (each
@@ -132,9 +141,8 @@ ns in scan shift. The budgets are the largest delays outside the block, and
 hold is checked with 0 ps outside. Inputs are taken as driven by
 BUFx4_ASAP7_75t_R and outputs load 5 fF. The crossings between the clocks and
 the resets' release are bounded to one core_clk period inside the block. In
-sign-off every core_clk port register saw the clock within 13.8 ps of the mean
-at SS and 15.9 ps at FF, against a window of 34 ps, and the ring_clk port
-registers within 0.7 ps (run 010).
+sign-off every core_clk port register saw the clock within 17.2 ps of the mean,
+against a window of 34 ps (run 018).
 
 Power feed and drop
 -------------------
@@ -145,23 +153,21 @@ on the M9 straps under each pad. The block's M8 and M9 mesh is drawn to meet
 those pads, and a coarser bump pitch must be discussed before placement at the
 chip level.
 
-With that feed sign-off's static drop is 2.43% of the 0.7 V supply on VDD
-(17.0 mV) and 1.58% on VSS (11.1 mV), against a limit of 3% on each rail (run
-010). The block thus uses 81% of the limit on VDD and 53% on VSS, and 0.57%
-and 1.42% of the supply (4.0 mV and 9.9 mV) remain for the drop ahead of the
-bumps. Both worst points are clock buffers, for VDD near the east edge at
-(192.2, 14.3) um and for VSS near the west edge at (7.2, 71.8) um.
+With that feed sign-off's static drop is 2.32% of the 0.7 V supply on VDD
+(16.2 mV) and 1.38% on VSS (9.7 mV), against a limit of 3% on each rail (run
+018). The block thus uses 77% of the limit on VDD and 46% on VSS, and 0.68%
+and 1.62% of the supply remain for the drop ahead of the bumps.
 
 The drop rests on sign-off's power run on the workload in functional mode at
-the typical corner, 72.4 mW in all (run 010):
+the typical corner, 66.92 mW in all (run 018):
 
 ==========================  ========
 part                        power
 ==========================  ========
-register files              47.2 mW
-registers                   13.7 mW
-clock network               5.9 mW
-logic                       5.6 mW
+register files              47.15 mW
+registers                   8.70 mW
+clock network               5.54 mW
+logic                       5.54 mW
 ==========================  ========
 
 The register files' share has two parts. Their Liberty gives 12.0 mW for the
@@ -231,14 +237,6 @@ final database.
      - flow/place.tcl, flow/cts.tcl, flow/clock.tcl, flow/settings.tcl
      - the scripts themselves (see Clocks_)
 
-Release 1.1 has the same views under build/fbc_status_clear/, made by ``make
-eco-views`` from the ECO's final database with the same rules. Its outline,
-pins, pin order, placement of every release 1.0 cell and clock tree are
-release 1.0's (the ECO's frozen check, run 014), so the LEF abstract and the
-pin spans above hold for it. Its netlist has 94 more cells and 8 fewer, six of
-them registers that join chains 6 and 8, so release 1.1's scan chain order
-is build/fbc_status_clear/scan_chains.txt and not release 1.0's.
-
 The Liberty's clock-to-output was within 0.5 ps of the routed block's at both
 corners, with derates removed, for all 172 outputs, the LEF's pins equal the
 final DEF's, and the GDS holds the DEF's cells master for master (views
@@ -266,17 +264,18 @@ the pin with the arrival at its output. build/fbc/reports/clock_pairs_slow.txt
 and clock_pairs_fast.txt list every pair. The per-pin tables of a recorded
 layout are kept in runs/.
 
-On run 010's layout the register file clock pins saw the clock 220.3 to 236.5
-ps after the pin at SS and 144.5 to 157.3 ps at FF, each behind one of the 42
-gates (runs/010-clock-table-slow.txt and runs/010-clock-table-fast.txt). Over
-all 6,178 pairs of run 010's pair lists, a register file clock pin led the
-registers that launch into it by 20.2 to 47.9 ps at SS and 8.5 to 35.0 ps at
-FF. A read clock led the registers that capture its data by 18.5 to 49.1 ps at
-SS and 9.7 to 39.2 ps at FF, and the coder's sample registers, at the end of
-the block's longest path, by 27.5 to 49.1 ps at SS and 22.1 to 39.2 ps at FF.
-The worst pair at both corners is u_tile_buffer.C1b's rclk against
-u_coder.sample_data[2][4], 49.1 ps at SS and 39.2 ps at FF, against the limit
-of 60 ps. The check fails when the number of clock gates at the register file
+build/fbc/reports/clock_banks_slow.txt and clock_banks_fast.txt list every
+bank gate with the earliest, mean and latest arrival of its registers.
+
+On run 018's layout the register file clock pins saw the clock 207.6 to 237.3
+ps after the pin at SS and 136.8 to 154.8 ps at FF, each behind one of the 42
+gates (runs/018-clock-table-slow.txt, runs/018-clock-table-fast.txt and
+runs/018-clock-banks-slow.txt). Over all 6,178 pairs, a register file clock
+pin led the registers that launch into it by 10.0 to 58.1 ps at SS and 11.3
+to 41.3 ps at FF. A read clock led the registers that capture its data by
+32.3 to 55.0 ps at SS and 17.2 to 40.6 ps at FF. The worst pair is
+u_tile_buffer.C5a's wclk against u_grouper.ch_write_half, 58.1 ps at SS and
+41.3 ps at FF, against the limit of 60 ps. The check fails when the number of clock gates at the register file
 clock pins differs from CLOCK_MACRO_GATES (42 by default), or, with a count
 above 0, when a pin has none in its path.
 

@@ -552,8 +552,8 @@ Each bank gate is the root of a clock tree of its own, built before the tap's
 tree like the unit gates' trees (see Clocking), so the tap's tree sees the
 latency behind every gate and feeds it early by that much. A gate drives the
 root buffer of its tree, and its flops land with the free flops: at SS the
-bank gates' flops arrive between 236.6 and 271.5 ps, and every flop between
-251 and 284 ps (run 017).
+bank gates' flops arrive between 239.2 and 264.8 ps, and every flop between
+258.8 and 281.9 ps (run 018).
 
 We also built the arrangement in which each gate is cloned by placement
 cluster to drive at most 32 flops with no buffer after it, the clones being fed
@@ -563,11 +563,14 @@ drew 7.78 mW against 5.28 mW, and the block 69.14 mW against 66.59 mW with the
 same RTL (run 017). The trees behind the bank gates are kept for that reason.
 
 With the tree balanced at SS, a gate's delay shrinks more than a buffer's at
-FF, and the chroma store banks, which launch into the chroma macros' write
-ports, see their edge up to 6.2 ps before the write clock at FF, where the
-write branch is aimed 30 ps ahead of its launching flops. The macros' 50 ps of
-hold there is made up by hold buffers on the write data, which the clock
-table's write lead line and the hold slack at FF show.
+FF, so gated flops land earlier there than free ones. Where a bank launches
+into a register file (the grouper's pair hold and chroma store), that eats
+into the write clock's lead, which is aimed 30 ps ahead of the launching flops
+for the macros' 50 ps of hold. On the release layout the write clocks lead the
+flops behind bank gates by at least 10.0 ps at SS and 11.3 ps at FF (run 018),
+and on one layout of run 017 the chroma store banks saw their edge up to 6.2 ps
+before the write clock at FF. Hold buffers on the write data make up the rest,
+and the clock table's write lead line and the hold slack at FF show it.
 
 Ungated are the port registers, the reset synchronizers, the crossing flops
 (among them cfg_steps and the snapshot), the ring_clk registers and every bank

@@ -169,3 +169,35 @@ DRC the detailed router's violation count. Area is standard-cell area in um2
      - 0 (router), 0 (deck)
      - 66,809 placed (release 1.1)
      - 9,937
+   * - 016-baseline-1.1
+     - be1ec3a
+     - release 1.1 folded into the sources, whole sign-off
+     - +24.1
+     - 0
+     - +3.9
+     - 0
+     - 0 (router), 0 (deck)
+     - 66,155 placed
+     - 9,868
+   * - 017-bank-gates
+     - e790180 to 8faba54
+     - three rounds of bank gates and the cloned arrangement, routing and
+       power
+     - +13.9 to +20.9 (flow)
+     - 0
+     - +5.3 to +6.8 (flow)
+     - 0
+     - 0 (router)
+     - 65,687 placed (round 3)
+     - n/a
+   * - 018-release-1.2
+     - see the record
+     - clean checkout, make signoff with --record, then at release bars,
+       SIGNOFF PASS
+     - +24.7
+     - 0
+     - +0.8
+     - 0
+     - 0 (router), 0 (deck)
+     - 65,808 placed
+     - 9,905
