@@ -8,6 +8,14 @@ build folder::
     git checkout COMMIT
     make signoff SIGNOFF_FLAGS=--release
 
+Release 1.2 (c778abb)
+---------------------
+
+65 register banks take a clock edge only in the clocks where they load, each
+behind a bank clock gate at the root of its own tree, which takes the workload
+from 72.55 mW to 66.92 mW. Release 1.1's clear is folded into the sources,
+and its ECO flow is gone. Signed off at the release bars in run 018.
+
 Release 1.1 (95ab636)
 ---------------------
 

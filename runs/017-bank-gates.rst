@@ -89,4 +89,4 @@ launching flops. Hold repair covers it: 1,564 hold cells, 1.23% of the cell
 area, and hold at FF is +6.3 ps.
 
 Not run on rounds 1, 2 and B: any sign-off check but power, and the own
-checks. Round 3 is signed off in run 018.
+checks. The layout of round 3 failed sign-off's rtl check, and the fix is in run 018.

@@ -191,7 +191,7 @@ DRC the detailed router's violation count. Area is standard-cell area in um2
      - 65,687 placed (round 3)
      - n/a
    * - 018-release-1.2
-     - see the record
+     - c778abb
      - clean checkout, make signoff with --record, then at release bars,
        SIGNOFF PASS
      - +24.7
