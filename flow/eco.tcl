@@ -1,5 +1,6 @@
-# Route repair on the routed database: the nets at each marker that the detailed route left, and
-# every net with a wire near it, are ripped up and routed again, for a few rounds at most
+# Repair on the routed database: hold cells at the endpoints that extraction shows under the margin, then
+# the nets at each marker that the detailed route left, and every net with a wire near it, are ripped up
+# and routed again, for a few rounds at most
 
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/clock.tcl
@@ -69,7 +70,99 @@ proc nets_near {boxes reach} {
   return $found
 }
 
+# Hold on extracted wires. The global-route estimate left some scan shift paths (QN to the next flop's SI)
+# within a few ps at FF, and a chip's flat timing reads hold inside a block some ps worse than the block
+# alone, so those endpoints get buffers here. Only new cells move, and only the nets on their pins are routed
+# again.
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+unset_case_analysis [get_ports scan_en]
+foreach corner $corners {
+  puts "eco: $corner extracted hold WNS [worst_slack min $corner] ps, setup WNS [worst_slack max $corner] ps"
+}
+proc hold_endpoints {margin} {
+  set pins {}
+  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+    lappend pins [get_full_name [get_property $path endpoint]]
+  }
+  return [lsort -unique $pins]
+}
+
+# One hold cell (about 12 ps at FF) before each endpoint under the margin, in rounds. The resizer's own hold
+# repair is not used here: on this database it found 18 endpoints under 8 ps and inserted 1,665 buffers.
 set drc $reports/5_route_drc.rpt
+set endpoints [hold_endpoints $eco_hold_margin]
+puts "eco: [llength $endpoints] endpoints under $eco_hold_margin ps of hold"
+if {$endpoints ne ""} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [[$inst getMaster] getName]
+  }
+  remove_fillers
+  global_route -start_incremental
+  set locked {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  for {set round 1} {$round <= $eco_hold_rounds && $endpoints ne ""} {incr round} {
+    foreach pin $endpoints {
+      insert_buffer -buffer_cell $eco_hold_cell -load_pins [get_pins $pin] -buffer_name hold -net_name hold
+    }
+    puts "eco: hold round $round buffers [llength $endpoints] endpoints"
+    set endpoints [hold_endpoints $eco_hold_margin]
+  }
+  detailed_placement
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+
+  # Nets on the pins of new or resized cells lose their wires
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $before $name] && [dict get $before $name] eq [[$inst getMaster] getName]} continue
+    lappend changed $inst
+  }
+  set nets {}
+  foreach inst $changed {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      lappend nets $net
+    }
+  }
+  set nets [lsort -unique $nets]
+  foreach net $nets {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  global_route -end_incremental -guide_file $build_dir/5_1_eco.guide
+  puts "eco: hold repair added or resized [llength $changed] cells, [llength $nets] nets routed again"
+
+  # The same fill as before the route, so that the router sees it
+  set fill_masters {}
+  foreach cell $fill_cells {
+    foreach vt $vt_flavors {
+      lappend fill_masters [regsub {_L$} $cell _$vt]
+    }
+  }
+  filler_placement $fill_masters
+  global_connect
+  check_placement
+  set drc $reports/5_1_eco_hold_drc.rpt
+  detailed_route -output_drc $drc -droute_end_iter 64 -verbose 1
+  puts "eco: hold repair route leaves [count_markers $drc] markers"
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+  foreach corner $corners {
+    puts "eco: $corner after hold repair hold WNS [worst_slack min $corner] ps, setup WNS [worst_slack max $corner] ps"
+  }
+}
+set_case_analysis 0 [get_ports scan_en]
+
 set reach [expr {round($eco_reach * $units)}]
 for {set round 1} {$round <= $eco_rounds} {incr round} {
   set nets {}

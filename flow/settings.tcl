@@ -131,6 +131,11 @@ set route_setup_margin 10.0
 set route_slew_margin 20
 set eco_rounds 3
 set eco_reach 1.5
+# Hold margin at FF on extracted wires, kept for the chip's flat timing. The hold cell is one that the
+# repairs may not choose (*xp*), so it is named here.
+set eco_hold_margin 10.0
+set eco_hold_cell HB1xp67_ASAP7_75t_R
+set eco_hold_rounds 3
 set route_setup_floor -10.0
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
 
