@@ -28,6 +28,7 @@ module fbc_gating_tb;
   localparam logic [31:0] STEP_MASK = 32'h0007_77ff;
   localparam logic [31:0] STATUS_IDLE = 32'h1;
   localparam logic [31:0] STATUS_ACTIVE = 32'h2;
+  localparam logic [31:0] STATUS_PIX_LAST_ERROR = 32'h4;
   localparam logic [7:0] ST_OK = 8'h01;
 
   localparam int SLOTS = 16;
@@ -196,9 +197,17 @@ module fbc_gating_tb;
   // Core side: pixel driver, input monitor and output scoreboard
   // ---------------------------------------------------------------------------
 
-  int jobs[$];
+  // A job is a tile of the case sets sent with the given number of beats and pix_last on the last one, so
+  // that other than 64 beats makes a discarded tile. Beats past the tile's 64 carry zeros.
+  typedef struct {
+    int tile;
+    int beats;
+  } job_t;
+
+  job_t jobs[$];
   int drive_tile = -1;
   int drive_beat = 0;
+  int drive_beats = 64;
   bit offered = 1'b0;
   int gap_pct = 0;
   int ready_pct = 100;
@@ -209,6 +218,7 @@ module fbc_gating_tb;
   int unsigned core_cycle = 0;
   int core_up = 0;
   int in_beat = 0;
+  bit in_dropping = 1'b0;
   int out_beat = 0;
   bit prev_stalled = 1'b0;
   logic [127:0] prev_data = '0;
@@ -221,18 +231,26 @@ module fbc_gating_tb;
   int tiles_out_seen = 0;
   int in_stalls_seen = 0;
   int out_stalls_seen = 0;
+  int pix_errors_seen = 0;
+  bit error_pending = 1'b0;
   int step_count_seen[NUM_STEPS];
 
   // traffic since power-on, for the gate counts
   int kept_since_reset = 0;
   int slot_tiles[SLOTS];
+  int slot_opens[SLOTS];
   int entry_tiles[ENTRIES];
   int step_tiles[NUM_STEPS];
   int tiles_total = 0;
   int words_total = 0;
   int in_stalls_total = 0;
   int out_stalls_total = 0;
+  int errors_total = 0;
   int config_copies = 0;
+
+  // discarded tiles that left beats in the core: the slot each opened and its beats before the one that ended it
+  int cut_slot[$];
+  int cut_beats[$];
 
   // start of a tile against the first clock that allows it
   bit ready_must_be_low = 1'b0;
@@ -246,13 +264,18 @@ module fbc_gating_tb;
     tiles_out_seen = 0;
     in_stalls_seen = 0;
     out_stalls_seen = 0;
+    pix_errors_seen = 0;
+    error_pending = 1'b0;
     kept_since_reset = 0;
     for (int i = 0; i < NUM_STEPS; i++) step_count_seen[i] = 0;
   endtask
 
   initial begin
     clear_core_counts();
-    for (int s = 0; s < SLOTS; s++) slot_tiles[s] = 0;
+    for (int s = 0; s < SLOTS; s++) begin
+      slot_tiles[s] = 0;
+      slot_opens[s] = 0;
+    end
     for (int e = 0; e < ENTRIES; e++) entry_tiles[e] = 0;
     for (int i = 0; i < NUM_STEPS; i++) step_tiles[i] = 0;
   end
@@ -266,31 +289,63 @@ module fbc_gating_tb;
       watch_first_ready = 1'b0;
       first_ready_cycle = core_cycle;
     end
-    if (in_beat != 0 && !ready) fail($sformatf("pix_ready low within a tile (beat %0d)", in_beat));
+    if ((in_beat != 0 || in_dropping) && !ready)
+      fail($sformatf("pix_ready low within a tile (beat %0d, dropping %0b)", in_beat, in_dropping));
     if (pix_valid && !ready && core_up > 2) begin
       in_stalls_seen++;
       in_stalls_total++;
     end
     if (!(pix_valid && ready)) return;
 
-    if (in_beat == 0) begin
+    if (in_beat == 0 && !in_dropping) begin
       start_tile = drive_tile;
       start_cycle = core_cycle;
     end
-    if (in_beat == 63) begin
+    if (in_dropping) begin
+      if (pix_last) in_dropping = 1'b0;
+    end else if (pix_last && in_beat == 63) begin
       tiles_in_seen++;
       exp_q.push_back(drive_tile);
       slot_tiles[kept_since_reset % SLOTS]++;
+      slot_opens[kept_since_reset % SLOTS]++;
       entry_tiles[kept_since_reset % ENTRIES]++;
       step_tiles[step_mem[drive_tile]]++;
       kept_since_reset++;
       tiles_total++;
       words_total += code_words(drive_tile);
+      in_beat = 0;
+    end else if (pix_last || in_beat == 63) begin
+      tile_discarded(in_beat);
+      in_dropping = !pix_last;
+      in_beat = 0;
+    end else begin
+      in_beat++;
     end
-    in_beat = (in_beat + 1) % 64;
     offered = 1'b0;
     drive_beat++;
-    if (drive_beat == 64) drive_tile = -1;
+    if (drive_beat == drive_beats) drive_tile = -1;
+  endtask
+
+  // A tile ended by an early pix_last, or missing it at beat 63, is counted once in PIX_ERRORS. Its beats
+  // before the one that ended it went on into the core, and a tile with any such beat opened the slot that the
+  // next tile then takes again.
+  task automatic tile_discarded(input int beats);
+    pix_errors_seen++;
+    error_pending = 1'b1;
+    errors_total++;
+    if (beats == 0) return;
+    slot_opens[kept_since_reset % SLOTS]++;
+    cut_slot.push_back(kept_since_reset % SLOTS);
+    cut_beats.push_back(beats);
+  endtask
+
+  task automatic queue_tile(input int tile);
+    jobs.push_back('{tile: tile, beats: 64});
+  endtask
+
+  // pix_last early when fewer than 64 beats are sent, missing on beat 63 when more are
+  task automatic queue_discard(input int tile, input int beats);
+    jobs.push_back('{tile: tile, beats: beats});
   endtask
 
   task automatic output_side(input logic valid, input logic [127:0] data, input logic [23:0] tag);
@@ -337,27 +392,31 @@ module fbc_gating_tb;
 
   // A bench reset is only applied with no tile in flight, so nothing is lost but the counts.
   task automatic core_in_reset();
-    if (exp_q.size() != 0 || in_beat != 0) fail("core reset with tiles in flight");
+    if (exp_q.size() != 0 || in_beat != 0 || in_dropping) fail("core reset with tiles in flight");
     exp_q.delete();
     out_beat = 0;
     wrong_beats = 0;
     prev_stalled = 1'b0;
     in_beat = 0;
+    in_dropping = 1'b0;
     clear_core_counts();
   endtask
 
   task automatic drive_pixels();
+    job_t job;
     if (drive_tile < 0 && jobs.size() != 0) begin
-      drive_tile = jobs.pop_front();
+      job = jobs.pop_front();
+      drive_tile = job.tile;
+      drive_beats = job.beats;
       drive_beat = 0;
       offered = 1'b0;
     end
     if (drive_tile >= 0 && (offered || gap_pct == 0 || $urandom_range(99) >= gap_pct)) begin
       offered = 1'b1;
       pix_valid = 1'b1;
-      pix_data = pix_mem[drive_tile * 64 + drive_beat];
+      pix_data = drive_beat < 64 ? pix_mem[drive_tile * 64 + drive_beat] : '0;
       pix_tag = tag_mem[drive_tile];
-      pix_last = drive_beat == 63;
+      pix_last = drive_beat == drive_beats - 1;
     end else begin
       pix_valid = 1'b0;
       pix_last = 1'b0;
@@ -607,12 +666,12 @@ module fbc_gating_tb;
   endtask
 
   task automatic check_counters(input logic [31:0] status);
-    reg_check(REG_STATUS, status, "STATUS");
+    reg_check(REG_STATUS, status | (error_pending ? STATUS_PIX_LAST_ERROR : 32'h0), "STATUS");
     reg_check(REG_TILES_IN, tiles_in_seen, "TILES_IN");
     reg_check(REG_TILES_OUT, tiles_out_seen, "TILES_OUT");
     reg_check(REG_IN_STALLS, in_stalls_seen, "IN_STALLS");
     reg_check(REG_OUT_STALLS, out_stalls_seen, "OUT_STALLS");
-    reg_check(REG_PIX_ERRORS, 32'h0, "PIX_ERRORS");
+    reg_check(REG_PIX_ERRORS, pix_errors_seen, "PIX_ERRORS");
     for (int i = 0; i < NUM_STEPS; i++)
       reg_check(7'(REG_STEP_COUNT + i), step_count_seen[i], $sformatf("STEP_COUNT[%0d]", i));
   endtask
@@ -635,7 +694,7 @@ module fbc_gating_tb;
     if (exp_q.size() != 0) fail($sformatf("IDLE read with %0d tile(s) still expected", exp_q.size()));
 
     ready_must_be_low = 1'b1;
-    jobs.push_back(RETABLE_BASE + tile);
+    queue_tile(RETABLE_BASE + tile);
     retable_entries(retable_table[tile], entries);
     program_table(entries);
     start_tile = -1;
@@ -678,7 +737,7 @@ module fbc_gating_tb;
     enable_and_wait();
     for (int t = 0; t < RETABLE_TILES; t++) begin
       if (t != 0 && retable_table[t] != retable_table[t - 1]) switch_table(t);
-      else jobs.push_back(RETABLE_BASE + t);
+      else queue_tile(RETABLE_BASE + t);
     end
     wait_drained(RETABLE_TILES * 120 + 400);
     check_counters(STATUS_ACTIVE);
@@ -766,13 +825,20 @@ module fbc_gating_tb;
       family = fbc_gate_counts::families[gate_family[g]];
       edges = fbc_gate_counts::gclk_edges[FUNCTIONAL][g];
       case (family.rule)
-        fbc_gate_counts::EACH_TILE: expected = family.each * tiles_total;
-        fbc_gate_counts::BANK_TILES:
+        fbc_gate_counts::EACH_TILE: begin
+          expected = family.each * tiles_total;
+          foreach (cut_beats[k]) expected += fbc_gate_counts::cut_edges(family, gate_index[g], cut_beats[k]);
+        end
+        fbc_gate_counts::BANK_TILES: begin
           expected = family.each * (slot_tiles[2 * gate_index[g]] + slot_tiles[2 * gate_index[g] + 1]);
-        fbc_gate_counts::SLOT_TILES: expected = family.each * slot_tiles[gate_index[g]];
+          foreach (cut_beats[k])
+            if (cut_slot[k] / 2 == gate_index[g])
+              expected += fbc_gate_counts::cut_edges(family, gate_index[g], cut_beats[k]);
+        end
+        fbc_gate_counts::SLOT_TILES: expected = family.each * slot_opens[gate_index[g]];
         fbc_gate_counts::ENTRY_TILES: expected = family.each * entry_tiles[gate_index[g]];
         fbc_gate_counts::STEP_TILES: expected = family.each * step_tiles[gate_index[g]];
-        fbc_gate_counts::ERROR_TILES: expected = 0;
+        fbc_gate_counts::ERROR_TILES: expected = family.each * errors_total;
         fbc_gate_counts::COPIES: expected = family.each * config_copies;
         fbc_gate_counts::IN_STALL: expected = in_stalls_total;
         fbc_gate_counts::OUT_STALL: expected = out_stalls_total;
@@ -786,8 +852,8 @@ module fbc_gating_tb;
         fail($sformatf("%s: gate %s took %0d edges, expected %0d (%s)", phase, name, edges, expected, family.name));
       end
     end
-    $display("NOTE %s: %0d tiles, %0d code words, %0d input and %0d output stalls, gate counts checked", phase,
-             tiles_total, words_total, in_stalls_total, out_stalls_total);
+    $display("NOTE %s: %0d tiles, %0d discarded, %0d code words, %0d input and %0d output stalls, gate counts checked",
+             phase, tiles_total, errors_total, words_total, in_stalls_total, out_stalls_total);
   endtask
 
   task automatic check_reads(input int clk_end[MAX_GATES], input int gclk_end[MAX_GATES], input int limit,
@@ -867,7 +933,7 @@ module fbc_gating_tb;
     enable_and_wait();
 
     take_counts(traffic_clk, traffic_gclk);
-    for (int t = 0; t < WORKLOAD_TILES; t++) jobs.push_back(WORKLOAD_BASE + t);
+    for (int t = 0; t < WORKLOAD_TILES; t++) queue_tile(WORKLOAD_BASE + t);
     wait_drained(WORKLOAD_TILES * 120 + 400);
     take_counts(clk_end, gclk_end);
     if (print_table) report_table(clk_end, gclk_end);
@@ -882,7 +948,7 @@ module fbc_gating_tb;
     wait_status(STATUS_ACTIVE | STATUS_IDLE, STATUS_ACTIVE, 4);
     gap_pct = 30;
     ready_pct = 60;
-    for (int t = 0; t < MIXED_TILES; t++) jobs.push_back(MIXED_BASE + t);
+    for (int t = 0; t < MIXED_TILES; t++) queue_tile(MIXED_BASE + t);
     wait_drained(MIXED_TILES * 250 + 400);
     check_hold("after the mixed set", 1'b1);
     check_families("workload and mixed set");
@@ -899,7 +965,7 @@ module fbc_gating_tb;
     held_words = 0;
     take_counts(traffic_clk, traffic_gclk);
     for (int t = 0; t < HELD_TILES; t++) begin
-      jobs.push_back(WORKLOAD_BASE + t);
+      queue_tile(WORKLOAD_BASE + t);
       held_words += code_words(WORKLOAD_BASE + t);
     end
     enable_and_wait();
@@ -923,6 +989,56 @@ module fbc_gating_tb;
     core_reset_pulse();
   endtask
 
+
+  // Kept tiles of the workload set with a discarded tile after each: pix_last on beat 0, 1, 8 (after a whole
+  // block), 37 or 62, or missing on beat 63 with one or five beats dropped after it, then two one-beat tiles
+  // back to back. The stream runs once free and once with gaps on pix_valid and cmp_ready low 40% of the time,
+  // then PIX_LAST_ERROR is cleared and a core reset follows.
+  localparam int CUT_TILES = 7;
+  localparam int CUT_BEATS[CUT_TILES] = '{1, 2, 9, 38, 63, 65, 69};
+
+  task automatic send_with_cuts(input int first);
+    for (int i = 0; i < CUT_TILES; i++) begin
+      queue_tile(WORKLOAD_BASE + first + i);
+      queue_discard(WORKLOAD_BASE + first + i + 1, CUT_BEATS[i]);
+    end
+    queue_discard(WORKLOAD_BASE + first, 1);
+    queue_discard(WORKLOAD_BASE + first + 1, 1);
+    queue_tile(WORKLOAD_BASE + first + CUT_TILES);
+  endtask
+
+  task automatic test_gate_discard();
+    power_on();
+    classify_gates();
+    program_table(default_cfg);
+    enable_and_wait();
+
+    send_with_cuts(0);
+    wait_drained((CUT_TILES + 3) * 200 + 400);
+    check_hold("after the discarded tiles", 1'b1);
+    check_families("discarded tiles");
+    check_counters(STATUS_ACTIVE);
+
+    gap_pct = 30;
+    ready_pct = 60;
+    send_with_cuts(CUT_TILES + 1);
+    wait_drained((CUT_TILES + 3) * 400 + 400);
+    check_hold("after the discarded tiles with gaps", 1'b1);
+    check_families("discarded tiles with gaps");
+    check_counters(STATUS_ACTIVE);
+
+    reg_write(REG_STATUS, STATUS_PIX_LAST_ERROR);
+    error_pending = 1'b0;
+    check_counters(STATUS_ACTIVE);
+
+    core_reset_pulse();
+    check_open(fbc_gate_counts::IN_RESET, 2 * CORE_RESET_MIN, "in core reset");
+    config_copies++;
+    wait_status(STATUS_ACTIVE | STATUS_IDLE, STATUS_ACTIVE, 4);
+    check_families("after a core reset");
+    check_counters(STATUS_ACTIVE);
+  endtask
+
   // ---------------------------------------------------------------------------
 
   initial begin
@@ -938,6 +1054,7 @@ module fbc_gating_tb;
     case (test_name)
       "retable": test_retable();
       "gate_edges": test_gate_edges();
+      "gate_discard": test_gate_discard();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
