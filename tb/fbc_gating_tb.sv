@@ -1039,6 +1039,100 @@ module fbc_gating_tb;
     check_counters(STATUS_ACTIVE);
   endtask
 
+  // --- runs through the register probe --------------------------------------------
+
+  localparam int ERROR_SETTLE = 8;
+  localparam int TIE_SWEEPS = 3;
+  localparam int TIE_FIRST_DELAY = 4;
+  localparam int TIE_LAST_DELAY = 11;
+
+  // The probe is bound into fbc_regs, which has no instance of its own where the RTL is flattened (sign-off's
+  // mutant runs), so these runs fail there.
+  task automatic need_regs_probe(output bit present);
+    present = fbc_regs_watch::probes == 1;
+    if (!present)
+      fail($sformatf("%0d register probes in fbc_regs, expected 1: this run needs fbc_regs as an instance",
+                     fbc_regs_watch::probes));
+  endtask
+
+  task automatic wait_errors(input int count, input int max_cycles);
+    int n;
+    n = 0;
+    while (pix_errors_seen < count && n < max_cycles) begin
+      @(posedge core_clk);
+      n++;
+    end
+    #(period_ns / 2.0);
+    if (pix_errors_seen < count) fail($sformatf("only %0d of %0d discarded tiles taken", pix_errors_seen, count));
+  endtask
+
+  // A clear of PIX_LAST_ERROR, and a one-beat tile with pix_last queued delay core clocks after the node samples
+  // B6. Returns the edge at which the error reached PIX_LAST_ERROR less the edge at which the clear did, as the
+  // probe saw them, and the bit read back.
+  task automatic clear_against_error(input int delay, output int offset, output bit error);
+    int clears;
+    int errors;
+    int count;
+    logic [31:0] status;
+    clears = fbc_regs_watch::clears;
+    errors = fbc_regs_watch::errors;
+    count = pix_errors_seen + 1;
+    fork
+      reg_write(REG_STATUS, STATUS_PIX_LAST_ERROR);
+      begin
+        wait (tx_busy);
+        wait_ring_cycle(tx_sample + B6_EDGE);
+        core_edges(delay);
+        queue_discard(WORKLOAD_BASE, 1);
+      end
+    join
+    wait_errors(count, 100);
+    core_edges(ERROR_SETTLE);
+    offset = fbc_regs_watch::error_edge - fbc_regs_watch::clear_edge;
+    if (fbc_regs_watch::clears != clears + 1 || fbc_regs_watch::errors != errors + 1)
+      fail($sformatf("probe saw %0d clear and %0d error events for one of each", fbc_regs_watch::clears - clears,
+                     fbc_regs_watch::errors - errors));
+    reg_read(REG_STATUS, status);
+    error = status[2];
+    if ((status & ~STATUS_PIX_LAST_ERROR) !== STATUS_ACTIVE)
+      fail($sformatf("STATUS %h after a clear, expected ACTIVE", status));
+    reg_check(REG_PIX_ERRORS, pix_errors_seen, "PIX_ERRORS");
+  endtask
+
+  // The sweep must put an error in the clock before the clear's, in the clear's own clock and in the clock
+  // after it. The bit must end cleared only for an error before the clear.
+  task automatic test_clear_tie();
+    int offset;
+    bit error;
+    bit present;
+    int seen[int];
+    power_on();
+    need_regs_probe(present);
+    if (!present) return;
+    program_table(default_cfg);
+    enable_and_wait();
+
+    for (int sweep = 0; sweep < TIE_SWEEPS; sweep++) begin
+      for (int delay = TIE_FIRST_DELAY; delay <= TIE_LAST_DELAY; delay++) begin
+        clear_against_error(delay, offset, error);
+        if (seen.exists(offset)) seen[offset]++;
+        else seen[offset] = 1;
+        if (offset < 0 && error)
+          fail($sformatf("an error %0d core clock(s) before a clear was not cleared", -offset));
+        else if (offset == 0 && !error)
+          fail("an error in the clock of a clear was lost: the clear won the tie");
+        else if (offset > 0 && !error)
+          fail($sformatf("an error %0d core clock(s) after a clear was lost", offset));
+        $display("NOTE clear with an error queued %0d clocks after B6: error %0d clock(s) from the clear, bit %0b",
+                 delay, offset, error);
+      end
+    end
+    for (int offset_wanted = -1; offset_wanted <= 1; offset_wanted++)
+      if (!seen.exists(offset_wanted))
+        fail($sformatf("no error reached PIX_LAST_ERROR %0d clock(s) from a clear", offset_wanted));
+    if (seen.exists(0)) $display("NOTE %0d error(s) in the clock of a clear", seen[0]);
+  endtask
+
   // ---------------------------------------------------------------------------
 
   initial begin
@@ -1055,6 +1149,7 @@ module fbc_gating_tb;
       "retable": test_retable();
       "gate_edges": test_gate_edges();
       "gate_discard": test_gate_discard();
+      "clear_tie": test_clear_tie();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
