@@ -1133,6 +1133,82 @@ module fbc_gating_tb;
     if (seen.exists(0)) $display("NOTE %0d error(s) in the clock of a clear", seen[0]);
   endtask
 
+  // Every core counter is preloaded through the probe, read back, and then counts the traffic of one kept and
+  // one discarded tile offered while the block is disabled and sent with the output held for a while. Preloads
+  // of 0x7fffffff and 0xffffffff take each counter that counts across bit 31 and then across the wrap to zero.
+  localparam int COUNTERS = fbc_regs_watch::COUNTERS;
+
+  function automatic string counter_name(input int index);
+    string names[5] = '{"TILES_IN", "TILES_OUT", "IN_STALLS", "OUT_STALLS", "PIX_ERRORS"};
+    if (index < 5) return names[index];
+    return $sformatf("STEP_COUNT[%0d]", index - 5);
+  endfunction
+
+  function automatic logic [6:0] counter_address(input int index);
+    if (index < 5) return 7'(REG_TILES_IN + index);
+    return 7'(REG_STEP_COUNT + index - 5);
+  endfunction
+
+  function automatic int counter_seen(input int index);
+    case (index)
+      0: return tiles_in_seen;
+      1: return tiles_out_seen;
+      2: return in_stalls_seen;
+      3: return out_stalls_seen;
+      4: return pix_errors_seen;
+      default: return step_count_seen[index - 5];
+    endcase
+  endfunction
+
+  task automatic preload_counters(input logic [31:0] value);
+    int done;
+    for (int i = 0; i < COUNTERS; i++) fbc_regs_watch::preload_value[i] = value;
+    done = fbc_regs_watch::preloads_done;
+    fbc_regs_watch::preload_requests++;
+    core_edges(3);
+    if (fbc_regs_watch::preloads_done != done + 1) fail("the register probe took no preload");
+  endtask
+
+  task automatic check_counts_from(input logic [31:0] base, input string phase);
+    for (int i = 0; i < COUNTERS; i++)
+      reg_check(counter_address(i), base + 32'(counter_seen(i)), $sformatf("%s %s", counter_name(i), phase));
+  endtask
+
+  task automatic test_counter_wrap();
+    logic [31:0] base;
+    bit present;
+    power_on();
+    need_regs_probe(present);
+    if (!present) return;
+    program_table(default_cfg);
+
+    for (int round = 0; round < 2; round++) begin
+      base = round == 0 ? 32'h7fff_ffff : 32'hffff_ffff;
+      core_reset_pulse();
+      core_edges(4);
+      preload_counters(base);
+      check_counts_from(base, "after the preload");
+
+      queue_discard(WORKLOAD_BASE, 1);
+      queue_tile(WORKLOAD_BASE + round);
+      core_edges(20);
+      cmp_block = 1'b1;
+      enable_and_wait();
+      wait_sent(200);
+      core_edges(60);
+      cmp_block = 1'b0;
+      wait_drained(400);
+      if (in_stalls_seen == 0 || out_stalls_seen == 0 || tiles_out_seen != 1)
+        fail($sformatf("bench: %0d input and %0d output stalls, %0d tiles out", in_stalls_seen, out_stalls_seen,
+                       tiles_out_seen));
+      reg_check(REG_STATUS, STATUS_ACTIVE | STATUS_PIX_LAST_ERROR, "STATUS");
+      check_counts_from(base, $sformatf("from %h", base));
+
+      reg_write(REG_CONTROL, 32'h0);
+      wait_status(STATUS_ACTIVE | STATUS_IDLE, STATUS_IDLE, 8);
+    end
+  endtask
+
   // ---------------------------------------------------------------------------
 
   initial begin
@@ -1150,6 +1226,7 @@ module fbc_gating_tb;
       "gate_edges": test_gate_edges();
       "gate_discard": test_gate_discard();
       "clear_tie": test_clear_tie();
+      "counter_wrap": test_counter_wrap();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
 
