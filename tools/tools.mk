@@ -132,6 +132,32 @@ $(FBC_VERILATED): $(FBC_DESIGN_FILE) $(FBC_BENCH_SOURCES)
 bench-sim: $(FBC_DESIGN_FILE) $(FBC_BENCH_SOURCES)
 	$(call fbc_bench_runs,bench_sim,$(SIM) sim --top $(FBC_BENCH_TOP) --seed 1 $(FBC_BENCH_INC) $(FBC_BENCH_SOURCES))
 
+# The gating bench in Verilator, with the two white-box runs that sign-off's flattened RTL can't carry
+FBC_GATING_TOP := fbc_gating_tb
+FBC_GATING_SOURCES := $(FBC_RTL) $(FBC_MODELS) tb/fbc_gate_probe.sv tb/fbc_regs_probe.sv tb/fbc_gating_tb.sv
+FBC_GATING_RUNS := retable gate_edges gate_discard clear_tie counter_wrap
+FBC_GATING_VERILATED := $(FBC_BUILD)/verilator_gating/V$(FBC_GATING_TOP)
+
+.PHONY: bench-gating
+bench-gating: $(FBC_GATING_VERILATED)
+	@mkdir -p $(FBC_BUILD)/bench_gating
+	@for run in $(FBC_GATING_RUNS); do \
+		log=$(FBC_BUILD)/bench_gating/$$run.log; \
+		$(FBC_GATING_VERILATED) +test=$$run +period_ns=$(FBC_PERIOD_NS) > $$log 2>&1; status=$$?; \
+		if [ $$status -eq 0 ] && grep -v '^- ' $$log | tail -n 1 | grep -qx 'BENCH PASS' && ! grep -q 'BENCH FAIL' $$log; then \
+			echo "pass  $$run"; \
+		else \
+			echo "FAIL  $$run (exit $$status, $$log)"; tail -n 5 $$log; exit 1; \
+		fi; \
+	done
+
+$(FBC_GATING_VERILATED): $(FBC_DESIGN_FILE) $(FBC_GATING_SOURCES)
+	rm -rf $(FBC_BUILD)/verilator_gating
+	mkdir -p $(FBC_BUILD)
+	$(VERILATOR) --binary --timing -Wno-fatal -j $(TOOL_THREADS) --top-module $(FBC_GATING_TOP) $(FBC_BENCH_INC) \
+		-Mdir $(FBC_BUILD)/verilator_gating $(FBC_GATING_SOURCES) > $(FBC_BUILD)/verilator_gating.log 2>&1 \
+		|| { tail -n 30 $(FBC_BUILD)/verilator_gating.log; exit 1; }
+
 # the team's tools must be installed on the machine
 .PHONY: tools-check
 tools-check:
