@@ -24,13 +24,15 @@ step() {
   return $status
 }
 
-steps=(model cases function flow floorplan-targets early layout equivalence)
+steps=(model cases function gating-bench flow floorplan-targets early layout equivalence)
 
-# reference model, generated cases and sign-off's function checks, beside the flow
+# reference model, generated cases, sign-off's function checks and the gating bench with its white-box runs,
+# beside the flow
 (
   step model python3 model/test_fbc_model.py
   step cases sh -c 'python3 tests/cases/gen_cases.py && python3 tests/cases/gen_retable.py && git diff --exit-code -- tests/cases'
   step function signoff run signoff/fbc.toml --only lock,design,bench,coverage,mutants --out "$out/function"
+  step gating-bench make bench-gating
 ) &
 front=$!
 
