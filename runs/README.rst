@@ -201,3 +201,14 @@ DRC the detailed router's violation count. Area is standard-cell area in um2
      - 0 (router), 0 (deck)
      - 65,808 placed
      - 9,905
+   * - 019-hold-eco
+     - 943ad5b
+     - hold cells before the scan shift endpoints under 10 ps at FF in the
+       eco stage, whole sign-off, SIGNOFF PASS
+     - +24.7
+     - 0
+     - +9.2
+     - 0
+     - 0 (router), 0 (deck)
+     - 65,883 placed
+     - 9,910
