@@ -6,7 +6,7 @@ GPU, one beside each render backend. This page gives what the chip level must
 provide and what it receives with the block. Ports, registers and reset
 behaviour are in the interface specification, and the coding in the
 specification. Figures name the run that measured them. The clocks, power and
-drop are release 1.2's (run 018). The outline, pins, macro placement and power
+drop are release 1.2's (run 018), which release 1.2.1 keeps (run 019). The outline, pins, macro placement and power
 grid have not changed since release 1.0, and the figures that name run 010,
 the build of release 1.0 that sign-off passed, hold for them.
 
@@ -143,6 +143,13 @@ BUFx4_ASAP7_75t_R and outputs load 5 fF. The crossings between the clocks and
 the resets' release are bounded to one core_clk period inside the block. In
 sign-off every core_clk port register saw the clock within 17.2 ps of the mean,
 against a window of 34 ps (run 018).
+
+Since release 1.2.1 every path inside the block keeps at least 9.2 ps of hold
+at FF in both modes (run 019). The tightest are scan shift hops from one flop
+to the next in a chain, and functional paths keep at least 14.1 ps. The
+margin is there for the chip's flat timing, which can read hold inside a
+block a few ps worse than the block's own sign-off. Flat timing of the block
+inside a chip has not been run.
 
 Power feed and drop
 -------------------

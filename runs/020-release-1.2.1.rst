@@ -1,0 +1,25 @@
+020 Release 1.2.1 signed off from a clean checkout
+===================================================
+
+Release 1.2.1 is release 1.2 with the hold cells of run 019 and the gating
+bench's new runs. A clean checkout of cd97d42 on an empty build folder ran
+``make signoff SIGNOFF_FLAGS=--record``, which rebuilt synthesis, every layout
+stage and every view and wrote runs/signoff.csv. Its final layout gave the
+figures of run 019 to the last digit::
+
+    figures: ... cell_area_um2=9909.6 ... power_mw=66.926 ... setup_slack_ns=0.024734 hold_slack_ns=0.009249 ...
+    SIGNOFF PASS fbc: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+The own checks (scan flush through nine chains, X after reset, the clock
+tables at SS and FF, the design figures) and the proof of the final netlist
+against the RTL passed on the same layout.
+
+Mutants. The default draw gives 29 of 30 and 18 of 20 with every bench, and
+28 of 30 (93.3%) and 17 of 20 (85.0%) with the design's own bench. The
+survivors are 14 (packer_hold resets to 16), 98 (bit 31 of PIX_ERRORS, which
+the gating bench's counter_wrap run catches outside sign-off) and 110
+(ch_seen stuck at 1). Mutant 111, a survivor in run 018, was proved
+equivalent in this run.
+
+CI. ``.ci/run`` on a clean checkout of 421b246 with an empty HOME passed all
+nine steps in 12.7 minutes, with the record run beside it.
