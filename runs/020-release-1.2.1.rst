@@ -19,7 +19,11 @@ Mutants. The default draw gives 29 of 30 and 18 of 20 with every bench, and
 survivors are 14 (packer_hold resets to 16), 98 (bit 31 of PIX_ERRORS, which
 the gating bench's counter_wrap run catches outside sign-off) and 110
 (ch_seen stuck at 1). Mutant 111, a survivor in run 018, was proved
-equivalent in this run.
+equivalent in this run. The seed 3 draw, for which no test was written, run
+apart on the same checkout (``--only mutants --seed 3``), gives 29 of 30 and
+16 of 20 with every bench, and 93.3% and 70.0% with the design's own bench,
+exactly at the control bar, with the survivors of run 018 (20, 90, 95, 107 and
+109).
 
 CI. ``.ci/run`` on a clean checkout of 421b246 with an empty HOME passed all
 nine steps in 12.7 minutes, with the record run beside it.
