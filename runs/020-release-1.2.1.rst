@@ -27,3 +27,15 @@ exactly at the control bar, with the survivors of run 018 (20, 90, 95, 107 and
 
 CI. ``.ci/run`` on a clean checkout of 421b246 with an empty HOME passed all
 nine steps in 12.7 minutes, with the record run beside it.
+
+Tried on the record layout and not kept: a threshold swap for leakage. The
+power goal is met by 0.07 mW, and SLVT logic cells leak about ten times as
+much as LVT ones at TT (10.1 against 1.0 nW for NAND2x1). A session on the
+record run's final database swapped every SLVT cell outside the clock network
+and the registers with more than 25 ps of setup slack to LVT (14,903 cells),
+then put back every swapped cell on or beside a path below the starting slack
+of +19.7 ps, until none was left. It kept 4,252 swaps with setup unchanged.
+By sign-off's leakage of those cells in the power run, that would save about
+0.04 mW. Registers, whose clock pins load the tree, were left out, since a
+swap there moved the clock arrivals. For 0.04 mW the change was not worth a
+new layout, and the script was not kept.
