@@ -274,10 +274,11 @@ layout are kept in runs/.
 build/fbc/reports/clock_banks_slow.txt and clock_banks_fast.txt list every
 bank gate with the earliest, mean and latest arrival of its registers.
 
-On run 018's layout the register file clock pins saw the clock 207.6 to 237.3
-ps after the pin at SS and 136.8 to 154.8 ps at FF, each behind one of the 42
-gates (runs/018-clock-table-slow.txt, runs/018-clock-table-fast.txt and
-runs/018-clock-banks-slow.txt). Over all 6,178 pairs, a register file clock
+On release 1.2.1's layout (run 020, whose clock tables equal run 018's) the
+register file clock pins saw the clock 207.6 to 237.3 ps after the pin at SS
+and 136.8 to 154.8 ps at FF, each behind one of the 42 gates
+(runs/020-clock-table-slow.txt, runs/020-clock-table-fast.txt and
+runs/020-clock-banks-slow.txt). Over all 6,178 pairs, a register file clock
 pin led the registers that launch into it by 10.0 to 58.1 ps at SS and 11.3
 to 41.3 ps at FF. A read clock led the registers that capture its data by
 32.3 to 55.0 ps at SS and 17.2 to 40.6 ps at FF. The worst pair is

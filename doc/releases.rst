@@ -8,6 +8,18 @@ build folder::
     git checkout COMMIT
     make signoff SIGNOFF_FLAGS=--release
 
+Release 1.2.1 (67e28fd)
+-----------------------
+
+Release 1.2's RTL, clock tree and layout, with 75 hold cells that the eco
+stage puts before the scan shift endpoints left under 10 ps of hold at FF on
+extracted wires (run 019). Hold at FF goes from +0.8 to +9.2 ps, so that the
+chip's flat timing, which reads hold inside a block some ps worse, keeps a
+margin. Setup, the clocks and the power (66.93 mW) are as in release 1.2. The
+gating bench gained runs for discarded tiles, a clear against an error in the
+same core clock and the core counters across bit 31, and CI runs all five of
+its runs (``make bench-gating``). Signed off at the release bars in run 020.
+
 Release 1.2 (c778abb)
 ---------------------
 

@@ -14,6 +14,22 @@ The own checks (scan flush through nine chains, X after reset, the clock
 tables at SS and FF, the design figures) and the proof of the final netlist
 against the RTL passed on the same layout.
 
+Release 1.2.1 is commit 67e28fd, which adds that record to the sources. A
+clean checkout of it on an empty build folder then ran ``make signoff
+SIGNOFF_FLAGS=--release``, which gave SIGNOFF PASS with 29 checks passed,
+goals and record included, in 15.5 minutes (runs/020-release.txt)::
+
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS fbc: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Its final DEF is bit for bit the record run's and run 019's. The own checks
+and the proof passed again (runs/020-own-checks.txt). The clock tables of the
+release layout are runs/020-clock-table-slow.txt and -fast.txt, line for line
+those of run 018, and the bank gates' arrivals are runs/020-clock-banks-slow.txt
+and -fast.txt, which differ from run 018's by 0.1 ps at two slot tag gates at
+SS. The README picture was drawn from this layout.
+
 Mutants. The default draw gives 29 of 30 and 18 of 20 with every bench, and
 28 of 30 (93.3%) and 17 of 20 (85.0%) with the design's own bench. The
 survivors are 14 (packer_hold resets to 16), 98 (bit 31 of PIX_ERRORS, which

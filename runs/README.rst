@@ -212,3 +212,14 @@ DRC the detailed router's violation count. Area is standard-cell area in um2
      - 0 (router), 0 (deck)
      - 65,883 placed
      - 9,910
+   * - 020-release-1.2.1
+     - 67e28fd
+     - clean checkout, make signoff with --record, then at release bars,
+       SIGNOFF PASS
+     - +24.7
+     - 0
+     - +9.2
+     - 0
+     - 0 (router), 0 (deck)
+     - 65,883 placed
+     - 9,910
