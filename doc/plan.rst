@@ -395,6 +395,15 @@ closer to 1.6:1 (the next, 201.744 x 125.28 um, is 1.6104:1). With the 42
 register file clock gates the netlist starts at 63.6% of the core, and routing
 and repair raise the utilization to about 67% (run 010).
 
+Hold is repaired to 5 ps at the tree and route stages, on estimated wires.
+Since release 1.2.1 the eco stage then puts a hold cell before every endpoint
+that the extracted wires show under 10 ps at FF. That keeps room for the 4 to
+6 ps by which a chip's flat timing can read hold inside a block worse than the
+block's own sign-off, and for the 1 ps or so by which sign-off reads hold
+tighter than the flow's extraction (+0.8 against +1.55 ps on release 1.2's
+layout). On release 1.2.1 the 75 cells this took sit on scan shift hops, and
+sign-off reads +9.2 ps (run 019).
+
 RTL freeze
 ----------
 
