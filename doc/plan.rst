@@ -495,32 +495,32 @@ flow and the clock tables. The gates are opened by registers, or by a decode of
 registers in the clock before, because a gate samples its enable at its own
 clock pin, which leads its flops by the gate's delay.
 
-=============  =================================  =====  ==============================  =========
-unit           bank                               flops  load condition                  gates
-=============  =================================  =====  ==============================  =========
-fbc_trial      quantizer stages 1 to 4, luma and  2,250  the lane's valid at taps 0 to   4
-               alpha (six steps)                         3 of its valid pipeline
-fbc_trial      quantizer stages 1 to 4, chroma    2,475  the same, chroma lane           4
-fbc_trial      length stages 1 and 2, each lane   390    taps 4 and 5                    4
-fbc_trial      lane counts, each lane             140    la_count, ch_count (tap 6)      2
-fbc_trial      step table copies                  125    the four clocks after a         1
-                                                         configuration copy
-fbc_color      stages 1 and 2                     268    a beat enters the stage         2
-fbc_grouper    left quad of a pair                84     an even quad                    1
-fbc_grouper    pair hold and write address        144    an odd quad                     1
-fbc_grouper    chroma store, one field a quad     176    quad q of a block               8
-fbc_grouper    chroma sums                        28     every quad                      1
-fbc_grouper    block hold                         95     the last quad of a block        1
-fbc_grouper    lane registers, luma and alpha     75     a group goes to the lane        1
-fbc_grouper    lane registers, chroma             98     a group goes to the lane        1
-fbc_slot_ctrl  slot tags                          384    tile_open for that slot         16
-fbc_slot_ctrl  start registers                    32     can_start                       1
-fbc_packer     write word                         139    a word is full (emit)           1
-fbc_out_buffer tile tags                          96     out_reserve for that entry      4
-fbc_out_buffer output queue                       262    a held beat, or a beat arriving 1
-                                                         while the port register is full
-fbc_regs       core-side counters                 352    the counter's registered event  11
-=============  =================================  =====  ==============================  =========
+==============  =================================  =====  ===============================  =====
+unit            bank                               flops  load condition                   gates
+==============  =================================  =====  ===============================  =====
+fbc_trial       quantizer stages 1 to 4, luma and  2,250  the lane's valid at taps 0 to    4
+                alpha (six steps)                         3 of its valid pipeline
+fbc_trial       quantizer stages 1 to 4, chroma    2,475  the same, chroma lane            4
+fbc_trial       length stages 1 and 2, each lane   390    taps 4 and 5                     4
+fbc_trial       lane counts, each lane             140    la_count, ch_count (tap 6)       2
+fbc_trial       step table copies                  125    the four clocks after a          1
+                                                          configuration copy
+fbc_color       stages 1 and 2                     268    a beat enters the stage          2
+fbc_grouper     left quad of a pair                84     an even quad                     1
+fbc_grouper     pair hold and write address        144    an odd quad                      1
+fbc_grouper     chroma store, one field a quad     176    quad q of a block                8
+fbc_grouper     chroma sums                        28     every quad                       1
+fbc_grouper     block hold                         95     the last quad of a block         1
+fbc_grouper     lane registers, luma and alpha     75     a group goes to the lane         1
+fbc_grouper     lane registers, chroma             98     a group goes to the lane         1
+fbc_slot_ctrl   slot tags                          384    tile_open for that slot          16
+fbc_slot_ctrl   start registers                    32     can_start                        1
+fbc_packer      write word                         139    a word is full (emit)            1
+fbc_out_buffer  tile tags                          96     out_reserve for that entry       4
+fbc_out_buffer  output queue                       262    a held beat, or a beat arriving  1
+                                                          while the port register is full
+fbc_regs        core-side counters                 352    the counter's registered event   11
+==============  =================================  =====  ===============================  =====
 
 The flop counts are the synthesized netlist's. A gate of the trial or the
 packer takes its unit's busy flag into its own enable and sits on core_clk, so

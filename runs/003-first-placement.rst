@@ -7,17 +7,17 @@ stitched by location, timing-driven global placement, repair_design and a first
 repair_timing with 20 ps of setup margin. The grouper change after 16e40d2 was
 proved equal to it.
 
-==============================  =====================
-figure                          value
-==============================  =====================
-core                            195.7 x 122.0 um, 1.60:1
-utilization                     65.7% (63% at the start)
-WNS at the global route estimate  -23.4 ps (limit -34)
-TNS                             -120.7 ps
-gcell edges over capacity       57, all by a few tracks
-scan chains                     8 x 1,254 or 1,255 flops, 1 x 259
-run time                        about 1 minute each stage
-==============================  =====================
+=================================  =====================
+figure                             value
+=================================  =====================
+core                               195.7 x 122.0 um, 1.60:1
+utilization                        65.7% (63% at the start)
+WNS at the global route estimate   -23.4 ps (limit -34)
+TNS                                -120.7 ps
+gcell edges over capacity          57, all by a few tracks
+scan chains                        8 x 1,254 or 1,255 flops, 1 x 259
+run time                           about 1 minute each stage
+=================================  =====================
 
 The worst paths are all in the coder: the high nibble product of its quantizer
 (-23.4 ps), the group mean (-18.9 ps) and the sample registers behind the tile
