@@ -217,6 +217,7 @@ module fbc_gating_tb;
   int exp_q[$];
   int unsigned core_cycle = 0;
   int core_up = 0;
+  bit after_scan = 1'b0;
   int in_beat = 0;
   bit in_dropping = 1'b0;
   int out_beat = 0;
@@ -449,10 +450,11 @@ module fbc_gating_tb;
     tag = cmp_tag;
     if (core_rst_n !== 1'b1) begin
       core_up = 0;
+      after_scan = 1'b0;
       if (ready !== 1'b0 || valid !== 1'b0)
         fail($sformatf("pix_ready %b, cmp_valid %b at an edge in core reset", ready, valid));
       core_in_reset();
-    end else begin
+    end else if (!after_scan) begin
       core_up++;
       input_side(ready);
       output_side(valid, data, tag);
@@ -617,6 +619,16 @@ module fbc_gating_tb;
     core_edges(CORE_RESET_MIN + 4);
     #(period_ns / 3.0);
     core_rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset_pulse();
+    @(posedge ring_clk);
+    #(RING_DRIVE_NS);
+    ring_rst_n = 1'b0;
+    repeat (RING_RESET_MIN + 2) @(posedge ring_clk);
+    #(RING_HALF_NS);
+    ring_rst_n = 1'b1;
+    repeat (3) @(posedge ring_clk);
   endtask
 
   task automatic program_table(input logic [31:0] entries[NUM_PROG]);
@@ -979,14 +991,20 @@ module fbc_gating_tb;
     check_families("workload, mixed and held sets");
     check_counters(STATUS_ACTIVE);
 
+    // In a netlist with stitched chains the shift leaves every register arbitrary, so the ports are not judged
+    // from the shift up to the core reset, and both resets follow as the interface asks.
     @(posedge core_clk);
     #(period_ns / 8.0);
+    after_scan = 1'b1;
     scan_en = 1'b1;
     core_edges(SCAN_CLOCKS);
     #(period_ns / 8.0);
     scan_en = 1'b0;
     check_open(fbc_gate_counts::IN_SCAN, SCAN_CLOCKS, "in scan shift");
-    core_reset_pulse();
+    fork
+      core_reset_pulse();
+      ring_reset_pulse();
+    join
   endtask
 
 
