@@ -98,7 +98,24 @@ module fbc_gating_tb;
   int errors = 0;
   string test_name = "retable";
 
+  // With +gate_dump every gate's edges since power-on are printed in each mode (gated of all), so that a
+  // netlist's run can be held to the RTL's edge for edge.
+  task automatic dump_gate_edges();
+    for (int g = 0; g < fbc_gate_counts::gates; g++)
+      $display("EDGES %s functional %0d/%0d reset %0d/%0d scan %0d/%0d unknown %0d/%0d",
+               fbc_gate_counts::gate_name[g],
+               fbc_gate_counts::gclk_edges[fbc_gate_counts::FUNCTIONAL][g],
+               fbc_gate_counts::clk_edges[fbc_gate_counts::FUNCTIONAL][g],
+               fbc_gate_counts::gclk_edges[fbc_gate_counts::IN_RESET][g],
+               fbc_gate_counts::clk_edges[fbc_gate_counts::IN_RESET][g],
+               fbc_gate_counts::gclk_edges[fbc_gate_counts::IN_SCAN][g],
+               fbc_gate_counts::clk_edges[fbc_gate_counts::IN_SCAN][g],
+               fbc_gate_counts::gclk_edges[fbc_gate_counts::UNKNOWN][g],
+               fbc_gate_counts::clk_edges[fbc_gate_counts::UNKNOWN][g]);
+  endtask
+
   task automatic finish_run();
+    if ($test$plusargs("gate_dump")) dump_gate_edges();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -465,7 +482,8 @@ module fbc_gating_tb;
   end
 
   // The core domain's mode for the gate probes, taken at the falling edge of core_clk. The synchronized
-  // reset falls two edges after core_rst_n rises, through the two-stage synchronizer.
+  // reset falls two edges after core_rst_n rises, through the two-stage synchronizer. The edge between a
+  // scan shift and the core reset after it counts as unknown, since the shift leaves the state arbitrary.
   int edges_since_release = 0;
 
   always @(posedge core_clk) begin
@@ -478,6 +496,7 @@ module fbc_gating_tb;
     else if (scan_en !== 1'b0) fbc_gate_counts::mode = fbc_gate_counts::UNKNOWN;
     else if (core_rst_n === 1'b0 || (core_rst_n === 1'b1 && edges_since_release < 2))
       fbc_gate_counts::mode = fbc_gate_counts::IN_RESET;
+    else if (after_scan) fbc_gate_counts::mode = fbc_gate_counts::UNKNOWN;
     else if (core_rst_n === 1'b1) fbc_gate_counts::mode = fbc_gate_counts::FUNCTIONAL;
     else fbc_gate_counts::mode = fbc_gate_counts::UNKNOWN;
   end
