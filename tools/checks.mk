@@ -5,6 +5,7 @@
 #   make own-checks CHECK_STAGE=4_cts    on a given stage
 #   make check-scan-shift | check-xprop | check-clocks | check-figures
 #   make check-whitebox-netlist CHECK_NETLIST=PATH   the white-box bench on a netlist, 6_final.v by default
+#   make check-gating-netlist CHECK_NETLIST=PATH     the gating bench on a netlist, its gate edges against the RTL's
 
 CHECK_THREADS ?= 4
 CHECK_DIR := $(FBC_BUILD)/own_checks
@@ -28,7 +29,8 @@ CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) CHECK
 # them, and, with a count above 0, when a register file clock pin has none in its path.
 CLOCK_MACRO_GATES ?= 42
 
-.PHONY: own-checks check-stage check-scan-shift check-xprop check-clocks check-figures check-whitebox-netlist
+.PHONY: own-checks check-stage check-scan-shift check-xprop check-clocks check-figures check-whitebox-netlist \
+	check-gating-netlist
 own-checks:
 	@status=0; \
 	for check in check-scan-shift check-xprop check-clocks check-figures; do \
@@ -82,3 +84,13 @@ check-whitebox-netlist:
 	$(PYTHON) scripts/whitebox_netlist_test --netlist $(CHECK_NETLIST) --config $(CHECK_CONFIG) --design $(FBC_DESIGN_FILE) \
 		--cells $(CHECK_CELLS) $(CHECK_MODELS) --work $(CHECK_DIR)/whitebox_$(basename $(notdir $(CHECK_NETLIST))) \
 		--simulator "$(CHECK_SIM_NETLIST)"
+
+# Sign-off's runs of the gating bench, on a netlist named by path and again on the RTL in the same simulator, every
+# gate's edges compared. The netlist takes the design's package, which the register probe imports.
+CHECK_GATES ?= 110
+
+check-gating-netlist:
+	$(PYTHON) scripts/whitebox_netlist_test --netlist $(CHECK_NETLIST) --config $(CHECK_CONFIG) --design $(FBC_DESIGN_FILE) \
+		--bench-top fbc_gating_tb --probes 0 --gates $(CHECK_GATES) $(foreach file,$(filter %_pkg.sv,$(FBC_RTL)),--package $(file)) \
+		--cells $(CHECK_CELLS) $(CHECK_MODELS) --work $(CHECK_DIR)/gating_$(basename $(notdir $(CHECK_NETLIST))) \
+		--simulator "$(CHECK_SIM_NETLIST)" --rtl-simulator "$(CHECK_SIM_RTL)"
