@@ -98,7 +98,24 @@ module fbc_gating_tb;
   int errors = 0;
   string test_name = "retable";
 
+  // With +gate_dump every gate's edges since power-on are printed in each mode (gated of all), so that a
+  // netlist's run can be held to the RTL's edge for edge.
+  task automatic dump_gate_edges();
+    for (int g = 0; g < fbc_gate_counts::gates; g++)
+      $display("EDGES %s functional %0d/%0d reset %0d/%0d scan %0d/%0d unknown %0d/%0d",
+               fbc_gate_counts::gate_name[g],
+               fbc_gate_counts::gclk_edges[fbc_gate_counts::FUNCTIONAL][g],
+               fbc_gate_counts::clk_edges[fbc_gate_counts::FUNCTIONAL][g],
+               fbc_gate_counts::gclk_edges[fbc_gate_counts::IN_RESET][g],
+               fbc_gate_counts::clk_edges[fbc_gate_counts::IN_RESET][g],
+               fbc_gate_counts::gclk_edges[fbc_gate_counts::IN_SCAN][g],
+               fbc_gate_counts::clk_edges[fbc_gate_counts::IN_SCAN][g],
+               fbc_gate_counts::gclk_edges[fbc_gate_counts::UNKNOWN][g],
+               fbc_gate_counts::clk_edges[fbc_gate_counts::UNKNOWN][g]);
+  endtask
+
   task automatic finish_run();
+    if ($test$plusargs("gate_dump")) dump_gate_edges();
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -217,6 +234,7 @@ module fbc_gating_tb;
   int exp_q[$];
   int unsigned core_cycle = 0;
   int core_up = 0;
+  bit after_scan = 1'b0;
   int in_beat = 0;
   bit in_dropping = 1'b0;
   int out_beat = 0;
@@ -449,10 +467,11 @@ module fbc_gating_tb;
     tag = cmp_tag;
     if (core_rst_n !== 1'b1) begin
       core_up = 0;
+      after_scan = 1'b0;
       if (ready !== 1'b0 || valid !== 1'b0)
         fail($sformatf("pix_ready %b, cmp_valid %b at an edge in core reset", ready, valid));
       core_in_reset();
-    end else begin
+    end else if (!after_scan) begin
       core_up++;
       input_side(ready);
       output_side(valid, data, tag);
@@ -463,7 +482,8 @@ module fbc_gating_tb;
   end
 
   // The core domain's mode for the gate probes, taken at the falling edge of core_clk. The synchronized
-  // reset falls two edges after core_rst_n rises, through the two-stage synchronizer.
+  // reset falls two edges after core_rst_n rises, through the two-stage synchronizer. The edge between a
+  // scan shift and the core reset after it counts as unknown, since the shift leaves the state arbitrary.
   int edges_since_release = 0;
 
   always @(posedge core_clk) begin
@@ -476,6 +496,7 @@ module fbc_gating_tb;
     else if (scan_en !== 1'b0) fbc_gate_counts::mode = fbc_gate_counts::UNKNOWN;
     else if (core_rst_n === 1'b0 || (core_rst_n === 1'b1 && edges_since_release < 2))
       fbc_gate_counts::mode = fbc_gate_counts::IN_RESET;
+    else if (after_scan) fbc_gate_counts::mode = fbc_gate_counts::UNKNOWN;
     else if (core_rst_n === 1'b1) fbc_gate_counts::mode = fbc_gate_counts::FUNCTIONAL;
     else fbc_gate_counts::mode = fbc_gate_counts::UNKNOWN;
   end
@@ -617,6 +638,16 @@ module fbc_gating_tb;
     core_edges(CORE_RESET_MIN + 4);
     #(period_ns / 3.0);
     core_rst_n = 1'b1;
+  endtask
+
+  task automatic ring_reset_pulse();
+    @(posedge ring_clk);
+    #(RING_DRIVE_NS);
+    ring_rst_n = 1'b0;
+    repeat (RING_RESET_MIN + 2) @(posedge ring_clk);
+    #(RING_HALF_NS);
+    ring_rst_n = 1'b1;
+    repeat (3) @(posedge ring_clk);
   endtask
 
   task automatic program_table(input logic [31:0] entries[NUM_PROG]);
@@ -979,14 +1010,20 @@ module fbc_gating_tb;
     check_families("workload, mixed and held sets");
     check_counters(STATUS_ACTIVE);
 
+    // In a netlist with stitched chains the shift leaves every register arbitrary, so the ports are not judged
+    // from the shift up to the core reset, and both resets follow as the interface asks.
     @(posedge core_clk);
     #(period_ns / 8.0);
+    after_scan = 1'b1;
     scan_en = 1'b1;
     core_edges(SCAN_CLOCKS);
     #(period_ns / 8.0);
     scan_en = 1'b0;
     check_open(fbc_gate_counts::IN_SCAN, SCAN_CLOCKS, "in scan shift");
-    core_reset_pulse();
+    fork
+      core_reset_pulse();
+      ring_reset_pulse();
+    join
   endtask
 
 
