@@ -1,7 +1,7 @@
 # The project's own checks, besides sign-off: scan shift, X after reset, clock arrival at the register files
 # and the design figures. Included by the top Makefile, after tools.mk.
 #
-#   make own-checks                      all four on the latest stage that exists
+#   make own-checks                      all six on the latest stage that exists
 #   make own-checks CHECK_STAGE=4_cts    on a given stage
 #   make check-scan-shift | check-xprop | check-clocks | check-figures
 #   make check-whitebox-netlist CHECK_NETLIST=PATH   the white-box bench on a netlist, 6_final.v by default
@@ -23,7 +23,8 @@ CHECK_SIM_NETLIST := $(SIM) sim --seed 1 -nospecify --threads $(CHECK_THREADS) -
 CHECK_ROUTED = $(filter 5_route 6_final,$(CHECK_STAGE))
 CHECK_PARASITICS = $(if $(CHECK_ROUTED),extract,placement)
 CHECK_CLOCK_TABLES = $(if $(CHECK_ROUTED),$(FBC_BUILD)/reports,$(CHECK_DIR))
-CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) CHECK_STAGE=$(CHECK_STAGE)
+CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) CHECK_STAGE=$(CHECK_STAGE) \
+	CHECK_NETLIST=$(FBC_BUILD)/$(CHECK_STAGE).v
 
 # Clock gates that drive the register files' clock pins. The clock report fails when it finds another number of
 # them, and, with a count above 0, when a register file clock pin has none in its path.
@@ -33,7 +34,7 @@ CLOCK_MACRO_GATES ?= 42
 	check-gating-netlist
 own-checks:
 	@status=0; \
-	for check in check-scan-shift check-xprop check-clocks check-figures; do \
+	for check in check-scan-shift check-xprop check-clocks check-figures check-whitebox-netlist check-gating-netlist; do \
 		echo "== $$check on $(CHECK_STAGE)"; \
 		$(CHECK_MAKE) $$check || status=1; \
 	done; \
