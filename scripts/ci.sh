@@ -24,7 +24,7 @@ step() {
   return $status
 }
 
-steps=(model cases function gating-bench flow floorplan-targets early layout equivalence)
+steps=(model cases function gating-bench flow floorplan-targets early layout equivalence netlist-benches)
 
 # reference model, generated cases, sign-off's function checks and the gating bench with its white-box runs,
 # beside the flow
@@ -41,14 +41,16 @@ step flow make final
 step floorplan-targets make check-floorplan
 
 # the early check on the placed DEF, the routed design's constraints, macros, supplies, routes and slack against
-# tb/pending, and the last netlist of the flow against the RTL
+# tb/pending, the last netlist of the flow against the RTL, and the white-box and gating benches on that netlist
 step early signoff run signoff/fbc.toml --early "$build/3_place.def" --out "$out/early" &
 early=$!
 step equivalence make equiv-final &
 equivalence=$!
+step netlist-benches make check-whitebox-netlist check-gating-netlist &
+netlist=$!
 step layout signoff run signoff/fbc.toml --only placement,macros,grid,routing,sdc,constrained,exceptions,slack \
   --out "$out/layout"
-wait $early $equivalence $front
+wait $early $equivalence $netlist $front
 
 passed=0
 failed=0
