@@ -42,7 +42,18 @@ exactly at the control bar, with the survivors of run 018 (20, 90, 95, 107 and
 109).
 
 CI. ``.ci/run`` on a clean checkout of 421b246 with an empty HOME passed all
-nine steps in 12.7 minutes, with the record run beside it.
+nine steps in 12.7 minutes, with the record run beside it, and on 84a2a8b in
+10.9 minutes. On 9424b51, which adds the white-box and gating benches on the
+final netlist as a tenth step, it passed all ten in 17.8 minutes (function
+checks 505 s, layout checks 914 s, netlist benches 49 s), with another
+release run beside it.
+
+That release run, ``make signoff SIGNOFF_FLAGS=--release`` on a clean
+checkout of 9424b51 (the benches' netlist runs and the own checks that run
+them added after the release commit), gave SIGNOFF PASS with 29 passed and
+the same figures, a final DEF bit for bit the release's, and the six own
+checks and the proof passing, the white-box bench in 12 runs and the gating
+bench in 3 on the final netlist.
 
 Tried on the record layout and not kept: a threshold swap for leakage. The
 power goal is met by 0.07 mW, and SLVT logic cells leak about ten times as
