@@ -302,9 +302,11 @@ Known limits
   derated by 10% each way at every corner in place of 5%, and their power,
   and so the block's power and drop, rest on that view and on the macro power
   assumed from the specification (35.2 mW of the 72.4 mW).
-- Sign-off's DRC reads 55 of the die's 273 windows a run. 23 draws on the
-  release layout judged 260 of them with no judged marker (run 012). The 13
-  left lie over the register files, and no seed tried draws them.
+- Sign-off's DRC reads 55 of the die's 273 windows a run. 23 draws on
+  release 1.2.1's layout judged 255 of them with no judged marker (run 021),
+  as 23 draws had judged 260 on release 1.0's (run 012). The 18 left lie over
+  the luma and alpha register files and beside the macro rows at the east and
+  west edges.
 - The timing models carry no on-chip derate, so the chip applies its own to
   the block's arcs. They leave out exceptions given with -through or -to, so
   the arc from ring_rst_n to ring_out_frame, which the block leaves untimed,

@@ -223,3 +223,14 @@ DRC the detailed router's violation count. Area is standard-cell area in um2
      - 0 (router), 0 (deck)
      - 65,883 placed
      - 9,910
+   * - 021-drc-windows
+     - 9424b51
+     - 22 more drc draws on release 1.2.1's layout, 255 of 273 windows
+       judged, no judged marker
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (deck)
+     - 65,883 placed
+     - 9,910
