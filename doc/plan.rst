@@ -618,3 +618,115 @@ the workload, and the static drop is 2.43% on VDD and 1.58% on VSS (run 010).
 VDD reads worse because the register files along the north edge and the
 output macros and port registers along the east edge lie next to VSS pads
 only.
+
+Spare cells
+-----------
+
+A late functional fix, once the base layers are taped out, can only be made in
+the metal and via layers. The layout therefore holds spare cells: groups of
+unused gates and flops spread over the standard-cell rows, every input tied
+low and every output open, which a change takes over by wiring alone. Release
+1.1's change (the PIX_LAST_ERROR clear) needed 88 gates and 6 flops, three on
+each clock, in the register unit and the ring node on the south edge, and it
+placed them as new cells.
+
+The mix of a group follows the control logic. We counted the gates in the
+next-state cones of every register of fbc_regs, fbc_ring_node and
+fbc_slot_ctrl in the synthesized netlist, 3,104 gates in all
+(scripts/spare_plan.py on the release 1.2.1 synthesis):
+
+=======  =====  =====  =======  =====
+kind     gates  share  kind     gates
+=======  =====  =====  =======  =====
+INV      933    30.1%  OR3      82
+AO32     398    12.8%  AO21     70
+OA332    255    8.2%   OAI21    62
+OA211    248    8.0%   AND4     54
+AND2     179    5.8%   AO33     47
+NOR2     150    4.8%   OA22     35
+AND3     148    4.8%   others   204
+OR2      122    3.9%
+NAND2    117    3.8%
+=======  =====  =====  =======  =====
+
+Of these, 87.2% are RVT, 8.2% SLVT and 4.6% LVT. The AND and OR kinds are
+built from a NAND or NOR and an inverter when a spare takes their place, so a
+group holds mainly inverting gates:
+
+=====================  =====  =================================================
+master                 count  use
+=====================  =====  =================================================
+INVx1_ASAP7_75t_R      5      inverters, and the second stage of AND, OR, AO
+NAND2x1_ASAP7_75t_R    2
+NOR2x1_ASAP7_75t_R     2
+NAND3x1_ASAP7_75t_R    1
+NOR3x1_ASAP7_75t_R     1
+AOI21x1_ASAP7_75t_R    1
+OAI21x1_ASAP7_75t_R    1
+AOI22x1_ASAP7_75t_R    1      with an inverter, the 2:1 mux, which the kit lacks
+AO32x1_ASAP7_75t_R     1      the load-enable mux that synthesis maps
+OA211x2_ASAP7_75t_R    1
+XOR2x2_ASAP7_75t_R     1
+BUFx4_ASAP7_75t_R      1      a buffer of larger drive
+HB1xp67_ASAP7_75t_R    1      a hold buffer
+SDFHx1_ASAP7_75t_R     1      the design's scan flop (two in the south band)
+TIELOx1_ASAP7_75t_R    1      holds every input of the group
+ICGx4DC_ASAP7_75t_SL   1      in every fourth group of the gated units
+=====================  =====  =================================================
+
+Every spare but the clock gate is RVT. The clock gate is SLVT like the bank
+gates, of the DC kind that the tree sized them to, because a gate in a slower
+flavour would clock its flops late against their neighbours. It is not the
+ICGx4 of the RTL's gates, since the benches bind their gate probe into every
+ICGx4 in SLVT. A group's gate goes into every fourth group, counted in group
+order, among the groups whose grid point lies nearest (in x plus y) to a
+register of a unit with bank gates (fbc_trial, fbc_color, fbc_grouper,
+fbc_slot_ctrl, fbc_packer, fbc_out_buffer, fbc_regs).
+
+The groups lie on a grid of 20 um over the rows, with its first point 10 um in
+from the core's lower left corner. Over the south control band, the box from
+110 to 180 um in x and 0 to 60 um in y that holds the ring node, the register
+unit and slot control, the grid is 10 um and each group has a second flop. A
+grid point on a macro or within 1 um of one is dropped. A point between two
+register files of a row with less than 10 um between them lies in a pin channel.
+Each channel keeps one group at most, and no spare lands within 3 um of a
+register file clock gate or of the buffer that feeds it, to avoid disturbing
+the 42 gates whose branches set the worst pair skew. A group's cells take the
+free sites nearest to its point, within 6 um, and a point with too few free
+sites there is left out.
+
+The count within reach of the register unit and the ring node comes from
+release 1.1's change. We rebuilt its cones on the release 1.2.1 synthesis, back
+from the three changed and six added registers to registers, macros and ports
+(85 gates there, against 88 on release 1.0's patched synthesis), and mapped
+each gate onto spare kinds. A kind that the spares hold maps onto itself. AND2
+becomes NAND2 and INV, OR2 NOR2 and INV, AND3 NAND3 and INV, OR3 NOR3 and INV,
+AND4 two NAND2 and a NOR2, AND5 NAND3, NAND2 and NOR2, AO21 AOI21 and INV,
+AO211 AOI21, NAND2 and INV, AO221 AOI22, NAND2 and INV, AO33 two NAND3 and a
+NAND2, and AO331 three NAND3 and an INV. With the six registers this gives:
+
+=====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+INV    NAND2  NOR2   NAND3  AO32   SDFH   AOI21  BUF    NOR3   AOI22  OA211
+=====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+56     24     15     12     9      6      3      3      2      1      1
+=====  =====  =====  =====  =====  =====  =====  =====  =====  =====  =====
+
+The spares within 30 um of the register unit, and again within 30 um of the
+ring node, must hold at least these counts kind by kind. A unit's place is the
+mean place of its registers, and the distance is taken between cell centres.
+With five inverters a group, twelve groups must lie within that radius of each
+unit, which the 10 um grid of the band gives. Elsewhere the spares come to
+about 1% of the placed cells.
+
+On the release layout the grids give 90 points. Fifteen fall on macros and
+two, at the west end of the tile buffer, find too few free sites, which leaves
+73 groups: 42 in the band and 31 elsewhere, with 15 clock gates and 115 flops,
+1,590 cells in all. The 31 groups outside the band hold 666 cells, 1.0% of the
+65,883 placed cells. Three groups lie in pin channels of the tile buffer.
+
+Every spare is named ``spare_gNNN_KIND_I`` (group, kind and index, for example
+``spare_g012_nand2_1``), and each group's tie net is ``spare_gNNN_lo``. The
+flops' D, SI, SE and clock pins are tied low, so a spare flop draws no clock
+power, the tree builder never sees it, and it is on no scan chain. The spares
+and their tie nets are dont_touch, so no repair, buffering or sizing step can
+change or remove them.
