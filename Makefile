@@ -1,6 +1,6 @@
 # hamartia-fbc: synthesis to GDS
 #
-#   make synth | floorplan | place | cts | route | eco | final   one stage and those before it
+#   make synth | floorplan | place | cts | route | eco | spares | final   one stage and those before it
 #   make views                                               every hand-off view of the final layout
 #   make gds | lef | lib | netlist | spef | sdc              one kind of view
 #   make check-floorplan                                     floorplan and scan targets on the placed design
@@ -22,7 +22,7 @@ LAYOUT = $(PNR) -threads $(TOOL_THREADS) -exit
 PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(TOOL_THREADS) -exit
 
 FLOW_COMMON := flow/settings.tcl tools/layout_hooks.tcl constraints/fbc_func.sdc constraints/fbc_common.tcl
-STAGES := floorplan place cts route eco final
+STAGES := floorplan place cts route eco spares final
 
 .PHONY: all $(STAGES) gds lef lib netlist spef sdc pictures
 all: final gds
@@ -36,7 +36,7 @@ $(B)/$(1).key: fbc-content-check $(4)
 
 $(B)/$(2).odb: $(B)/$(1).key
 	$(LAYOUT) $(3) > $(B)/$(1).log 2>&1 || { tail -n 30 $(B)/$(1).log; exit 1; }
-	@grep -E '^(outline|floorplan|scan|cts|route|eco|final):' $(B)/$(1).log || true
+	@grep -E '^(outline|floorplan|scan|cts|route|eco|spares|final):' $(B)/$(1).log || true
 endef
 
 $(eval $(call stage,floorplan,2_floorplan,flow/floorplan.tcl,$(B)/synth.v flow/pdn.tcl flow/scan.tcl))
@@ -44,7 +44,8 @@ $(eval $(call stage,place,3_place,flow/place.tcl,$(B)/2_floorplan.odb flow/scan.
 $(eval $(call stage,cts,4_cts,flow/cts.tcl,$(B)/3_place.odb flow/scan.tcl flow/clock.tcl tools/layout_hooks.tcl))
 $(eval $(call stage,route,5_route,flow/route.tcl,$(B)/4_cts.odb flow/scan.tcl flow/clock.tcl tools/layout_hooks.tcl))
 $(eval $(call stage,eco,5_1_eco,flow/eco.tcl,$(B)/5_route.odb flow/clock.tcl tools/layout_hooks.tcl))
-$(eval $(call stage,final,6_final,flow/final.tcl,$(B)/5_1_eco.odb flow/scan.tcl flow/clock.tcl tools/layout_hooks.tcl))
+$(eval $(call stage,spares,5_2_spares,flow/spares.tcl,$(B)/5_1_eco.odb flow/spare_settings.tcl flow/clock.tcl tools/layout_hooks.tcl))
+$(eval $(call stage,final,6_final,flow/final.tcl,$(B)/5_2_spares.odb flow/scan.tcl flow/clock.tcl tools/layout_hooks.tcl))
 $(B)/scan_chains.txt: $(B)/3_place.odb ;
 
 # each stage writes its netlist beside its database
@@ -83,12 +84,25 @@ $(B)/3_place_congestion.png: $(B)/3_place.odb scripts/congestion_picture.py
 check-floorplan: $(B)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(B)/3_place.def
 
+# The spare plan of the specification's section on spare cells, for the count check and the reach report
+SPARE_PLAN := --tie TIELOx1_ASAP7_75t_R \
+	$(foreach cell,INVx1=5 NAND2x1=2 NOR2x1=2 NAND3x1=1 NOR3x1=1 AOI21x1=1 OAI21x1=1 AOI22x1=1 AO32x1=1 OA211x2=1 \
+		XOR2x2=1 BUFx4=1 HB1xp67=1 SDFHx1=1 TIELOx1=1,--mix $(subst =,_ASAP7_75t_R=,$(cell))) \
+	--grid 20 --band 110 0 180 60 --band-grid 10 --band-extra SDFHx1_ASAP7_75t_R=1 --max-displacement 6 \
+	--gate ICGx4DC_ASAP7_75t_SL --gate-every 4 \
+	$(foreach unit,u_trial u_color u_grouper u_slot_ctrl u_packer u_out_buffer u_regs,--gated-unit $(unit)) \
+	--groups 73 --radius 30 --near-unit u_regs --near-unit u_ring_node \
+	$(foreach need,inv=56 nand2=24 nor2=15 nand3=12 ao32=9 sdfh=6 aoi21=3 buf=3 nor3=2 aoi22=1 oa211=1,--need $(need)) \
+	--gate-clearance 3 --macro-gates '*.g_macro.u_icg'
+SPARE_LEFS = $(foreach vt,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+	$(foreach macro,$(shell $(FBC_DESIGN) macros),--lef $(PLATFORM_DIR)/lef/$(macro).lef)
+
 # hand-off views of the final layout
 VIEW_CORNERS := slow fast
 VIEW_MODES := func shift
 VIEW_FILES := $(B)/6_final.gds $(B)/fbc_top.lef $(foreach corner,$(VIEW_CORNERS),$(B)/fbc_top_$(corner).lib) \
 	$(B)/6_final.v $(foreach corner,$(VIEW_CORNERS),$(B)/6_final_$(corner).spef) \
-	$(foreach mode,$(VIEW_MODES),$(B)/fbc_top_$(mode).sdc) $(B)/scan_chains.txt
+	$(foreach mode,$(VIEW_MODES),$(B)/fbc_top_$(mode).sdc) $(B)/scan_chains.txt $(B)/spares.txt
 
 .PHONY: views
 views: $(VIEW_FILES)
@@ -109,6 +123,12 @@ $(B)/6_final.gds: $(B)/6_final.odb scripts/merge_gds.py
 		$(foreach vt,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 		$(foreach macro,$(shell $(FBC_DESIGN) macros),--lef $(PLATFORM_DIR)/lef/$(macro).lef --empty $(macro))
 
+# the spare list (instance, kind, group, master, place), with the reach report beside it
+$(B)/spares.txt: $(B)/6_final.odb scripts/spare_reach.py scripts/check_spares.py
+	$(PYTHON) scripts/spare_reach.py --def $(B)/6_final.def $(SPARE_LEFS) $(SPARE_PLAN) --list $@ > $(B)/spare_reach.txt \
+		|| { cat $(B)/spare_reach.txt; exit 1; }
+	@tail -n 1 $(B)/spare_reach.txt
+
 # one session a corner, so that each view has its own corner's delays alone, and one a mode
 $(B)/fbc_top_%.lib $(B)/6_final_%.spef: $(B)/6_final.odb flow/views.tcl $(FLOW_COMMON)
 	FBC_VIEW_CORNER=$* $(LAYOUT) flow/views.tcl > $(B)/views_$*.log 2>&1 || { tail -n 30 $(B)/views_$*.log; exit 1; }
@@ -118,19 +138,20 @@ $(B)/fbc_top_%.sdc: $(B)/6_final.odb flow/views.tcl constraints/fbc_%.sdc $(FLOW
 	FBC_VIEW_MODE=$* $(LAYOUT) flow/views.tcl > $(B)/views_$*.log 2>&1 || { tail -n 30 $(B)/views_$*.log; exit 1; }
 
 # restart from a stage
-STAGE_RESULTS := 2_floorplan 3_place 4_cts 5_route 5_1_eco 6_final
+STAGE_RESULTS := 2_floorplan 3_place 4_cts 5_route 5_1_eco 5_2_spares 6_final
 define clean_from
 .PHONY: clean-$(1)
 clean-$(1):
-	rm -f $(foreach later,$(wordlist $(2),6,$(STAGES)),$(B)/$(later).key) \
-		$(foreach result,$(wordlist $(2),6,$(STAGE_RESULTS)),$(B)/$(result).*)
+	rm -f $(foreach later,$(wordlist $(2),7,$(STAGES)),$(B)/$(later).key) \
+		$(foreach result,$(wordlist $(2),7,$(STAGE_RESULTS)),$(B)/$(result).*)
 endef
 $(eval $(call clean_from,floorplan,1))
 $(eval $(call clean_from,place,2))
 $(eval $(call clean_from,cts,3))
 $(eval $(call clean_from,route,4))
 $(eval $(call clean_from,eco,5))
-$(eval $(call clean_from,final,6))
+$(eval $(call clean_from,spares,6))
+$(eval $(call clean_from,final,7))
 
 # checks of every landing
 .PHONY: ci

@@ -2,7 +2,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/clock.tcl
-open_stage 5_1_eco
+open_stage 5_2_spares
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
