@@ -1,9 +1,12 @@
-# The project's own checks, besides sign-off: scan shift, X after reset, clock arrival at the register files
-# and the design figures. Included by the top Makefile, after tools.mk.
+# The project's own checks, besides sign-off: scan shift, X after reset, clock arrival at the register files,
+# the spares and the design figures. Included by the top Makefile, after tools.mk.
 #
-#   make own-checks                      all six on the latest stage that exists
+#   make own-checks                      all nine on the latest stage that exists
 #   make own-checks CHECK_STAGE=4_cts    on a given stage
-#   make check-scan-shift | check-xprop | check-clocks | check-figures
+#   make check-scan-shift | check-xprop | check-xprop-stage | check-clocks | check-clock-tables | check-figures
+#   make check-spares                    spares by kind and group on the stage's DEF, against the plan
+#   make check-xprop                     X after reset on the RTL and the synthesized netlist
+#   make check-xprop-stage               the same on the stage's netlist
 #   make check-whitebox-netlist CHECK_NETLIST=PATH   the white-box bench on a netlist, 6_final.v by default
 #   make check-gating-netlist CHECK_NETLIST=PATH     the gating bench on a netlist, its gate edges against the RTL's
 
@@ -30,11 +33,12 @@ CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) CHECK
 # them, and, with a count above 0, when a register file clock pin has none in its path.
 CLOCK_MACRO_GATES ?= 42
 
-.PHONY: own-checks check-stage check-scan-shift check-xprop check-clocks check-figures check-whitebox-netlist \
-	check-gating-netlist
+.PHONY: own-checks check-stage check-stage-netlist check-scan-shift check-xprop check-xprop-stage check-clocks \
+	check-clock-tables check-figures check-spares check-whitebox-netlist check-gating-netlist
 own-checks:
 	@status=0; \
-	for check in check-scan-shift check-xprop check-clocks check-figures check-whitebox-netlist check-gating-netlist; do \
+	for check in check-scan-shift check-xprop check-xprop-stage check-clocks check-clock-tables check-figures \
+		check-spares check-whitebox-netlist check-gating-netlist; do \
 		echo "== $$check on $(CHECK_STAGE)"; \
 		$(CHECK_MAKE) $$check || status=1; \
 	done; \
@@ -46,11 +50,14 @@ check-stage:
 
 # The stage's netlist is written afresh from its database. The checks name no stage file as a prerequisite, so
 # they never start the layout flow.
-check-scan-shift: check-stage
+check-stage-netlist: check-stage
 	@mkdir -p $(CHECK_DIR)
 	STAGE_DB=$(FBC_BUILD)/$(CHECK_STAGE).odb STAGE_NETLIST=$(CHECK_DIR)/$(CHECK_STAGE).v \
 		$(PNR) -threads $(CHECK_THREADS) -exit scripts/stage_netlist.tcl > $(CHECK_DIR)/$(CHECK_STAGE)_netlist.log 2>&1 \
 		|| { tail -n 20 $(CHECK_DIR)/$(CHECK_STAGE)_netlist.log; exit 1; }
+
+# spare flops apart from the chains, each held on its group's tie net
+check-scan-shift: check-stage-netlist
 	$(PYTHON) scripts/scan_shift_test --netlist $(CHECK_DIR)/$(CHECK_STAGE).v --chains $(FBC_BUILD)/scan_chains.txt \
 		--cells $(CHECK_CELLS) $(CHECK_MODELS) --work $(CHECK_DIR)/scan_shift_$(CHECK_STAGE) \
 		--simulator "$(CHECK_SIM_NETLIST)"
@@ -59,6 +66,10 @@ check-xprop:
 	$(PYTHON) scripts/xprop_test --design $(FBC_DESIGN_FILE) --netlist $(FBC_BUILD)/synth.v --cells $(CHECK_CELLS) \
 		$(CHECK_MODELS) --work $(CHECK_DIR)/xprop --simulator "$(CHECK_SIM_RTL)" \
 		--netlist-simulator "$(CHECK_SIM_NETLIST)"
+
+check-xprop-stage: check-stage-netlist
+	$(PYTHON) scripts/xprop_test --design $(FBC_DESIGN_FILE) --skip-rtl --netlist $(CHECK_DIR)/$(CHECK_STAGE).v \
+		--cells $(CHECK_CELLS) $(CHECK_MODELS) --work $(CHECK_DIR)/xprop_$(CHECK_STAGE) --simulator "$(CHECK_SIM_NETLIST)"
 
 check-clocks: check-stage
 	@mkdir -p $(CHECK_DIR); status=0; \
@@ -71,6 +82,17 @@ check-clocks: check-stage
 			|| { tail -n 20 $(CHECK_DIR)/clock_report_$$corner.log; status=1; }; \
 	done; \
 	exit $$status
+
+# The clock tables against those of the release whose placement and clock tree the stage keeps
+CLOCK_REFERENCE ?= runs/020
+check-clock-tables:
+	$(PYTHON) scripts/compare_clock_tables.py \
+		$(foreach table,clock-table-slow clock-table-fast clock-banks-slow clock-banks-fast,\
+			--pair $(CLOCK_REFERENCE)-$(table).txt $(CHECK_CLOCK_TABLES)/$(subst -,_,$(table)).txt)
+
+# spares by kind and group against the plan, on the stage's DEF
+check-spares: check-stage
+	$(PYTHON) scripts/check_spares.py --def $(FBC_BUILD)/$(CHECK_STAGE).def $(SPARE_LEFS) $(SPARE_PLAN)
 
 check-figures: check-stage
 	$(PYTHON) scripts/design_figures.py --def $(FBC_BUILD)/$(CHECK_STAGE).def \
