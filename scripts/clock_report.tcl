@@ -284,7 +284,13 @@ set insertion_pins [concat [all_registers -clock_pins] [get_pins -quiet [lmap ma
 set worst_insertion 0.0
 set worst_insertion_pin ""
 set insertion_count 0
+# Spare flops have their clock pin tied low and take no clock
+set spare_pins 0
 foreach pin [get_pins $insertion_pins] {
+  if {[string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+    incr spare_pins
+    continue
+  }
   set value [arrival $pin]
   if {$value eq ""} {
     continue
@@ -394,6 +400,7 @@ puts [format "clock report %s: %d register file clock pins, %d launching and cap
   $corner [llength $summary] $pairs $table_path [file tail $pairs_path]]
 puts [format "clock report %s: insertion %.1f ps at %s (limit %s ps)" $corner $worst_insertion $worst_insertion_pin \
   $insertion_limit]
+puts [format "clock report %s: %d spare flop clock pins, tied low, left out of the insertion" $corner $spare_pins]
 puts [format "clock report %s: pair skew %.1f ps, %s (limit %s ps)" $corner $worst_skew $worst_pair $skew_limit]
 puts [format "clock report %s: %d clock gates at the register file clock pins, %d pins without one (%d gates expected)" \
   $corner [dict size $gates] [llength $ungated] $gate_count]
