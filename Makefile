@@ -60,13 +60,13 @@ place: $(B)/3_place.png $(B)/3_place_congestion.png
 final: $(B)/6_final.png
 pictures: $(B)/3_place.png $(B)/3_place_congestion.png $(B)/6_final.png
 
-# the README's floorplan picture, committed, with the bank clock gates marked
+# the README's floorplan picture, committed, with each spare group marked at its tie cell
 PICTURE_WIDTH ?= 640
 .PHONY: doc-picture
 doc-picture: $(B)/6_final.odb scripts/floorplan_picture.py
-	grep -oE '^ *- [^ ]*g_bank[^ ]* ICG' $(B)/6_final.def | awk '{print $$2}' > $(B)/bank_gates.txt
+	grep -oE '^ *- spare_g[0-9]+_tielo_0 ' $(B)/6_final.def | awk '{print $$2}' > $(B)/spare_groups.txt
 	$(KLAYOUT_PYTHON) scripts/floorplan_picture.py --def $(B)/6_final.def --png doc/images/fbc_routed.png \
-		--width $(PICTURE_WIDTH) --mark $(B)/bank_gates.txt --mark-size 2.6 \
+		--width $(PICTURE_WIDTH) --mark $(B)/spare_groups.txt --mark-size 3.0 \
 		$(foreach vt,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
 		$(foreach macro,$(shell $(FBC_DESIGN) macros),--lef $(PLATFORM_DIR)/lef/$(macro).lef)
 
