@@ -1,16 +1,16 @@
 name,figure,value
 fbc,bench_cycles_per_tile,80
 fbc,bench_latency_cycles,25
-fbc,cell_area_um2,9909.57
+fbc,cell_area_um2,10098.2
 fbc,core_area_um2,23882
 fbc,die_area_um2,25274.7
 fbc,excepted_endpoints,656
 fbc,exceptions,10
-fbc,hold_slack_ns,0.009249
+fbc,hold_slack_ns,0.009253
 fbc,max_delays_ns,0.68
 fbc,period_ns,0.68
-fbc,power_mw,66.9264
-fbc,setup_slack_ns,0.024734
+fbc,power_mw,66.9292
+fbc,setup_slack_ns,0.02449
 fbc,synth_cells,56790
 fbc,timed_endpoints,46378
-fbc,wire_length_um,476655
+fbc,wire_length_um,477742
