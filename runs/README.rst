@@ -234,3 +234,14 @@ DRC the detailed router's violation count. Area is standard-cell area in um2
      - 0 (deck)
      - 65,883 placed
      - 9,910
+   * - 022-spare-cells
+     - 4223bf0
+     - clean checkout, spare stage after eco, make signoff with --record,
+       SIGNOFF PASS with the frozen check
+     - +24.5
+     - 0
+     - +9.3
+     - 0
+     - 0 (router), 0 (deck)
+     - 67,473 placed (1,590 spares)
+     - 10,098
