@@ -11,8 +11,10 @@ PIX_LAST_ERROR clear, made as an ECO on release 1.0) was read against the
 requirements, the plan and the built release 1.0 design, which gave E1 to E8.
 The release 1.2 change (register clock gating for power) was read against the
 requirements, the plan, the kit's Liberty, the RTL and the release 1.0 clock
-tables, which gave P1 to P4. Every finding is below with the fix now in the specification and the bench run
-or flow step that covers it.
+tables, which gave P1 to P4. The plan for spare cells in release 1.3 was read
+against the requirements, the plan and the built release 1.2.1 design, with
+nothing run, which gave Q1 to Q9. Every finding is below with the fix now in
+the specification and the bench run, flow step or check that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -291,3 +293,75 @@ or flow step that covers it.
        bench counts every gate's clock edges against the traffic it sends.
      - sign-off's mutants check, tb/README.rst and the gating bench's gate
        edge run
+   * - Q1
+     - serious
+     - Spares put in after the clock tree make the route stage start afresh
+       with about 40 more tie nets and fewer free sites, so its repairs and
+       the eco stage's hold cells land elsewhere and the clock nets are routed
+       again. The power margin of 0.07 mW and the 58.1 ps pair are then at
+       risk.
+     - The spare stage works on the eco stage's routed database with every
+       cell in place, and routes only the tie nets. Sign-off's frozen table
+       keeps netlist, placement and clock tree of that database.
+     - sign-off's frozen check, the clock tables at SS and FF against run
+       020's (make check-clock-tables, within 0.1 ps), power and pair skew
+       (run 022)
+   * - Q2
+     - serious
+     - The scan flush check fails on every spare flop, which is on no chain,
+       and the floorplan and scan check reads the placed DEF, where no spare
+       exists.
+     - The scan flush check sets the spare flops apart and checks their D, SI,
+       SE and clock pins on the group's tie net with the output open. An own
+       check counts the spares on the final DEF.
+     - make check-scan-shift and make check-spares, each seen failing on bad
+       copies (run 022)
+   * - Q3
+     - serious
+     - A 20 um grid puts only 4 or 5 groups within 30 um of the register unit
+       and the ring node, about 50 gates and 5 flops, without the AO and OA
+       kinds or a mux, while release 1.1's change needed 88 gates and 6 flops
+       there.
+     - The count is derived by mapping release 1.1's cones onto the spare
+       kinds. The south control band gets a 10 um grid with two flops a group,
+       and the mix holds NAND3, NOR3, AO32, OA211 and AOI22 for the mux.
+     - make check-spares and the reach report, per kind within 30 um of each
+       unit (run 022)
+   * - Q4
+     - minor
+     - The X check after reset read only the synthesized netlist.
+     - It also runs on the final netlist.
+     - make check-xprop-stage in the own checks
+   * - Q5
+     - minor
+     - A dont_touch spare can't be rewired by a later change's script.
+     - The integration notes say that a change clears dont_touch on a spare
+       before it rewires it.
+     - the integration notes' section on spare cells
+   * - Q6
+     - minor
+     - At chip level, check_setup reports each spare flop's tied clock pin as
+       an unclocked register pin.
+     - The integration notes list spare_* for the chip's timing.
+     - the integration notes' section on spare cells
+   * - Q7
+     - minor
+     - Grid points on macros would move into the pin channels beside the 42
+       register file clock gates that set the 58.1 ps pair.
+     - Points on macros are dropped, a channel keeps one group at most, and
+       no spare lands within 3 um of a register file gate or its feeding
+       buffer.
+     - make check-spares (gate clearance) and the clock tables against run
+       020's
+   * - Q8
+     - minor
+     - A later change that adds flops adds their clock pins to the power,
+       against a goal met by 0.07 mW, and there is no spare clock gate.
+     - Every fourth group in the gated units holds a spare clock gate (15 in
+       all).
+     - make check-spares; the power of the later change
+   * - Q9
+     - minor
+     - The SLVT share does not stay unchanged with RVT spares: it falls.
+     - The specification says so. The share fell from 25.45% to 24.88%.
+     - the design figures (run 022)
