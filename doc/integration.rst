@@ -243,6 +243,10 @@ final database.
    * - clock tree
      - flow/place.tcl, flow/cts.tcl, flow/clock.tcl, flow/settings.tcl
      - the scripts themselves (see Clocks_)
+   * - spare list
+     - build/fbc/spares.txt, with the reach report in build/fbc/spare_reach.txt
+     - ``make views``: every spare's instance, kind, group, master and lower
+       left corner, from the final DEF (see `Spare cells`_)
 
 The Liberty's clock-to-output was within 0.5 ps of the routed block's at both
 corners, with derates removed, for all 172 outputs, the LEF's pins equal the
@@ -274,7 +278,9 @@ layout are kept in runs/.
 build/fbc/reports/clock_banks_slow.txt and clock_banks_fast.txt list every
 bank gate with the earliest, mean and latest arrival of its registers.
 
-On release 1.2.1's layout (run 020, whose clock tables equal run 018's) the
+On release 1.3's layout the tables equal run 020's within 0.1 ps
+(runs/022-clock-table-slow.txt and the three others), since the spares took
+no clock. On release 1.2.1's layout (run 020, whose clock tables equal run 018's) the
 register file clock pins saw the clock 207.6 to 237.3 ps after the pin at SS
 and 136.8 to 154.8 ps at FF, each behind one of the 42 gates
 (runs/020-clock-table-slow.txt, runs/020-clock-table-fast.txt and
@@ -286,6 +292,67 @@ u_tile_buffer.C5a's wclk against u_grouper.ch_write_half, 58.1 ps at SS and
 41.3 ps at FF, against the limit of 60 ps. The check fails when the number of clock gates at the register file
 clock pins differs from CLOCK_MACRO_GATES (42 by default), or, with a count
 above 0, when a pin has none in its path.
+
+Spare cells
+-----------
+
+The block holds 73 groups of spare cells, 1,590 cells in all, for a later fix
+in the metal and via layers alone. The specification's section on spare cells
+gives the mix, the grid and the count. Every spare is named
+``spare_gNNN_KIND_I`` and every group's inputs sit on its tie-low net
+``spare_gNNN_lo``. Every output is open. build/fbc/spares.txt lists them.
+
+The reach on release 1.3's layout (run 022, scripts/spare_reach.py) is the
+distance from each of the design's 65,883 standard cells to the nearest spare
+of a kind, between cell centres. The count within 30 um of each unit's mean
+register place is held against the mapping of release 1.1's change:
+
+=====  ======  ==========  ===============  ======  ==========  ============
+kind   spares  largest um  95th pct. um     needed  fbc_regs    fbc_ring_node
+=====  ======  ==========  ===============  ======  ==========  ============
+inv    365     48.5        21.4             56      104         80
+nand2  146     49.6        22.3             24      41          32
+nor2   146     49.2        22.0             15      41          31
+nand3  73      49.6        22.5             12      21          16
+nor3   73      49.5        22.3             2       20          16
+aoi21  73      52.0        22.9             3       21          16
+oai21  73      50.4        22.7             0       22          16
+aoi22  73      50.0        22.7             1       21          16
+ao32   73      51.6        22.7             9       19          16
+oa211  73      51.3        23.0             1       20          17
+xor2   73      52.0        22.9             0       21          16
+buf    73      50.5        23.0             3       20          16
+hb1    73      52.4        22.9             0       20          16
+sdfh   115     52.3        22.7             6       41          30
+icg    15      86.0        47.5             0       3           4
+=====  ======  ==========  ===============  ======  ==========  ============
+
+The largest distances lie along the north edge, between the register files of
+the tile buffer, where grid points fell on macros and two points at the west
+end found no free sites. A change there reaches about 50 um for a gate and
+86 um for a clock gate.
+
+A metal-only change takes a spare over as follows:
+
+- Clear dont_touch on the spare and on its group's tie net first. Every spare
+  and tie net is dont_touch, so that no repair or sizing step touches them,
+  and the database refuses to rewire a dont_touch instance (ODB-0370).
+- Take the spare's inputs off the tie net, connect its pins to the new nets,
+  and route only the touched nets. The tie cell stays, and it keeps the inputs
+  of the group's other spares.
+- A spare flop takes its clock from the nearest leaf buffer of its clock's
+  tree, and joins a chain by its SI and the SI of the next flop of that chain.
+- A change that adds flops puts them behind a spare clock gate (one in every
+  fourth group of the gated units, 15 in all) where they hold, since each
+  clock pin that takes every edge adds to a power goal met by 0.07 mW.
+- The eco stage's hold repair places new cells. A metal-only change needs a
+  repair that uses only the spare HB1 and BUFx4 cells, which that change will
+  write.
+
+For the chip's timing, the 115 spare flops have their clock pin tied low, so
+check_setup reports each as an unclocked register pin, and the 15 spare clock
+gates likewise. These reports name only spare_* instances and are expected.
+The spare cells draw only leakage.
 
 Scan
 ----
@@ -306,7 +373,10 @@ Known limits
   release 1.2.1's layout judged 255 of them with no judged marker (run 021),
   as 23 draws had judged 260 on release 1.0's (run 012). The 18 left lie over
   the luma and alpha register files and beside the macro rows at the east and
-  west edges.
+  west edges. On release 1.3's layout only the default draw was run (run 022).
+- Adding the spares rewired 134 of the design's nets near them, three clock
+  leaf nets among them, since the router was not made to hold the other nets.
+  The clock tables moved by 0.1 ps at most and the slack by 0.4 ps (run 022).
 - The timing models carry no on-chip derate, so the chip applies its own to
   the block's arcs. They leave out exceptions given with -through or -to, so
   the arc from ring_rst_n to ring_out_frame, which the block leaves untimed,

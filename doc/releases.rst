@@ -8,6 +8,18 @@ build folder::
     git checkout COMMIT
     make signoff SIGNOFF_FLAGS=--release
 
+Release 1.3 (babd8e7)
+---------------------
+
+Release 1.2.1's RTL, bench, outline, pins, macros, power grid, placement and
+clock tree, with 73 groups of spare cells (1,590 cells, 115 of them flops and
+15 clock gates) put into the eco stage's routed database by a spare stage of
+its own, for a later change in the metal and via layers alone. Sign-off's
+frozen check shows that no other cell moved and no connection changed, and
+the clock tables equal release 1.2.1's within 0.1 ps. Setup at SS is +24.5
+ps, hold at FF +9.3 ps and the power 66.93 mW. ``make views`` also writes the
+spare list. Signed off at the release bars in run 022.
+
 Release 1.2.1 (67e28fd)
 -----------------------
 

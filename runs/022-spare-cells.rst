@@ -41,6 +41,18 @@ tables at SS and FF were compared line for line with run 020's, and no figure
 differs by more than 0.1 ps (make check-clock-tables,
 runs/022-clock-table-slow.txt and the three others).
 
+Release 1.3 is commit babd8e7, which adds the record to the sources. A clean
+checkout of it on an empty build folder then ran ``make signoff
+SIGNOFF_FLAGS=--release``, in 19.1 minutes (runs/022-release.txt)::
+
+    PASS  frozen       7 of 7 items passed, 287 s
+    PASS  goals        7 of 7 items passed, 0 s
+    PASS  record       17 of 17 items passed, 0 s
+    SIGNOFF PASS fbc: 30 passed; not applicable: antenna, rebuilt, levels, faults
+
+Its final DEF is bit for bit the record run's, and the own checks and the
+proof passed again.
+
 Release 1.2.1 against 1.3
 -------------------------
 
@@ -137,9 +149,13 @@ table; and the gating bench on the first layout's ICGx4 spare gates.
 
 Mutants. The default draw gives 28 of 30 (93.3%) and 16 of 20 (80.0%) with the
 design's own bench, against bars of 26 and 14, and 29 of 30 and 17 of 20 with
-every bench and the proved equivalents. The survivors are 14, 98 and 110, as
-in run 020, and 111 (a reset bit of the ring node's position), which run 020's
-proof had found equivalent and this run's did not decide.
+every bench and the proved equivalents (record run). With every bench the
+survivors are 14, 98 and 110, as in run 020, and 111 (a reset bit of the ring
+node's position), which run 020's proof had found equivalent and this run's
+left open. The release run, which counts the design's own bench, lists 13 and
+103 as well: a register file gate's and a bank gate's enable held at 1, which
+only waste power and which the gating bench's gate edge run catches (design
+review P4).
 
 Not done: the other nets were not held while the tie nets routed, as said
 above. A metal-only change on this base, and the hold repair from spare cells
