@@ -336,7 +336,7 @@ A metal-only change takes a spare over as follows:
 
 - Clear dont_touch on the spare and on its group's tie net first. Every spare
   and tie net is dont_touch, so that no repair or sizing step touches them,
-  and the database refuses to rewire a dont_touch instance (ODB-0370).
+  and the database refuses to rewire a dont_touch instance.
 - Take the spare's inputs off the tie net, connect its pins to the new nets,
   and route only the touched nets. The tie cell stays, and it keeps the inputs
   of the group's other spares.
