@@ -157,6 +157,10 @@ left open. The release run, which counts the design's own bench, lists 13 and
 only waste power and which the gating bench's gate edge run catches (design
 review P4).
 
+CI. ``.ci/run`` on a clean checkout of 770002a with an empty HOME passed all
+ten steps in 14.5 minutes (flow 191 s, layout checks 669 s, function checks
+365 s, netlist benches 67 s), with a drc draw beside it.
+
 Not done: the other nets were not held while the tie nets routed, as said
 above. A metal-only change on this base, and the hold repair from spare cells
 that it needs, are left to that change.
