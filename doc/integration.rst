@@ -373,7 +373,8 @@ Known limits
   release 1.2.1's layout judged 255 of them with no judged marker (run 021),
   as 23 draws had judged 260 on release 1.0's (run 012). The 18 left lie over
   the luma and alpha register files and beside the macro rows at the east and
-  west edges. On release 1.3's layout only the default draw was run (run 022).
+  west edges. The same 23 draws on release 1.3's layout judged the same 255
+  windows with no judged marker (run 023).
 - Adding the spares rewired 134 of the design's nets near them, three clock
   leaf nets among them, since the router was not made to hold the other nets.
   The clock tables moved by 0.1 ps at most and the slack by 0.4 ps (run 022).

@@ -245,3 +245,14 @@ DRC the detailed router's violation count. Area is standard-cell area in um2
      - 0 (router), 0 (deck)
      - 67,473 placed (1,590 spares)
      - 10,098
+   * - 023-drc-windows
+     - babd8e7
+     - 22 more drc draws on release 1.3's layout, 255 of 273 windows
+       judged, no judged marker
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+     - 0 (deck)
+     - 67,473 placed (1,590 spares)
+     - 10,098
