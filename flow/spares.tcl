@@ -1,7 +1,8 @@
 # Spare cells in the routed database: groups of unused gates and flops with tied inputs and open outputs, on a
 # grid over the standard-cell rows, for a later change in the metal and via layers alone. Every cell that the
-# eco stage placed stays where it is; the spares take free sites near their grid points, the fill that covered
-# those sites goes, and only the tie nets are routed.
+# eco stage placed stays where it is; the spares take free sites near their grid points, and the fill that covered
+# those sites goes. The tie nets are the only new nets, but the incremental route also rewires neighbouring nets
+# where the tie wires need room: 134 of the design's nets in release 1.3, three clock leaf nets among them.
 
 source [file join [file dirname [info script]] settings.tcl]
 source $flow_dir/clock.tcl
@@ -409,7 +410,8 @@ global_connect
 check_placement
 puts "spares: $removed fill cells under the spares removed, their gaps filled again"
 
-# only the tie nets are routed
+# The router takes the tie nets, and any neighbouring net that it rips up to make room; nothing here holds the
+# other nets, so the clock tables are compared with the release before
 
 global_route -end_incremental -guide_file $build_dir/5_2_spares.guide
 set drc $reports/5_2_spares_drc.rpt
