@@ -76,7 +76,8 @@ after a reset or after the end of the previous tile:
        taken and dropped up to and including the next one with pix_last high,
        and the beat after that starts a new tile.
 
-A discarded tile counts once in PIX_LAST_ERRORS and sets STATUS.PIX_LAST_ERROR.
+A discarded tile counts once in PIX_LAST_ERRORS (in release 1.3.1 only below
+0xFFFFFFFF) and sets STATUS.PIX_LAST_ERROR.
 It produces no output and no step count. While beats are being dropped,
 pix_ready is high whatever the configuration and the slots. This also
 realigns the input after a core reset in the middle of a tile: the rest of
@@ -156,7 +157,8 @@ code   name         meaning
                     or before its answer came back; read data is zero and a
                     write is dropped
 0x03   locked       a step table write while locked (see below), dropped and
-                    counted in LOCKED_WRITES
+                    counted in LOCKED_WRITES (in release 1.3.1 only below
+                    0xFFFFFFFF)
 0x04   read only    a write to a read-only register, dropped (in release 1.1
                     not STATUS, see `Clearing PIX_LAST_ERROR`_)
 0x05   no register  no register at this address; read data is zero
@@ -200,7 +202,8 @@ With NUM_STEPS = 6 the step table entries STEP[0] to STEP[4] are at 0x01 to
      - LOCKED
      - ring
      - RO
-     - LOCKED_WRITES, dropped step table writes
+     - LOCKED_WRITES, dropped step table writes. Release 1.3.1: stops at
+       0xFFFFFFFF
    * - 0x10
      - STATUS
      - core
@@ -231,17 +234,20 @@ With NUM_STEPS = 6 the step table entries STEP[0] to STEP[4] are at 0x01 to
      - PIX_ERRORS
      - core
      - RO
-     - PIX_LAST_ERRORS, discarded tiles
+     - PIX_LAST_ERRORS, discarded tiles. Release 1.3.1: stops at 0xFFFFFFFF
    * - 0x18 + i, i < NUM_STEPS
      - STEP_COUNT[i]
      - core
      - RO
      - tiles coded at step i
 
-Counters are 32 bits, count up from zero after their domain's reset and wrap
-at 2^32. Reading never changes a register. STATUS.IDLE is high when the core
-holds no tile and no configuration copy (ACTIVE low). STATUS.ACTIVE is high
-while the core holds its copy of the step table.
+Counters are 32 bits and count up from zero after their domain's reset. Up to
+release 1.3 every counter wraps at 2^32. In release 1.3.1 PIX_ERRORS and
+LOCKED_WRITES stop at 0xFFFFFFFF instead (see `Error counter saturation`_),
+and the other counters still wrap. Reading never changes a register.
+STATUS.IDLE is high when the core holds no tile and no configuration copy
+(ACTIVE low). STATUS.ACTIVE is high while the core holds its copy of the step
+table.
 
 A core register is read as a snapshot. The node sends the read request into
 core_clk as it samples B2. The core copies the addressed register about three
@@ -279,6 +285,24 @@ For example, after a tile with an early pix_last a read of STATUS returns
 0x00000006 (ACTIVE and PIX_LAST_ERROR). The sender then writes 0x00000004 to
 STATUS, gets status 0x01 back, and the next read returns 0x00000002 while
 PIX_ERRORS keeps its count.
+
+Error counter saturation
+------------------------
+
+This is release 1.3.1 behaviour. Up to release 1.3, PIX_ERRORS and
+LOCKED_WRITES wrap at 2^32 like every other counter.
+
+A tile can end with pix_last high on its first beat, so a backend that sends
+malformed tiles can raise PIX_ERRORS on every core clock. The count then wraps
+every 2^32 core clocks, about 2.9 s at 680 ps, and a driver that polls less
+often than that reads a small count after a flood of errors. In release 1.3.1
+the two error counters therefore stop at 0xFFFFFFFF and stay there until a
+reset of their own domain. Only the count stops. Every other effect of the
+event is as in release 1.3.
+
+The traffic counters (TILES_IN, TILES_OUT, IN_STALLS, OUT_STALLS and every
+STEP_COUNT[i]) keep wrapping, because software takes the difference of two
+reads modulo 2^32. The cases are listed under `Requests that meet`_.
 
 Enable and configuration
 ------------------------
@@ -451,6 +475,31 @@ one resource in the same clock or the same short window.
        is taken within the first three core clocks after the reset ends. The
        earliest new error can set the bit 11 core clocks after the reset ends,
        so such a clear never removes an error that came after the reset.
+   * - discarded tile with PIX_ERRORS at 0xFFFFFFFE (release 1.3.1)
+     - PIX_ERRORS becomes 0xFFFFFFFF.
+   * - discarded tile with PIX_ERRORS at 0xFFFFFFFF (release 1.3.1)
+     - PIX_ERRORS stays at 0xFFFFFFFF. STATUS.PIX_LAST_ERROR is set and the
+       tile is discarded, as in release 1.3.
+   * - locked step table write with LOCKED_WRITES at 0xFFFFFFFF (release
+       1.3.1)
+     - Status 0x03 and the write is dropped, as in release 1.3. LOCKED_WRITES
+       stays at 0xFFFFFFFF.
+   * - reset against a saturated error counter (release 1.3.1)
+     - A reset of the counter's own domain clears it to 0 as before (core reset
+       for PIX_ERRORS, ring reset for LOCKED_WRITES). A reset of the other
+       domain leaves it at 0xFFFFFFFF.
+   * - error counter event in the same clock as its domain's reset (release
+       1.3.1)
+     - The reset wins and the counter is 0, as in release 1.3.
+   * - STATUS write that clears PIX_LAST_ERROR, PIX_ERRORS saturated (release
+       1.3.1)
+     - PIX_ERRORS is not changed. The clear of release 1.1 never changes
+       PIX_ERRORS, whether it has saturated or not.
+   * - read of a saturated error counter (release 1.3.1)
+     - 0xFFFFFFFF, returned through the same path as any other value (the
+       snapshot for PIX_ERRORS).
+   * - traffic counter at 0xFFFFFFFF and one more event (release 1.3.1)
+     - The counter wraps to 0, as in release 1.3.
 
 Scan
 ----

@@ -519,7 +519,9 @@ fbc_packer      write word                         139    a word is full (emit) 
 fbc_out_buffer  tile tags                          96     out_reserve for that entry       4
 fbc_out_buffer  output queue                       262    a held beat, or a beat arriving  1
                                                           while the port register is full
-fbc_regs        core-side counters                 352    the counter's registered event   11
+fbc_regs        core-side counters                 352    the counter's registered event,  11
+                                                          for PIX_ERRORS in release 1.3.1
+                                                          only while below 0xFFFFFFFF
 ==============  =================================  =====  ===============================  =====
 
 The flop counts are the synthesized netlist's. A gate of the trial or the
@@ -535,6 +537,20 @@ flops. The gate opens whenever a beat is held in the queue, or one arrives
 while the port register is full, and the queue keeps its own load enables
 inside, so its contents are the same in every cycle. Under a held output with
 beats queued the gate stays open.
+
+The core-side counters are the eleven core counters of the register table,
+each behind a gate of its own, and they count only the events that their gates
+pass. Up to release 1.3 every one of them wraps at 2^32 and its gate opens on
+its registered event. In release 1.3.1 PIX_ERRORS stops at 0xFFFFFFFF, for the
+reason given in the interface specification under Error counter saturation.
+Its gate opens on an error only while the count is below all ones, and on a
+core reset as every bank gate does, so a core reset still clears a saturated
+count. The all-ones term is a decode of the counter's own registers, so the
+enable still comes from registers as every gate's must.
+STATUS.PIX_LAST_ERROR is not behind the gate and still takes every error. The
+other ten counters keep their gates and wrap as before.
+LOCKED_WRITES lives on ring_clk with no bank gate, and in release 1.3.1 it
+counts a locked step table write only while it is below 0xFFFFFFFF.
 
 Three kinds of bank loaded on every clock before release 1.2 were given a load
 enable from their stage's valid. The color stages are read only by the next
