@@ -27,7 +27,9 @@ STAGES := floorplan place cts route eco spares final
 .PHONY: all $(STAGES) gds lef lib netlist spef sdc pictures
 all: final gds
 
-# one stage: name, result, script, inputs
+# one stage: name, result, script, inputs. A make call on another build folder (the release 1.3.1 change) sets
+# FBC_NO_FLOW, so that its results are never taken for this flow's stages.
+ifndef FBC_NO_FLOW
 define stage
 $(1): $(B)/$(2).odb
 
@@ -50,6 +52,7 @@ $(B)/scan_chains.txt: $(B)/3_place.odb ;
 
 # each stage writes its netlist beside its database
 $(B)/%.v: $(B)/%.odb ;
+endif
 
 $(B)/synth.v: | $(B)
 $(B):
@@ -159,7 +162,8 @@ ci:
 	scripts/ci.sh
 
 # The whole sign-off: every stage to the hand-off views, the sign-off command, then the project's own checks and
-# the proof of the final netlist against the RTL. SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
+# the proof of the final netlist against the RTL, for release 1.3 and then for the change on it (fbc_saturate).
+# SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
 signoff: views
@@ -167,4 +171,8 @@ signoff: views
 	signoff run signoff/fbc.toml --out build/signoff/fbc $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory equiv-final || status=1; \
+	$(MAKE) --no-print-directory saturate-signoff || status=1; \
 	exit $$status
+
+# release 1.3.1, the metal-only change on this layout
+include eco/eco.mk
