@@ -33,6 +33,10 @@ def kind_of(master):
     return match.group(1).lower() if match else None
 
 
+def quantity(number, noun, plural=None):
+    return f"{number} {noun if number == 1 else plural or noun + 's'}"
+
+
 def centre(cell):
     return cell.x + cell.width / 2, cell.y + cell.height / 2
 
@@ -277,6 +281,36 @@ def kinds_near(spares, place, radius):
     return counts
 
 
+def read_taken(path, spare_masters, tie):
+    """Taken spares as instance -> net driven, and the lines that fail, from the change's list."""
+    try:
+        lines = open(path).read().splitlines()
+    except OSError as error:
+        raise CheckError(f"cannot read {path}: {error.strerror}")
+    taken, problems = {}, []
+    for number, line in enumerate(lines, 1):
+        text = line.strip()
+        if not text or text.startswith("#"):
+            continue
+        where = f"{path} line {number}"
+        fields = text.split()
+        if len(fields) != 3:
+            problems.append(f"{where}: '{text}' does not parse as INSTANCE MASTER NET")
+            continue
+        name, master, net = (plain(field) for field in fields)
+        if name in taken:
+            problems.append(f"{where}: {name} is listed twice")
+        elif name not in spare_masters:
+            problems.append(f"{where}: {name} is no spare of the DEF")
+        elif spare_masters[name] == tie:
+            problems.append(f"{where}: {name} is a tie cell, which keeps driving its group's tie net")
+        else:
+            if master != spare_masters[name]:
+                problems.append(f"{where}: {name} is listed as {master}, the DEF has {spare_masters[name]}")
+            taken[name] = net
+    return taken, problems
+
+
 # ---- the grid
 
 def grid_points(plan, core, units):
@@ -377,10 +411,10 @@ def check(args):
             if distance > reach:
                 failures.append(f"group {index:03d}: {cell.name} lies {distance:.2f} um (x plus y) from the grid "
                                 f"point ({x / units:.2f}, {y / units:.2f}), over {plan.max_displacement:g}")
-    taken = collections.defaultdict(list)
+    sharing = collections.defaultdict(list)
     for index, (x, y, _) in place_of.items():
-        taken[(x, y)].append(index)
-    for (x, y), indices in sorted(taken.items()):
+        sharing[(x, y)].append(index)
+    for (x, y), indices in sorted(sharing.items()):
         if len(indices) > 1:
             failures.append(f"groups {', '.join(f'{index:03d}' for index in indices)} share the grid point "
                             f"({x / units:.2f}, {y / units:.2f})")
@@ -419,7 +453,33 @@ def check(args):
                 failures.append(f"group {index:03d} at {where}: {found[master]} clock gates {master}, "
                                 f"none planned ({why})")
 
+    # places against the release
+    if args.release_def:
+        release_units, _, release_components, _ = read_def(args.release_def, with_nets=False)
+        before = {name: (master, x / release_units, y / release_units, orientation)
+                  for name, master, x, y, orientation in release_components if name.startswith(SPARE_PREFIX)}
+        now = {name: (master, x / units, y / units, orientation)
+               for name, master, x, y, orientation in components if name.startswith(SPARE_PREFIX)}
+        for name in sorted(before.keys() | now.keys()):
+            if name not in now:
+                failures.append(f"{name}: in {args.release_def}, missing here")
+            elif name not in before:
+                failures.append(f"{name}: not in {args.release_def}")
+            elif now[name] != before[name]:
+                failures.append(f"{name}: {now[name][0]} at ({now[name][1]:.3f}, {now[name][2]:.3f}) {now[name][3]}, "
+                                f"in {args.release_def} {before[name][0]} at ({before[name][1]:.3f}, "
+                                f"{before[name][2]:.3f}) {before[name][3]}")
+
+    # taken spares
+    spare_masters = {cell.name: cell.master for cell in spares}
+    taken = {}
+    if args.taken:
+        taken, problems = read_taken(args.taken, spare_masters, plan.tie)
+        failures += problems
+    taken_inputs = {(name, pin) for name in taken for pin in masters[spare_masters[name]][2]}
+
     # tie nets and open outputs
+    idle_ties = 0
     for index, members in sorted(groups.items()):
         net_name = f"spare_g{index:03d}_lo"
         if net_name not in nets:
@@ -427,24 +487,67 @@ def check(args):
             continue
         wanted = set()
         for cell, _, _ in members:
+            if cell.name in taken:
+                continue
             _, _, inputs, outputs = masters[cell.master]
             pins = outputs if cell.master == plan.tie else inputs
             wanted.update((cell.name, pin) for pin in pins)
         held = set(nets[net_name])
         loose = sorted(wanted - held)
-        if loose:
+        if loose and not args.taken:
             failures.append(f"group {index:03d}: {len(loose)} pins off {net_name}, the first {' '.join(loose[0])}")
-        foreign = sorted(held - wanted)
-        if foreign:
+        elif loose:
+            by_cell = collections.defaultdict(list)
+            for name, pin in loose:
+                by_cell[name].append(pin)
+            for name, pins in sorted(by_cell.items()):
+                if spare_masters[name] == plan.tie:
+                    failures.append(f"{name}: output {' '.join(pins)} off {net_name}, and a tie cell keeps driving "
+                                    f"its group's tie net")
+                else:
+                    noun = "input" if len(pins) == 1 else "inputs"
+                    failures.append(f"{name}: {noun} {' '.join(pins)} off {net_name}, and the taken list lacks it")
+        foreign = sorted(held - wanted - taken_inputs)
+        if foreign and not args.taken:
             failures.append(f"group {index:03d}: {net_name} holds {len(foreign)} pins outside the group's inputs, "
                             f"the first {' '.join(foreign[0])}")
-    spare_masters = {cell.name: cell.master for cell in spares}
+        elif foreign:
+            failures.append(f"group {index:03d}: {net_name} holds {len(foreign)} pins outside the inputs of the "
+                            f"group's untaken spares and of taken spares, the first {' '.join(foreign[0])}")
+        # A tie net without load passes only here, because any untaken spare of the group would have its
+        # inputs counted loose above.
+        if args.taken and held <= wanted and all(cell.name in taken or cell.master == plan.tie
+                                                 for cell, _, _ in members):
+            idle_ties += 1
+
+    pins_of = collections.defaultdict(set)
+    driven = collections.defaultdict(set)
     for net_name, pins in sorted(nets.items()):
         for inst, pin in pins:
+            pins_of[inst].add(pin)
             master = spare_masters.get(inst)
             if master is None or pin not in masters[master][3] or master == plan.tie:
                 continue
-            failures.append(f"{inst}: output {pin} is on net {net_name}, and a spare's outputs stay open")
+            if inst in taken:
+                driven[inst].add(net_name)
+            elif args.taken:
+                failures.append(f"{inst}: output {pin} drives net {net_name}, and the taken list lacks it")
+            else:
+                failures.append(f"{inst}: output {pin} is on net {net_name}, and a spare's outputs stay open")
+
+    master_of = {cell.name: cell.master for cell in cells}
+    for name, net_name in sorted(taken.items()):
+        if driven[name] != {net_name}:
+            found = ", ".join(sorted(driven[name])) if driven[name] else "no net"
+            failures.append(f"{name}: drives {found}, the taken list gives {net_name}")
+        else:
+            drivers = [f"{inst} {pin}" for inst, pin in nets[net_name]
+                       if inst in master_of and pin in masters[master_of[inst]][3]]
+            if len(drivers) > 1:
+                failures.append(f"{name}: net {net_name} has {len(drivers)} drivers, {', '.join(drivers[:3])}")
+        floating = sorted(masters[spare_masters[name]][2] - pins_of[name])
+        if floating:
+            failures.append(f"{name}: {'input' if len(floating) == 1 else 'inputs'} {' '.join(floating)} on no net")
 
     # register file clock gates
     macro_gates = [cell for cell in cells if fnmatch.fnmatchcase(cell.name, plan.macro_gates)]
@@ -469,10 +572,24 @@ def check(args):
                 failures.append(f"near {unit} ({place[0]:.2f}, {place[1]:.2f}): {near[unit][kind]} {kind} within "
                                 f"{plan.radius:g} um, {count} needed")
 
+    # what the untaken spares hold of the mapping
+    weaknesses = []
+    if args.taken:
+        free = [cell for cell in spares if cell.name not in taken]
+        near_free = {unit: kinds_near(free, place, plan.radius) for unit, place in places.items()}
+        for kind, count in plan.need.items():
+            for unit in plan.near_units:
+                if near_free[unit][kind] < count:
+                    weaknesses.append(f"{kind} near {unit}, {near_free[unit][kind]} untaken within {plan.radius:g} um "
+                                      f"({near[unit][kind]} before the change), {count} needed")
+    taken_total = collections.Counter(spare_masters[name] for name in taken)
+
     # table
     print(f"spare check of {args.def_path}")
     near_heads = "".join(f"  {unit:>11}" for unit in plan.near_units)
-    print(f"{'kind':6} {'master':22} {'group':>5} {'band':>5} {'expected':>8} {'found':>6}  {'need':>4}{near_heads}")
+    taken_head = f" {'taken':>6}" if args.taken else ""
+    print(f"{'kind':6} {'master':22} {'group':>5} {'band':>5} {'expected':>8} {'found':>6}{taken_head}  "
+          f"{'need':>4}{near_heads}")
     for kind, master in plan.kinds.items():
         if master == plan.gate:
             per_group, per_band = f"1/{plan.gate_every}", "-"
@@ -481,21 +598,36 @@ def check(args):
             per_group, per_band = str(plan.mix.get(master, 0)), f"+{extra}" if extra else "-"
         need = str(plan.need[kind]) if kind in plan.need else "-"
         counts = "".join(f"  {near[unit][kind]:>11}" for unit in plan.near_units)
+        taken_count = f" {taken_total[master]:6}" if args.taken else ""
         print(f"{kind:6} {master:22} {per_group:>5} {per_band:>5} {expected_total[master]:8} "
-              f"{found_total[master]:6}  {need:>4}{counts}")
+              f"{found_total[master]:6}{taken_count}  {need:>4}{counts}")
     strays = sorted(set(found_total) - plan.masters)
     for master in strays:
         print(f"{'?':6} {master:22} {'-':>5} {'-':>5} {0:8} {found_total[master]:6}")
+    taken_sum = f" {len(taken):6}" if args.taken else ""
     print(f"{'total':6} {'':22} {sum(plan.mix.values()):5} {'+' + str(sum(plan.band_extra.values())):>5} "
-          f"{sum(expected_total.values()):8} {sum(found_total.values()):6}")
+          f"{sum(expected_total.values()):8} {sum(found_total.values()):6}{taken_sum}")
     unit_heads = ", ".join(f"{unit} at ({x:.2f}, {y:.2f})" for unit, (x, y) in places.items())
     print(f"need against the spares within {plan.radius:g} um of each unit's register centroid: {unit_heads}")
+    if args.taken:
+        print(f"untaken spares within {plan.radius:g} um against the same need, "
+              f"{quantity(len(taken), 'taken spare')} left out:")
+        print(f"{'kind':6} {'need':>4}{near_heads}")
+        for kind, count in plan.need.items():
+            print(f"{kind:6} {count:4}" + "".join(f"  {near_free[unit][kind]:>11}" for unit in plan.near_units))
+        for weakness in weaknesses:
+            print(f"weakness: {weakness}")
     print(f"groups: {len(groups)} of {plan.groups} planned, {band_groups} band and {len(groups) - band_groups} coarse, "
           f"{gated_groups} nearest a gated unit; clock gates {found_total[plan.gate]} of "
           f"{expected_total[plan.gate]} planned, one in every {plan.gate_every} of those")
     if closest:
         print(f"clearance: {len(macro_gates)} register file clock gates, the nearest spare {closest[1]} "
               f"{closest[0]:.2f} um from {closest[2]} (at least {plan.gate_clearance:g})")
+    if args.taken:
+        print(f"taken: {quantity(len(taken), 'spare')} listed in {args.taken}, "
+              f"{quantity(idle_ties, 'tie net')} without load (every spare of the group taken)")
+    if args.release_def:
+        print(f"places: every spare's master, place and orientation compared with {args.release_def}")
 
     for failure in failures:
         print(f"FAIL  {failure}")
@@ -503,15 +635,27 @@ def check(args):
         counted = "1 difference" if len(failures) == 1 else f"{len(failures)} differences"
         print(f"spares: FAIL, {counted} from the plan, the first: {failures[0]}")
         return 1
+    if not args.taken:
+        print(f"spares: pass, {len(groups)} groups of {len(spares)} cells, {band_groups} in the band, "
+              f"{found_total[plan.gate]} clock gates, the mapping held within {plan.radius:g} um of "
+              f"{' and '.join(plan.near_units)}")
+        return 0
     print(f"spares: pass, {len(groups)} groups of {len(spares)} cells, {band_groups} in the band, "
-          f"{found_total[plan.gate]} clock gates, the mapping held within {plan.radius:g} um of "
-          f"{' and '.join(plan.near_units)}")
+          f"{found_total[plan.gate]} clock gates, {len(taken)} taken each driving its listed net and "
+          f"{len(spares) - len(taken)} on their tie nets, the mapping held by all spares within {plan.radius:g} um "
+          f"of {' and '.join(plan.near_units)}, {quantity(len(weaknesses), 'weakness', 'weaknesses')} of the "
+          f"untaken ones")
     return 0
 
 
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     add_plan_arguments(parser)
+    parser.add_argument("--taken", metavar="PATH",
+                        help="spares that a change took over, a line each: INSTANCE MASTER NET, NET being the net "
+                             "that the spare's output drives ('#' lines are comments)")
+    parser.add_argument("--release-def", metavar="PATH",
+                        help="the DEF before the change, whose spares must keep their master, place and orientation")
     args = parser.parse_args()
     try:
         return check(args)

@@ -7,7 +7,8 @@ import math
 import sys
 
 from check_spares import (PHYSICAL_ONLY, SPARE_NAME, SPARE_PREFIX, CheckError, Plan, add_plan_arguments, centre,
-                          is_standard, kind_of, kinds_near, lef_paths, placed_cells, read_def, read_lef, unit_places)
+                          is_standard, kind_of, kinds_near, lef_paths, placed_cells, quantity, read_def, read_lef,
+                          read_taken, unit_places)
 
 TILE = 5.0
 PERCENTILE = 95
@@ -53,6 +54,11 @@ def reach(args):
             targets.append(cell)
     if not targets:
         raise CheckError("no standard cells besides spares, fill, decaps and taps")
+    taken = {}
+    if args.taken:
+        taken, problems = read_taken(args.taken, {cell.name: cell.master for cell in spares}, plan.tie)
+        if problems:
+            raise CheckError(f"{quantity(len(problems), 'fault')} in the taken list, the first: {problems[0]}")
     sites = collections.defaultdict(list)
     listing = []
     for cell in spares:
@@ -62,28 +68,41 @@ def reach(args):
         if cell.master not in plan.masters:
             raise CheckError(f"spare {cell.name} is a {cell.master}, no spare master of the plan")
         kind = kind_of(cell.master)
-        sites[kind].append(centre(cell))
+        if cell.name not in taken:
+            sites[kind].append(centre(cell))
         listing.append((int(match.group(1)), list(plan.kinds).index(kind), int(match.group(3)), cell, kind))
     missing = [kind for kind in plan.kinds if not sites[kind]]
-    if missing:
+    if missing and not args.taken:
         raise CheckError(f"no spare of kind {missing[0]}")
     groups = len({entry[0] for entry in listing})
 
     # hand-off list
     if args.list:
         with open(args.list, "w") as out:
-            out.write(f"{'instance':24} {'kind':6} {'group':5} {'master':22} {'x_um':>9} {'y_um':>9}\n")
+            use_head = "  use (free, or taken and the net it drives)" if args.taken else ""
+            out.write(f"{'instance':24} {'kind':6} {'group':5} {'master':22} {'x_um':>9} {'y_um':>9}{use_head}\n")
             for group, _, _, cell, kind in sorted(listing, key=lambda entry: entry[:3]):
-                out.write(f"{cell.name:24} {kind:6} {group:03d}   {cell.master:22} {cell.x:9.3f} {cell.y:9.3f}\n")
+                use = ""
+                if args.taken:
+                    use = f"  taken {taken[cell.name]}" if cell.name in taken else "  free"
+                out.write(f"{cell.name:24} {kind:6} {group:03d}   {cell.master:22} {cell.x:9.3f} {cell.y:9.3f}{use}\n")
 
     # distance to the nearest spare of each kind
     points = [centre(cell) for cell in targets]
     print(f"spare reach of {args.def_path}, plain text for the run record and the design document")
     print(f"{len(targets)} standard cells measured (spares, fill, decaps and taps left out), {len(spares)} spares "
           f"in {groups} groups; distances in um between cell centres")
+    if args.taken:
+        print(f"{quantity(len(taken), 'spare')} taken by the change ({args.taken}) left out, so the distances "
+              f"and counts below are to the {len(spares) - len(taken)} untaken spares")
     print(f"{'kind':6} {'master':22} {'spares':>6} {'largest':>8} {f'{PERCENTILE}th pct':>8}  farthest cell at")
     worst = None
+    weaknesses = []
     for kind, master in plan.kinds.items():
+        if not sites[kind]:
+            print(f"{kind:6} {master:22} {0:6} {'-':>8} {'-':>8}  none left")
+            weaknesses.append(f"{kind}, every spare of the kind taken")
+            continue
         distances = nearest_distances(points, sites[kind], TILE)
         far = max(range(len(distances)), key=distances.__getitem__)
         x, y = points[far]
@@ -94,9 +113,11 @@ def reach(args):
 
     # kinds near the units against the mapping
     places = unit_places(cells, plan.near_units)
-    near = {unit: kinds_near(spares, place, plan.radius) for unit, place in places.items()}
+    untaken = [cell for cell in spares if cell.name not in taken]
+    near = {unit: kinds_near(untaken, place, plan.radius) for unit, place in places.items()}
     print()
-    print(f"spares within {plan.radius:g} um of each unit's register centroid against the mapping's need: "
+    print(f"{'untaken spares' if args.taken else 'spares'} within {plan.radius:g} um of each unit's register "
+          f"centroid against the mapping's need: "
           + ", ".join(f"{unit} at ({x:.2f}, {y:.2f})" for unit, (x, y) in places.items()))
     print(f"{'kind':6} {'need':>5}" + "".join(f" {unit:>11}" for unit in plan.near_units) + "  held")
     short = []
@@ -106,7 +127,20 @@ def reach(args):
         status = "short near " + ", ".join(lacking) if lacking else "yes"
         print(f"{kind:6} {count:5}" + "".join(f" {near[unit][kind]:11}" for unit in plan.near_units) + f"  {status}")
     if args.list:
-        print(f"hand-off list: {args.list}, {len(listing)} spares")
+        print(f"hand-off list: {args.list}, {len(listing)} spares"
+              + (f", {len(taken)} of them marked taken with the net each drives" if args.taken else ""))
+
+    # The spare check holds the whole set of spares to the mapping. After a change, a shortfall of the untaken
+    # spares is printed as a weakness for the next change and fails nothing.
+    if args.taken:
+        weaknesses += [f"{kind} near {unit}, {near[unit][kind]} untaken within {plan.radius:g} um, "
+                       f"{plan.need[kind]} needed" for kind, unit in short]
+        for weakness in weaknesses:
+            print(f"weakness: {weakness}")
+        print(f"spare reach: pass, {quantity(len(taken), 'taken spare')} left out, "
+              f"{quantity(len(weaknesses), 'weakness', 'weaknesses')} of the untaken ones "
+              f"against the mapping; the farthest cell lies {worst[0]:.2f} um from an untaken spare {worst[1]}")
+        return 0
 
     if short:
         print(f"spare reach: FAIL, {len(short)} kind and unit pairs short of the mapping, the first {short[0][0]} near "
@@ -121,6 +155,9 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     add_plan_arguments(parser)
     parser.add_argument("--list", metavar="PATH", help="write the hand-off list of the spares here")
+    parser.add_argument("--taken", metavar="PATH",
+                        help="spares that a change took over, a line each: INSTANCE MASTER NET; the reach and the "
+                             "counts near the units take the untaken spares only")
     args = parser.parse_args()
     try:
         return reach(args)
