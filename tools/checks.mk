@@ -90,9 +90,13 @@ check-clock-tables:
 		$(foreach table,clock-table-slow clock-table-fast clock-banks-slow clock-banks-fast,\
 			--pair $(CLOCK_REFERENCE)-$(table).txt $(CHECK_CLOCK_TABLES)/$(subst -,_,$(table)).txt)
 
-# spares by kind and group against the plan, on the stage's DEF
+# spares by kind and group against the plan, on the stage's DEF; after a change that takes spares over, the
+# others against their tie nets, the taken ones against its list and every one at its place in the DEF before
+SPARE_TAKEN ?=
+SPARE_RELEASE_DEF ?=
 check-spares: check-stage
-	$(PYTHON) scripts/check_spares.py --def $(FBC_BUILD)/$(CHECK_STAGE).def $(SPARE_LEFS) $(SPARE_PLAN)
+	$(PYTHON) scripts/check_spares.py --def $(FBC_BUILD)/$(CHECK_STAGE).def $(SPARE_LEFS) $(SPARE_PLAN) \
+		$(if $(SPARE_TAKEN),--taken $(SPARE_TAKEN)) $(if $(SPARE_RELEASE_DEF),--release-def $(SPARE_RELEASE_DEF))
 
 check-figures: check-stage
 	$(PYTHON) scripts/design_figures.py --def $(FBC_BUILD)/$(CHECK_STAGE).def \
