@@ -82,7 +82,7 @@ $(SAT_BUILD)/fbc_top_%.sdc: $(SAT_BUILD)/6_final.odb flow/views.tcl constraints/
 		|| { tail -n 30 $(SAT_BUILD)/views_$*.log; exit 1; }
 
 # the spare list, each taken spare with the net that it drives, and the reach of the spares left
-$(SAT_BUILD)/spares.txt: $(SAT_BUILD)/6_final.odb scripts/spare_reach.py scripts/check_spares.py
+$(SAT_BUILD)/spares.txt: $(SAT_BUILD)/6_final.odb $(SAT_BUILD)/taken_spares.txt scripts/spare_reach.py scripts/check_spares.py
 	$(PYTHON) scripts/spare_reach.py --def $(SAT_BUILD)/6_final.def $(SPARE_LEFS) $(SPARE_PLAN) \
 		--taken $(SAT_BUILD)/taken_spares.txt --list $@ > $(SAT_BUILD)/spare_reach.txt \
 		|| { cat $(SAT_BUILD)/spare_reach.txt; exit 1; }
@@ -93,7 +93,7 @@ $(SAT_BUILD)/spares.txt: $(SAT_BUILD)/6_final.odb scripts/spare_reach.py scripts
 saturate-checks: $(SAT_BUILD)/scan_chains.txt
 	@status=0; \
 	$(SAT_MAKE) own-checks CHECK_STAGE=6_final CLOCK_REFERENCE=runs/022 CHECK_CONFIG=signoff/fbc_saturate.toml \
-		SPARE_TAKEN=$(SAT_BUILD)/taken_spares.txt || status=1; \
+		SPARE_TAKEN=$(SAT_BUILD)/taken_spares.txt SPARE_RELEASE_DEF=$(RELEASE_BUILD)/6_final.def || status=1; \
 	echo "== equivalence of the final netlist with the patched RTL"; \
 	$(SAT_MAKE) equiv-final || status=1; \
 	exit $$status
