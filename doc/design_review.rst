@@ -13,8 +13,12 @@ The release 1.2 change (register clock gating for power) was read against the
 requirements, the plan, the kit's Liberty, the RTL and the release 1.0 clock
 tables, which gave P1 to P4. The plan for spare cells in release 1.3 was read
 against the requirements, the plan and the built release 1.2.1 design, with
-nothing run, which gave Q1 to Q9. Every finding is below with the fix now in
-the specification and the bench run, flow step or check that covers it.
+nothing run, which gave Q1 to Q9. The plan for release 1.3.1 (error counters
+that stop at their maximum, made from the spares in the metal layers alone)
+was read against the requirements, the plan and the built release 1.3 design,
+with nothing run and no netlist at hand, which gave T1 to T5. Every finding is
+below with the fix now in the specification and the bench run, flow step or
+check that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -365,3 +369,49 @@ the specification and the bench run, flow step or check that covers it.
      - The SLVT share does not stay unchanged with RVT spares: it falls.
      - The specification says so. The share fell from 25.45% to 24.88%.
      - the design figures (run 022)
+   * - T1
+     - serious
+     - The saturation runs preload through the register probe bound into
+       fbc_regs, which the flat final netlist lacks, so on that netlist they
+       can't run.
+     - The preload runs go on the patched RTL copy. On the final netlist the
+       two saturation runs preload the 64 counter registers by instance name
+       (their flops have only QN, so the stored bit is inverted).
+     - make saturate-bench-gating on the RTL copy; make
+       saturate-netlist-preload on the change's final netlist, seen failing
+       on a copy whose detect lacks bit 31 (run 024)
+   * - T2
+     - serious
+     - A detect on the carry into bit 31 alone closes PIX_ERRORS at
+       0x7FFFFFFF, and on LOCKED_WRITES, whose enable synthesis may fold into
+       the increment, a traced net may hold the enable and close a loop.
+     - The detect is a function of the counter's 32 register outputs alone. A
+       carry is taken only if its fan-in is bits 0 to 30 of the same counter,
+       and it is ANDed with bit 31. Both counters keep a 0x7FFFFFFF round.
+     - the change script's cone and function checks; the carry it found
+       missed the gate's setup, so both detects are trees on the QN pins; the
+       0x7FFFFFFF rounds of counter_wrap and locked_saturate; sign-off's
+       structure and equivalence checks on fbc_saturate (run 024)
+   * - T3
+     - minor
+     - The spare check fails every taken spare, the reach counts taken spares,
+       and two trees could take every NOR3 near the register unit.
+     - The check takes the change's list of taken spares, the reach counts
+       untaken spares only, a kind that falls short of release 1.1's mapping
+       is listed as a weakness, and the trees mix kinds.
+     - make check-spares with the taken list, seen failing on a taken spare
+       missing from the list; the reach report (run 024)
+   * - T4
+     - minor
+     - With the enable ((event or reset) and not full), a saturated
+       PIX_ERRORS keeps 0xFFFFFFFF across a core reset, and no planned run
+       would see it.
+     - The enable is (event and not full) or reset. counter_wrap applies a
+       core reset of 16 clocks to the saturated counter and checks 0.
+     - counter_wrap on the RTL copy, seen failing on that enable, and its
+       netlist preload run
+   * - T5
+     - minor
+     - "The other nine core counters" are ten with six steps.
+     - Count corrected to ten.
+     - counter_wrap checks that all ten still wrap

@@ -8,6 +8,10 @@
 #   make saturate-views      its hand-off views, the spare list marking the taken spares
 #   make saturate-checks     the own checks and the proof against the patched RTL on its final layout
 #   make saturate-signoff    all of these and the sign-off of fbc_saturate
+#   make saturate-picture    doc/images/fbc_saturate.png, the taken spares marked
+#   make saturate-bench-gating   the patched gating bench with its saturation runs, on the patched RTL
+#   make saturate-netlist-preload [SAT_NETLIST=PATH]   the saturation runs on a netlist, preloaded by name
+#   make saturate-ci-checks  the change's checks that every landing runs
 
 SAT_BUILD := build/fbc_saturate
 SAT_SRC := $(SAT_BUILD)/src
@@ -15,6 +19,10 @@ SAT_DESIGN := eco/design.json
 SAT_PATCHES := $(sort $(wildcard eco/patches/*.patch))
 SAT_SOURCES := $(shell git ls-files rtl tb tests model 2>/dev/null)
 SAT_MAKE = $(MAKE) --no-print-directory FBC_NO_FLOW=1 FBC_BUILD=$(SAT_BUILD) FBC_DESIGN_FILE=$(SAT_DESIGN)
+
+# A make call on the change's build folder (SAT_MAKE) takes none of these rules, so that they never meet the
+# top Makefile's rules for that folder.
+ifndef FBC_NO_FLOW
 
 # The copy is made afresh beside the old one and synchronized by content, so that unchanged files keep their
 # dates and nothing downstream is redone for them.
@@ -96,6 +104,10 @@ saturate-checks: $(SAT_BUILD)/scan_chains.txt
 		SPARE_TAKEN=$(SAT_BUILD)/taken_spares.txt SPARE_RELEASE_DEF=$(RELEASE_BUILD)/6_final.def || status=1; \
 	echo "== equivalence of the final netlist with the patched RTL"; \
 	$(SAT_MAKE) equiv-final || status=1; \
+	echo "== saturation runs on the final netlist"; \
+	$(MAKE) --no-print-directory saturate-netlist-preload || status=1; \
+	echo "== patched gating bench on the patched RTL"; \
+	$(MAKE) --no-print-directory saturate-bench-gating || status=1; \
 	exit $$status
 
 saturate-signoff: saturate-synth saturate-views
@@ -103,3 +115,43 @@ saturate-signoff: saturate-synth saturate-views
 	signoff run signoff/fbc_saturate.toml --out build/signoff/fbc_saturate $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory saturate-checks || status=1; \
 	exit $$status
+
+# the README's picture of the change, each taken spare marked
+.PHONY: saturate-picture
+saturate-picture: $(SAT_BUILD)/6_final.odb scripts/floorplan_picture.py
+	grep -v '^#' $(SAT_BUILD)/taken_spares.txt | awk '{print $$1}' > $(SAT_BUILD)/taken_names.txt
+	$(KLAYOUT_PYTHON) scripts/floorplan_picture.py --def $(SAT_BUILD)/6_final.def --png doc/images/fbc_saturate.png \
+		--width $(PICTURE_WIDTH) --mark $(SAT_BUILD)/taken_names.txt --mark-size 2.0 \
+		$(foreach vt,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+		$(foreach macro,$(shell $(FBC_DESIGN) macros),--lef $(PLATFORM_DIR)/lef/$(macro).lef)
+
+# The patched gating bench on the patched RTL, with the saturation runs that need the register probe
+SAT_GATING_RUNS := retable gate_edges gate_discard clear_tie counter_wrap locked_saturate
+.PHONY: saturate-bench-gating
+saturate-bench-gating: saturate-src
+	$(SAT_MAKE) bench-gating FBC_GATING_RUNS="$(SAT_GATING_RUNS)" \
+		FBC_GATING_SOURCES="$$($(PYTHON) scripts/design_info.py files $(SAT_DESIGN)) $(FBC_MODELS) \
+			$(foreach file,fbc_gate_probe.sv fbc_regs_probe.sv fbc_gating_tb.sv,$(SAT_SRC)/tb/$(file))"
+
+# The checks of the change that every landing runs: the proof against the patched RTL, the spares with the taken
+# list, the clock tables against release 1.3's and the saturation runs on the final netlist
+.PHONY: saturate-ci-checks
+saturate-ci-checks: saturate-src $(SAT_BUILD)/scan_chains.txt
+	@status=0; \
+	$(SAT_MAKE) equiv-final || status=1; \
+	$(SAT_MAKE) check-spares CHECK_STAGE=6_final SPARE_TAKEN=$(SAT_BUILD)/taken_spares.txt \
+		SPARE_RELEASE_DEF=$(RELEASE_BUILD)/6_final.def || status=1; \
+	$(SAT_MAKE) check-clocks check-clock-tables CHECK_STAGE=6_final CLOCK_REFERENCE=runs/022 || status=1; \
+	$(MAKE) --no-print-directory saturate-netlist-preload || status=1; \
+	exit $$status
+
+# The saturation runs of the patched gating bench on a netlist, PIX_ERRORS and LOCKED_WRITES preloaded by name
+SAT_NETLIST ?= $(SAT_BUILD)/6_final.v
+.PHONY: saturate-netlist-preload
+saturate-netlist-preload: saturate-src
+	$(PYTHON) scripts/saturate_netlist_test --netlist $(SAT_NETLIST) --design $(SAT_DESIGN) --cells $(CHECK_CELLS) \
+		$(CHECK_MODELS) --package $(SAT_SRC)/rtl/fbc_pkg.sv --inc $(SAT_SRC)/tests/cases \
+		$(foreach file,fbc_gate_probe.sv fbc_regs_probe.sv fbc_gating_tb.sv,--bench $(SAT_SRC)/tb/$(file)) \
+		--work $(SAT_BUILD)/own_checks/saturate_$(basename $(notdir $(SAT_NETLIST))) --simulator "$(CHECK_SIM_NETLIST)"
+
+endif

@@ -2,6 +2,7 @@
 # The checks that run at every landing. Each step is run even when an earlier one failed, so that the log
 # shows every miss; the last line counts them. The model, case and function steps need no layout, so they run
 # beside the layout flow, and the early, layout and equivalence steps run side by side once the flow is done.
+# Release 1.3.1's steps (saturate-*) do the same for the patched design and the change on the final layout.
 # Each step's output is printed whole when it ends.
 cd "$(dirname "$0")/.."
 build=${FBC_BUILD:-build/fbc}
@@ -24,7 +25,11 @@ step() {
   return $status
 }
 
-steps=(model cases function gating-bench flow floorplan-targets early layout equivalence netlist-benches)
+steps=(model cases function gating-bench saturate-source saturate-model saturate-function saturate-bench flow
+  floorplan-targets early layout equivalence netlist-benches saturate-eco saturate-layout saturate-checks)
+
+# the release 1.3.1 patches applied to a copy, and its synthesis, which the later saturate steps share
+step saturate-source make saturate-synth
 
 # reference model, generated cases, sign-off's function checks and the gating bench with its white-box runs,
 # beside the flow
@@ -35,6 +40,14 @@ steps=(model cases function gating-bench flow floorplan-targets early layout equ
   step gating-bench make bench-gating
 ) &
 front=$!
+
+# the patched design's sign-off function checks, and the patched gating bench with its saturation runs
+(
+  step saturate-model python3 build/fbc_saturate/src/model/test_fbc_model.py
+  step saturate-function signoff run signoff/fbc_saturate.toml --only lock,design,bench --out "$out/saturate-function"
+  step saturate-bench make saturate-bench-gating
+) &
+saturate_front=$!
 
 # the flow at full size through detailed routing, and the placed design's targets
 step flow make final
@@ -48,9 +61,17 @@ step equivalence make equiv-final &
 equivalence=$!
 step netlist-benches make check-whitebox-netlist check-gating-netlist &
 netlist=$!
+step saturate-eco make saturate
+(
+  step saturate-layout signoff run signoff/fbc_saturate.toml \
+    --only placement,macros,grid,routing,sdc,constrained,exceptions,slack,frozen --out "$out/saturate-layout"
+) &
+saturate_layout=$!
+step saturate-checks make saturate-ci-checks &
+saturate_checks=$!
 step layout signoff run signoff/fbc.toml --only placement,macros,grid,routing,sdc,constrained,exceptions,slack \
   --out "$out/layout"
-wait $early $equivalence $netlist $front
+wait $early $equivalence $netlist $front $saturate_front $saturate_layout $saturate_checks
 
 passed=0
 failed=0
