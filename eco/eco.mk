@@ -28,6 +28,12 @@ ifndef FBC_NO_FLOW
 # dates and nothing downstream is redone for them.
 .PHONY: saturate-src saturate-synth
 saturate-src:
+	@mkdir -p $(SAT_BUILD)
+	@flock $(SAT_BUILD)/src.lock $(MAKE) --no-print-directory saturate-src-copy
+
+# one copy at a time, since CI's steps may ask for it side by side
+.PHONY: saturate-src-copy
+saturate-src-copy:
 	@rm -rf $(SAT_BUILD)/src.new
 	@mkdir -p $(SAT_BUILD)/src.new
 	@tar cf - $(SAT_SOURCES) | tar xf - -C $(SAT_BUILD)/src.new
@@ -134,9 +140,10 @@ saturate-bench-gating: saturate-src
 			$(foreach file,fbc_gate_probe.sv fbc_regs_probe.sv fbc_gating_tb.sv,$(SAT_SRC)/tb/$(file))"
 
 # The checks of the change that every landing runs: the proof against the patched RTL, the spares with the taken
-# list, the clock tables against release 1.3's and the saturation runs on the final netlist
+# list, the clock tables against release 1.3's and the saturation runs on the final netlist. They take the change
+# as it is built and ask for no layout stage, since other make calls run beside them.
 .PHONY: saturate-ci-checks
-saturate-ci-checks: saturate-src $(SAT_BUILD)/scan_chains.txt
+saturate-ci-checks: saturate-src
 	@status=0; \
 	$(SAT_MAKE) equiv-final || status=1; \
 	$(SAT_MAKE) check-spares CHECK_STAGE=6_final SPARE_TAKEN=$(SAT_BUILD)/taken_spares.txt \

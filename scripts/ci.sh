@@ -53,6 +53,9 @@ saturate_front=$!
 step flow make final
 step floorplan-targets make check-floorplan
 
+# the release 1.3.1 change on the final database, before the steps below start make calls of their own
+step saturate-eco make saturate build/fbc_saturate/scan_chains.txt
+
 # the early check on the placed DEF, the routed design's constraints, macros, supplies, routes and slack against
 # tb/pending, the last netlist of the flow against the RTL, and the white-box and gating benches on that netlist
 step early signoff run signoff/fbc.toml --early "$build/3_place.def" --out "$out/early" &
@@ -61,7 +64,6 @@ step equivalence make equiv-final &
 equivalence=$!
 step netlist-benches make check-whitebox-netlist check-gating-netlist &
 netlist=$!
-step saturate-eco make saturate
 (
   step saturate-layout signoff run signoff/fbc_saturate.toml \
     --only placement,macros,grid,routing,sdc,constrained,exceptions,slack,frozen --out "$out/saturate-layout"
