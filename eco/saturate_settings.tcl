@@ -22,7 +22,7 @@ set locked_levels {
   {NOR2x1_ASAP7_75t_R 2}
 }
 # The new enable: the old enable and the detect meet in an AOI21 behind an inverter, and a BUFx4 drives the
-# enable's 21 loads and its two inverters as the AO32x2 that synthesis put there did.
+# enable's 21 loads, two inverters among them, as the AO32x2 that synthesis put there did.
 set locked_invert INVx1_ASAP7_75t_R
 set locked_merge AOI21x1_ASAP7_75t_R
 set locked_driver BUFx4_ASAP7_75t_R
