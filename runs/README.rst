@@ -256,3 +256,15 @@ DRC the detailed router's violation count. Area is standard-cell area in um2
      - 0 (deck)
      - 67,473 placed (1,590 spares)
      - 10,098
+   * - 024-saturate
+     - 972a6dc
+     - release 1.3.1: metal-only change from 40 spares on release 1.3's
+       final database, make signoff with --record, SIGNOFF PASS on fbc and
+       fbc_saturate with both frozen checks
+     - +24.5
+     - 0
+     - +9.3
+     - 0
+     - 0 (router), 0 (deck)
+     - 67,473 placed (40 spares taken)
+     - 10,098

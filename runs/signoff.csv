@@ -14,3 +14,18 @@ fbc,setup_slack_ns,0.02449
 fbc,synth_cells,56790
 fbc,timed_endpoints,46378
 fbc,wire_length_um,477742
+fbc_saturate,bench_cycles_per_tile,80
+fbc_saturate,bench_latency_cycles,25
+fbc_saturate,cell_area_um2,10098.2
+fbc_saturate,core_area_um2,23882
+fbc_saturate,die_area_um2,25274.7
+fbc_saturate,excepted_endpoints,656
+fbc_saturate,exceptions,10
+fbc_saturate,hold_slack_ns,0.009253
+fbc_saturate,max_delays_ns,0.68
+fbc_saturate,period_ns,0.68
+fbc_saturate,power_mw,66.93
+fbc_saturate,setup_slack_ns,0.024496
+fbc_saturate,synth_cells,56524
+fbc_saturate,timed_endpoints,46378
+fbc_saturate,wire_length_um,478935
