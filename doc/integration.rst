@@ -247,6 +247,10 @@ final database.
      - build/fbc/spares.txt, with the reach report in build/fbc/spare_reach.txt
      - ``make views``: every spare's instance, kind, group, master and lower
        left corner, from the final DEF (see `Spare cells`_)
+   * - release 1.3.1
+     - build/fbc_saturate/, the same names
+     - ``make saturate-views``: the same views of the change's layout, and
+       taken_spares.txt (see `Release 1.3.1`_)
 
 The Liberty's clock-to-output was within 0.5 ps of the routed block's at both
 corners, with derates removed, for all 172 outputs, the LEF's pins equal the
@@ -353,6 +357,35 @@ For the chip's timing, the 115 spare flops have their clock pin tied low, so
 check_setup reports each as an unclocked register pin, and the 15 spare clock
 gates likewise. These reports name only spare_* instances and are expected.
 The spare cells draw only leakage.
+
+Release 1.3.1
+-------------
+
+Release 1.3.1 is release 1.3's layout with PIX_ERRORS and LOCKED_WRITES
+stopping at 0xFFFFFFFF (see the interface specification). It changes the
+metal and via layers alone. Every base layer, the fill, the clock tree, the
+pins and the outline are release 1.3's, as sign-off's frozen check on
+fbc_saturate shows, so a chip that placed release 1.3 takes 1.3.1 as a new
+GDS, netlist, SPEF and set of timing views with the same LEF and pins.
+
+``make saturate-views`` writes the views in build/fbc_saturate, under the
+names that release 1.3's have in build/fbc (6_final.gds, fbc_top.lef,
+fbc_top_slow.lib, fbc_top_fast.lib, 6_final.v, 6_final_slow.spef,
+6_final_fast.spef, fbc_top_func.sdc, fbc_top_shift.sdc, scan_chains.txt and
+spares.txt). build/fbc_saturate/taken_spares.txt lists the 40 taken spares,
+each with the net that it drives, and spares.txt marks them. The taken spares
+keep their names and are no longer dont_touch, and their groups' tie nets are
+no longer dont_touch either.
+
+The clock tables at SS and FF equal release 1.3's within the 0.1 ps that
+they are written to (run 024). The timing views were written again and not
+compared arc by arc with release 1.3's. The chain order is unchanged, and no
+taken spare is a flop.
+
+After the change, the untaken spares within 30 um of the ring node hold 10
+NAND3 against the 12 that release 1.1's cones would need, and 2 NOR3, their
+need. Every other kind stays above the mapping near both units, and the reach
+elsewhere is release 1.3's (run 024).
 
 Scan
 ----

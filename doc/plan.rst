@@ -746,3 +746,32 @@ flops' D, SI, SE and clock pins are tied low, so a spare flop draws no clock
 power, the tree builder never sees it, and it is on no scan chain. The spares
 and their tie nets are dont_touch, so no repair, buffering or sizing step can
 change or remove them.
+
+Error counters that stop at their maximum
+-----------------------------------------
+
+Release 1.3.1 makes PIX_ERRORS and LOCKED_WRITES stop at 0xFFFFFFFF (see the
+interface specification, Error counter saturation) and is made on release
+1.3's layout from its spares, in the metal and via layers alone. Each counter
+needs an all-ones detect, a function of its 32 register outputs alone, which
+then qualifies its count enable.
+
+Every register has only QN, so a NOR on QN pins gives the AND of the true bits.
+A detect is a tree of spare gates: NOR3 and NOR2 on the QN pins, NAND3 on
+those, and two NOR2 that give the two halves of the all-ones term. With 32
+inputs that takes 8 NOR3 and 4 NOR2, 4 NAND3 and 2 NOR2, and LOCKED_WRITES's
+tree takes the ring reset as a 33rd input (9 NOR3 and 3 NOR2 at the first
+level), so that a ring reset still clears a full counter. The trees use NOR3
+where it saves a gate, since release 1.1's mapping needs only two of them near
+each unit.
+
+PIX_ERRORS's gate takes ENA from a NAND2 of the error event's QN and the core
+reset's complement. One AO32 puts ((not event) or full) on that input, so the
+gate opens on (event and not full) or reset. Synthesis's carry into bit 31
+would have served as most of the detect, but it is a ripple of 16 gates that
+arrives 23 ps after the gate's setup at SS. LOCKED_WRITES's 32 D pins are
+muxes on one enable net, which already holds the ring reset. Its driver now
+drives an inverter, and an AOI21 of the two halves and the inverted enable,
+behind a BUFx4, drives the net, so the new enable is (old enable and not full
+outside reset). The change takes 40 spares, 19 for PIX_ERRORS and 21 for
+LOCKED_WRITES, all near the register unit (run 024).

@@ -8,6 +8,20 @@ build folder::
     git checkout COMMIT
     make signoff SIGNOFF_FLAGS=--release
 
+Release 1.3.1
+-------------
+
+Release 1.3's layout with PIX_ERRORS and LOCKED_WRITES stopping at
+0xFFFFFFFF, made in the metal and via layers alone from 40 of its spare
+cells. The RTL, bench and model changes are patches in eco/patches, applied
+by make to a copy, and eco/saturate.tcl makes the change on release 1.3's
+final database. Sign-off's frozen check on fbc_saturate shows no cell added,
+removed, moved or resized, fill included, and the clock tables equal release
+1.3's within 0.1 ps. Setup at SS is +24.5 ps, hold at FF +9.3 ps and the
+power 66.93 mW. ``make signoff`` signs off release 1.3 and then release
+1.3.1, whose views it writes in build/fbc_saturate. Signed off at the release
+bars in run 024.
+
 Release 1.3 (babd8e7)
 ---------------------
 
