@@ -1,7 +1,7 @@
 # hamartia-fbc: synthesis to GDS
 #
 #   make synth | floorplan | place | cts | route | eco | spares | final   one stage and those before it
-#   make views                                               every hand-off view of the final layout
+#   make views                                               every hand-off view, of release 1.3 and of release 1.3.1
 #   make gds | lef | lib | netlist | spef | sdc              one kind of view
 #   make check-floorplan                                     floorplan and scan targets on the placed design
 #   make ci                                                  the checks of every landing (scripts/ci.sh)

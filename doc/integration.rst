@@ -249,8 +249,8 @@ final database.
        left corner, from the final DEF (see `Spare cells`_)
    * - release 1.3.1
      - build/fbc_saturate/, the same names
-     - ``make saturate-views``: the same views of the change's layout, and
-       taken_spares.txt (see `Release 1.3.1`_)
+     - ``make views`` or ``make saturate-views``: the same views of the
+       change's layout, and taken_spares.txt (see `Release 1.3.1`_)
 
 The Liberty's clock-to-output was within 0.5 ps of the routed block's at both
 corners, with derates removed, for all 172 outputs, the LEF's pins equal the
@@ -368,7 +368,8 @@ pins and the outline are release 1.3's, as sign-off's frozen check on
 fbc_saturate shows, so a chip that placed release 1.3 takes 1.3.1 as a new
 GDS, netlist, SPEF and set of timing views with the same LEF and pins.
 
-``make saturate-views`` writes the views in build/fbc_saturate, under the
+``make views`` (or ``make saturate-views`` alone) writes the views in
+build/fbc_saturate, under the
 names that release 1.3's have in build/fbc (6_final.gds, fbc_top.lef,
 fbc_top_slow.lib, fbc_top_fast.lib, 6_final.v, 6_final_slow.spef,
 6_final_fast.spef, fbc_top_func.sdc, fbc_top_shift.sdc, scan_chains.txt and

@@ -78,6 +78,9 @@ SAT_VIEWS := $(SAT_BUILD)/6_final.gds $(SAT_BUILD)/fbc_top.lef \
 saturate-views: $(SAT_VIEWS)
 	@for view in $(SAT_VIEWS); do echo "view: $$view"; done
 
+# make views hands off both releases
+views: saturate-views
+
 $(SAT_BUILD)/6_final.gds: $(SAT_BUILD)/6_final.odb scripts/merge_gds.py
 	$(KLAYOUT_PYTHON) scripts/merge_gds.py --def $(SAT_BUILD)/6_final.def --out $@ \
 		--lyt $(PLATFORM_DIR)/KLayout/asap7.lyt \
