@@ -26,7 +26,8 @@ step() {
 }
 
 steps=(model cases function gating-bench saturate-source saturate-model saturate-function saturate-bench flow
-  floorplan-targets early layout equivalence netlist-benches saturate-eco saturate-layout saturate-checks)
+  floorplan-targets early layout equivalence netlist-benches saturate-eco saturate-layout saturate-checks
+  saturate-routing)
 
 # the release 1.3.1 patches applied to a copy, and its synthesis, which the later saturate steps share
 step saturate-source make saturate-synth
@@ -66,7 +67,7 @@ step netlist-benches make check-whitebox-netlist check-gating-netlist &
 netlist=$!
 (
   step saturate-layout signoff run signoff/fbc_saturate.toml \
-    --only placement,macros,grid,routing,sdc,constrained,exceptions,slack,frozen --out "$out/saturate-layout"
+    --only placement,macros,grid,sdc,constrained,exceptions,slack,frozen --out "$out/saturate-layout"
 ) &
 saturate_layout=$!
 step saturate-checks make saturate-ci-checks &
@@ -74,6 +75,10 @@ saturate_checks=$!
 step layout signoff run signoff/fbc.toml --only placement,macros,grid,routing,sdc,constrained,exceptions,slack \
   --out "$out/layout"
 wait $early $equivalence $netlist $front $saturate_front $saturate_layout $saturate_checks
+
+# The change's routing check comes last, alone: beside the other routing check its router tiles took the machine's
+# memory once another sign-off run was going too.
+step saturate-routing signoff run signoff/fbc_saturate.toml --only routing --out "$out/saturate-routing"
 
 passed=0
 failed=0
