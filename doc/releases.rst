@@ -8,8 +8,8 @@ build folder::
     git checkout COMMIT
     make signoff SIGNOFF_FLAGS=--release
 
-Release 1.3.1
--------------
+Release 1.3.1 (07f0a4a)
+-----------------------
 
 Release 1.3's layout with PIX_ERRORS and LOCKED_WRITES stopping at
 0xFFFFFFFF, made in the metal and via layers alone from 40 of its spare

@@ -13,8 +13,12 @@ The build in the working tree, at 972a6dc with the make rules of 9a24054, ran
 ``make signoff SIGNOFF_FLAGS=--record`` in 42 minutes (runs/024-signoff.txt,
 runs/024-own-checks.txt). It gave SIGNOFF PASS on fbc and on fbc_saturate,
 and the project's own checks passed on both. Release 1.3's figures equal run
-022's. The release run on a clean checkout is in runs/024-release.txt. The
-figures below are the record run's.
+022's. A clean checkout of 07f0a4a on an empty build folder then ran ``make
+signoff SIGNOFF_FLAGS=--release`` in 43 minutes (runs/024-release.txt). It
+gave SIGNOFF PASS at the release bars on both designs, with the record check
+passing, and the own checks and both proofs passed. Its synthesis, every DEF
+of release 1.3 and the change's DEF and netlist equal the record build's by
+checksum. The figures below are the record run's.
 
 What the script found
 ---------------------
@@ -147,7 +151,7 @@ Checks
 
 - Sign-off on fbc_saturate: every check passed, frozen (base layers, ports,
   pins, pin order, outline, clock tree) and equivalence against the patched
-  synthesis among them. The release run applies the release bars (runs/024-release.txt).
+  synthesis among them. The release run applied the release bars (runs/024-release.txt).
 - The project's proof of the final netlist against the patched RTL:
   equivalent.
 - The patched gating bench on the patched RTL: all six runs, counter_wrap and
@@ -164,6 +168,20 @@ Checks
   (columns 11 to 18 and rows 0 to 3 of run 023's map) were judged by the
   default draw and seeds 2, 3, 4, 5, 9, 16, 21 and 51 on the change's GDS,
   with no judged marker (runs/024-drc-windows.txt).
+
+What failed on the way
+----------------------
+
+- The first draft of the change used synthesis's carry into PIX_ERRORS bit 31
+  and missed setup at SS by 23.4 ps, as above.
+- The first CI run of the new steps failed its equivalence step, because
+  ``make equiv-final`` and ``make saturate`` rewrote the same stage key file
+  at once. The change is now made before the parallel steps start
+  (runs/024-ci.txt).
+- A first release run, started with a CI run beside it, lost its fbc sign-off
+  and the CI run lost both routing checks when the machine ran out of memory.
+  CI now runs the change's routing check last and alone, and the release run
+  was made again with nothing beside it.
 
 Not checked, and weaknesses
 ---------------------------

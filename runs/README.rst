@@ -259,8 +259,9 @@ DRC the detailed router's violation count. Area is standard-cell area in um2
    * - 024-saturate
      - 972a6dc
      - release 1.3.1: metal-only change from 40 spares on release 1.3's
-       final database, make signoff with --record, SIGNOFF PASS on fbc and
-       fbc_saturate with both frozen checks
+       final database, make signoff with --record, then --release on a
+       clean checkout of 07f0a4a, SIGNOFF PASS on fbc and fbc_saturate with
+       both frozen checks
      - +24.5
      - 0
      - +9.3
