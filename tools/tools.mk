@@ -40,7 +40,8 @@ define fbc_key
 endef
 
 # synthesis
-FBC_SYNTH_INPUTS := $(FBC_DESIGN_FILE) $(FBC_RTL) constraints/fbc_func.sdc constraints/fbc_common.tcl tools/synth.tcl
+FBC_SYNTH_INPUTS := $(FBC_DESIGN_FILE) $(FBC_RTL) constraints/fbc_func.sdc constraints/fbc_common.tcl \
+	constraints/fbc_grade.tcl tools/synth.tcl
 
 .PHONY: synth
 synth: $(FBC_BUILD)/synth.v
