@@ -13,6 +13,9 @@ include tools/tools.mk
 include tools/checks.mk
 
 B := $(FBC_BUILD)
+
+# The grade's core period in ps, from the design description, which the constraints take (fbc_grade.tcl)
+export FBC_CORE_PERIOD := $(shell $(FBC_DESIGN) period_ps)
 RELEASE_BUILD := build/fbc
 export FBC_BUILD
 OPENROAD ?= openroad
@@ -21,7 +24,9 @@ PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 LAYOUT = $(PNR) -threads $(TOOL_THREADS) -exit
 PICTURE = QT_QPA_PLATFORM=offscreen $(OPENROAD) -no_init -no_splash -threads $(TOOL_THREADS) -exit
 
-FLOW_COMMON := flow/settings.tcl tools/layout_hooks.tcl constraints/fbc_func.sdc constraints/fbc_common.tcl
+FLOW_COMMON := flow/settings.tcl tools/layout_hooks.tcl constraints/fbc_func.sdc constraints/fbc_common.tcl \
+	constraints/fbc_grade.tcl $(FBC_GRADE_SETTINGS)
+export FBC_GRADE_SETTINGS
 STAGES := floorplan place cts route eco spares final
 
 .PHONY: all $(STAGES) gds lef lib netlist spef sdc pictures
@@ -41,7 +46,7 @@ $(B)/$(2).odb: $(B)/$(1).key
 	@grep -E '^(outline|floorplan|scan|cts|route|eco|spares|final):' $(B)/$(1).log || true
 endef
 
-$(eval $(call stage,floorplan,2_floorplan,flow/floorplan.tcl,$(B)/synth.v flow/pdn.tcl flow/scan.tcl))
+$(eval $(call stage,floorplan,2_floorplan,flow/floorplan.tcl,$(B)/synth.v flow/pdn.tcl flow/scan.tcl $(FLOORPLAN_REFERENCE)))
 $(eval $(call stage,place,3_place,flow/place.tcl,$(B)/2_floorplan.odb flow/scan.tcl flow/clock.tcl))
 $(eval $(call stage,cts,4_cts,flow/cts.tcl,$(B)/3_place.odb flow/scan.tcl flow/clock.tcl tools/layout_hooks.tcl))
 $(eval $(call stage,route,5_route,flow/route.tcl,$(B)/4_cts.odb flow/scan.tcl flow/clock.tcl tools/layout_hooks.tcl))
@@ -176,3 +181,6 @@ signoff: views
 
 # release 1.3.1, the metal-only change on this layout
 include eco/eco.mk
+
+# the 625 ps grade
+include grade/grade.mk

@@ -20,15 +20,15 @@ set_timing_derate -late -cell_delay 1.10 [get_lib_cells */fakeregfile_*]
 
 # clock crossings
 # core_clk and ring_clk have no fixed phase. Every path between them ends in a synchronizer or in data that a
-# synchronized flag qualifies, so it is bounded to one core_clk period from launch to capture, and hold is not
-# checked across the domains.
-set_max_delay 680 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
-set_max_delay 680 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
+# synchronized flag qualifies, so it is bounded to one core_clk period of the grade from launch to capture, and
+# hold is not checked across the domains.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks ring_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks core_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks core_clk]
 
 # asynchronous resets
 # Both resets are asserted at any time and released through a synchronizer in their domain. The same
 # one-period bound holds, without hold checks. Their direct gating of the handshake outputs is set by mode.
-set_max_delay 680 -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {core_rst_n ring_rst_n}]
 set_false_path -hold -from [get_ports {core_rst_n ring_rst_n}]

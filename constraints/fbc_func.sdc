@@ -1,7 +1,9 @@
 # hamartia-fbc functional mode (ps, fF)
 
+source [file join [file dirname [info script]] fbc_grade.tcl]
+
 # clocks
-create_clock -name core_clk -period 680 [get_ports core_clk]
+create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name ring_clk -period 5000 [get_ports ring_clk]
 
 # Scan shift is off in functional mode, which also leaves every clock gate to its own enable.
@@ -26,9 +28,10 @@ set_output_delay {*}$outside -max 340 [get_ports {cmp_valid cmp_data* cmp_tag*}]
 set_output_delay {*}$outside -min 0 [get_ports {cmp_valid cmp_data* cmp_tag*}]
 
 # scan chains 0 to 7, 30% of the period
-set_input_delay {*}$outside -max 204 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
+set scan_budget [expr {0.3 * $core_period}]
+set_input_delay {*}$outside -max $scan_budget [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
 set_input_delay {*}$outside -min 0 [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7]}]
-set_output_delay {*}$outside -max 204 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
+set_output_delay {*}$outside -max $scan_budget [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 set_output_delay {*}$outside -min 0 [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7]}]
 
 # The assertion of core_rst_n reaches pix_ready and cmp_valid through one gate each. It keeps the one-period

@@ -1,5 +1,7 @@
 # hamartia-fbc scan shift mode (ps, fF)
 
+source [file join [file dirname [info script]] fbc_grade.tcl]
+
 # clocks
 create_clock -name core_clk -period 10000 [get_ports core_clk]
 create_clock -name ring_clk -period 10000 [get_ports ring_clk]

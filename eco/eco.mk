@@ -20,9 +20,9 @@ SAT_PATCHES := $(sort $(wildcard eco/patches/*.patch))
 SAT_SOURCES := $(shell git ls-files rtl tb tests model 2>/dev/null)
 SAT_MAKE = $(MAKE) --no-print-directory FBC_NO_FLOW=1 FBC_BUILD=$(SAT_BUILD) FBC_DESIGN_FILE=$(SAT_DESIGN)
 
-# A make call on the change's build folder (SAT_MAKE) takes none of these rules, so that they never meet the
-# top Makefile's rules for that folder.
-ifndef FBC_NO_FLOW
+# A make call on the change's build folder (SAT_MAKE) or on the 625 ps grade's takes none of these rules, so that
+# they never meet the top Makefile's rules for that folder.
+ifeq ($(FBC_NO_FLOW)$(FBC_GRADE),)
 
 # The copy is made afresh beside the old one and synchronized by content, so that unchanged files keep their
 # dates and nothing downstream is redone for them.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Print one field of a design description (design.json, or FBC_DESIGN_FILE) for make: top, files, macros, bench_top, bench_files, bench_inc, plusargs."""
+"""Print one field of a design description (design.json, or FBC_DESIGN_FILE) for make: top, files, macros, bench_top, bench_files, bench_inc, period_ns, period_ps, plusargs."""
 
 import json
 import os
@@ -21,6 +21,7 @@ def main():
         "bench_files": bench.get("files") or [],
         "bench_inc": bench.get("inc") or [],
         "period_ns": [str(design["clocks"][0]["period_ns"])],
+        "period_ps": [str(round(design["clocks"][0]["period_ns"] * 1000))],
     }
     if field == "plusargs":
         # one run a line, as the bench runs are named
