@@ -36,9 +36,14 @@ set_design_rules -same_polarity
 read_slang -top $top {*}$rtl_files
 read_sdc -read_dir /opt/signoff $sdc
 
-# Medium effort. High effort gave a netlist 3% smaller and about 20 ps faster by the estimate, but the
-# equivalence check left it unproved after 11 minutes, where this one is proved in under one.
-synthesize -stages $out_dir/synth_stages
+# Medium effort for the 680 ps grade. High effort gave a netlist 3% smaller and about 20 ps faster by the
+# estimate, but the equivalence check of that time left it unproved after 11 minutes. A faster grade sets
+# synth_effort in its settings (FBC_GRADE_SETTINGS).
+set synth_effort medium
+if {[info exists ::env(FBC_GRADE_SETTINGS)] && $::env(FBC_GRADE_SETTINGS) ne ""} {
+    source $::env(FBC_GRADE_SETTINGS)
+}
+synthesize -effort $synth_effort -stages $out_dir/synth_stages
 
 # reports
 report_results > $out_dir/synth_results.txt

@@ -41,7 +41,7 @@ endef
 
 # synthesis
 FBC_SYNTH_INPUTS := $(FBC_DESIGN_FILE) $(FBC_RTL) constraints/fbc_func.sdc constraints/fbc_common.tcl \
-	constraints/fbc_grade.tcl tools/synth.tcl
+	constraints/fbc_grade.tcl tools/synth.tcl $(FBC_GRADE_SETTINGS)
 
 .PHONY: synth
 synth: $(FBC_BUILD)/synth.v
