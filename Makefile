@@ -4,6 +4,7 @@
 #   make views                                               every hand-off view, of release 1.3 and of release 1.3.1
 #   make gds | lef | lib | netlist | spef | sdc              one kind of view
 #   make check-floorplan                                     floorplan and scan targets on the placed design
+#   make endpoint-groups [GROUPS_STAGE=4_cts]                failing setup endpoints by path kind and unit
 #   make ci                                                  the checks of every landing (scripts/ci.sh)
 #   make clean-STAGE                                         drop STAGE and every later result
 #
@@ -86,6 +87,17 @@ $(B)/3_place_congestion.png: $(B)/3_place.odb scripts/congestion_picture.py
 	$(KLAYOUT_PYTHON) scripts/congestion_picture.py $(B)/3_place.guide $(B)/3_place.def $@ \
 		$(foreach macro,$(shell $(FBC_DESIGN) macros),--lef $(PLATFORM_DIR)/lef/$(macro).lef) \
 		--adjust M2=0.5 --adjust M3=0.3 --adjust M4=0.2 --adjust M5=0.15 --adjust M6=0.15 --adjust M7=0.15
+
+# setup endpoints under a slack at a stage, by path kind and by unit
+GROUPS_STAGE ?= 6_final
+GROUPS_SLACK ?= 0
+.PHONY: endpoint-groups
+endpoint-groups: $(B)/$(GROUPS_STAGE).odb
+	@mkdir -p $(B)/groups
+	GROUPS_STAGE=$(GROUPS_STAGE) GROUPS_SLACK=$(GROUPS_SLACK) GROUPS_REPORT=$(B)/groups/$(GROUPS_STAGE).txt \
+		$(LAYOUT) scripts/endpoint_groups.tcl > $(B)/groups/$(GROUPS_STAGE).log 2>&1 \
+		|| { tail -n 20 $(B)/groups/$(GROUPS_STAGE).log; exit 1; }
+	@cat $(B)/groups/$(GROUPS_STAGE).txt
 
 # floorplan and scan targets on the placed design
 .PHONY: check-floorplan

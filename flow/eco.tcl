@@ -75,6 +75,79 @@ proc nets_near {boxes reach} {
 # alone, so those endpoints get buffers here. Only new cells move, and only the nets on their pins are routed
 # again.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+
+# SLVT share
+# A grade whose repairs left SLVT over its share turns SLVT logic back to LVT, the widest setup slack first, while
+# the slack stays over the floor. The twins share footprint and pins, so no wire moves. A cell whose own slack
+# falls under the floor after its round goes back to SLVT.
+proc output_slack {inst} {
+  set slack ""
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set value [get_property [get_pins [$iterm getName]] slack_max]
+    if {$value ne "" && ($slack eq "" || $value < $slack)} {
+      set slack $value
+    }
+  }
+  return $slack
+}
+
+proc slvt_count {} {
+  set slvt 0
+  set cells 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    set name [$master getName]
+    if {[$master isBlock] || [regexp {^(FILLER|DECAP|TAPCELL)} $name]} continue
+    incr cells
+    if {[string match *_SL $name]} {
+      incr slvt
+    }
+  }
+  list $slvt $cells
+}
+
+if {$slvt_target > 0} {
+  set db [ord::get_db]
+  for {set round 1} {$round <= 8} {incr round} {
+    lassign [slvt_count] slvt cells
+    set excess [expr {$slvt - int(floor($slvt_target / 100.0 * $cells))}]
+    if {$excess <= 0} break
+    set ranked {}
+    foreach inst [$block getInsts] {
+      set name [[$inst getMaster] getName]
+      if {![string match *_SL $name] || [regexp {^(ICG|FILLER|DECAP|TAPCELL)} $name]} continue
+      set twin [$db findMaster [regsub {_SL$} $name _L]]
+      set output [[lindex [lmap iterm [$inst getITerms] {
+        if {![$iterm isOutputSignal]} continue
+        set iterm
+      }] 0] getNet]
+      if {$twin eq "NULL" || $output eq "NULL" || [$output getSigType] eq "CLOCK"} continue
+      set slack [output_slack $inst]
+      if {$slack ne "" && $slack > $slvt_floor} {
+        lappend ranked [list $slack $inst $twin $name]
+      }
+    }
+    set batch [lrange [lsort -real -decreasing -index 0 $ranked] 0 [expr {min($excess + $excess / 4, 3000) - 1}]]
+    if {$batch eq ""} break
+    foreach entry $batch {
+      [lindex $entry 1] swapMaster [lindex $entry 2]
+    }
+    set restored 0
+    foreach entry $batch {
+      lassign $entry slack inst twin name
+      if {[output_slack $inst] < $slvt_floor} {
+        $inst swapMaster [$db findMaster $name]
+        incr restored
+      }
+    }
+    puts "eco: SLVT round $round turns [expr {[llength $batch] - $restored}] cells LVT, [llength $batch] tried"
+  }
+  lassign [slvt_count] slvt cells
+  puts [format "eco: SLVT %d of %d cells, %.2f%%, slow setup WNS %s ps" $slvt $cells [expr {100.0 * $slvt / $cells}] \
+    [worst_slack max slow]]
+}
+
 unset_case_analysis [get_ports scan_en]
 foreach corner $corners {
   puts "eco: $corner extracted hold WNS [worst_slack min $corner] ps, setup WNS [worst_slack max $corner] ps"
@@ -92,7 +165,7 @@ proc hold_endpoints {margin} {
 set drc $reports/5_route_drc.rpt
 set endpoints [hold_endpoints $eco_hold_margin]
 puts "eco: [llength $endpoints] endpoints under $eco_hold_margin ps of hold"
-if {$endpoints ne ""} {
+if {$endpoints ne "" || $eco_setup_repair} {
   set before [dict create]
   foreach inst [$block getInsts] {
     dict set before [$inst getName] [[$inst getMaster] getName]
@@ -106,6 +179,25 @@ if {$endpoints ne ""} {
       lappend locked $inst
     }
   }
+
+  # Setup on extracted wires. A grade that still misses by a few ps resizes the cells of its failing paths here;
+  # each resized cell is legalized with the hold cells, and the other cells stay.
+  if {$eco_setup_repair} {
+    set_case_analysis 0 [get_ports scan_en]
+    repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
+    unset_case_analysis [get_ports scan_en]
+    set resized 0
+    foreach inst $locked {
+      if {[[$inst getMaster] getName] ne [dict get $before [$inst getName]]} {
+        $inst setPlacementStatus PLACED
+        incr resized
+      }
+    }
+    puts "eco: setup repair resizes $resized cells, slow setup WNS [worst_slack max slow] ps"
+    set endpoints [hold_endpoints $eco_hold_margin]
+    puts "eco: [llength $endpoints] endpoints under $eco_hold_margin ps of hold after it"
+  }
+
   for {set round 1} {$round <= $eco_hold_rounds && $endpoints ne ""} {incr round} {
     foreach pin $endpoints {
       insert_buffer -buffer_cell $eco_hold_cell -load_pins [get_pins $pin] -buffer_name hold -net_name hold

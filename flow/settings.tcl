@@ -82,6 +82,8 @@ set pin_ver_layers {M5 M7}
 set clock_pin_layer M7
 # On an M7 track. The nearest track to 2.0 um routed as clean, but its placement left the SLVT share over its limit.
 set clock_pin_offset 2.080
+# Pins placed by the pin placer, or taken from another layout's DEF (a path from the project's root)
+set pin_reference ""
 set south_control_span 40.0
 
 # Power grid
@@ -137,7 +139,20 @@ set eco_hold_margin 10.0
 set eco_hold_cell HB1xp67_ASAP7_75t_R
 set eco_hold_rounds 3
 set route_setup_floor -10.0
+# SLVT share that the eco stage keeps (percent of the standard cells, 0 for none), turning SLVT logic with more
+# setup slack than the floor (ps) into LVT
+set slvt_target 0
+set slvt_floor 8.0
+# Setup repair on the extracted wires of the eco stage (1 to run it), and the slack it aims for (ps)
+set eco_setup_repair 0
+set eco_setup_margin 5.0
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+
+# Grade
+# A faster grade's settings, from the file that FBC_GRADE_SETTINGS names, take the place of those above
+if {[info exists ::env(FBC_GRADE_SETTINGS)] && $::env(FBC_GRADE_SETTINGS) ne ""} {
+  source [file join $root_dir $::env(FBC_GRADE_SETTINGS)]
+}
 
 # Session
 proc open_stage {previous} {

@@ -1,0 +1,17 @@
+# Settings of the 625 ps grade over flow/settings.tcl and the synthesis script's, by stage
+
+# Synthesis
+# At medium effort synthesis missed 625 ps by 107 ps by its own estimate and relaxed the clock; at high effort
+# by 13 ps. The netlist is proved equal to the RTL in under a minute.
+set synth_effort high
+
+# Floorplan
+# release 1.3's pins, shape for shape
+set pin_reference build/fbc/2_floorplan.def
+
+# Routing
+# The repairs at 625 ps leave about a third of the cells SLVT. The eco stage brings the share under 28% with
+# a margin.
+set slvt_target 26.5
+# The route leaves setup a few ps short at SS on extracted wires: the eco stage resizes those paths
+set eco_setup_repair 1
