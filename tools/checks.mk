@@ -1,7 +1,7 @@
 # The project's own checks, besides sign-off: scan shift, X after reset, clock arrival at the register files,
 # the spares and the design figures. Included by the top Makefile, after tools.mk.
 #
-#   make own-checks                      all nine on the latest stage that exists
+#   make own-checks                      all nine on the latest stage that exists (OWN_CHECKS names fewer)
 #   make own-checks CHECK_STAGE=4_cts    on a given stage
 #   make check-scan-shift | check-xprop | check-xprop-stage | check-clocks | check-clock-tables | check-figures
 #   make check-spares                    spares by kind and group on the stage's DEF, against the plan
@@ -35,10 +35,12 @@ CLOCK_MACRO_GATES ?= 42
 
 .PHONY: own-checks check-stage check-stage-netlist check-scan-shift check-xprop check-xprop-stage check-clocks \
 	check-clock-tables check-figures check-spares check-whitebox-netlist check-gating-netlist
+OWN_CHECKS ?= check-scan-shift check-xprop check-xprop-stage check-clocks check-clock-tables check-figures \
+	check-spares check-whitebox-netlist check-gating-netlist
+
 own-checks:
 	@status=0; \
-	for check in check-scan-shift check-xprop check-xprop-stage check-clocks check-clock-tables check-figures \
-		check-spares check-whitebox-netlist check-gating-netlist; do \
+	for check in $(OWN_CHECKS); do \
 		echo "== $$check on $(CHECK_STAGE)"; \
 		$(CHECK_MAKE) $$check || status=1; \
 	done; \
