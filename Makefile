@@ -1,7 +1,7 @@
 # hamartia-fbc: synthesis to GDS
 #
 #   make synth | floorplan | place | cts | route | eco | spares | final   one stage and those before it
-#   make views                                               every hand-off view, of release 1.3 and of release 1.3.1
+#   make views                                               every hand-off view: releases 1.3, 1.3.1 and 2.0
 #   make gds | lef | lib | netlist | spef | sdc              one kind of view
 #   make check-floorplan                                     floorplan and scan targets on the placed design
 #   make endpoint-groups [GROUPS_STAGE=4_cts]                failing setup endpoints by path kind and unit
@@ -104,14 +104,17 @@ endpoint-groups: $(B)/$(GROUPS_STAGE).odb
 check-floorplan: $(B)/3_place.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(B)/3_place.def
 
-# The spare plan of the specification's section on spare cells, for the count check and the reach report
-SPARE_PLAN := --tie TIELOx1_ASAP7_75t_R \
+# The spare plan of the specification's section on spare cells, for the count check and the reach report. The
+# groups are those that the spare stage finds room for on the layout.
+SPARE_GROUPS ?= 73
+SPARE_BAND ?= 110 0 180 60
+SPARE_PLAN = --tie TIELOx1_ASAP7_75t_R \
 	$(foreach cell,INVx1=5 NAND2x1=2 NOR2x1=2 NAND3x1=1 NOR3x1=1 AOI21x1=1 OAI21x1=1 AOI22x1=1 AO32x1=1 OA211x2=1 \
 		XOR2x2=1 BUFx4=1 HB1xp67=1 SDFHx1=1 TIELOx1=1,--mix $(subst =,_ASAP7_75t_R=,$(cell))) \
-	--grid 20 --band 110 0 180 60 --band-grid 10 --band-extra SDFHx1_ASAP7_75t_R=1 --max-displacement 6 \
+	--grid 20 --band $(SPARE_BAND) --band-grid 10 --band-extra SDFHx1_ASAP7_75t_R=1 --max-displacement 6 \
 	--gate ICGx4DC_ASAP7_75t_SL --gate-every 4 \
 	$(foreach unit,u_trial u_color u_grouper u_slot_ctrl u_packer u_out_buffer u_regs,--gated-unit $(unit)) \
-	--groups 73 --radius 30 --near-unit u_regs --near-unit u_ring_node \
+	--groups $(SPARE_GROUPS) --radius 30 --near-unit u_regs --near-unit u_ring_node \
 	$(foreach need,inv=56 nand2=24 nor2=15 nand3=12 ao32=9 sdfh=6 aoi21=3 buf=3 nor3=2 aoi22=1 oa211=1,--need $(need)) \
 	--gate-clearance 3 --macro-gates '*.g_macro.u_icg'
 SPARE_LEFS = $(foreach vt,L R SL,--lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
@@ -179,7 +182,8 @@ ci:
 	scripts/ci.sh
 
 # The whole sign-off: every stage to the hand-off views, the sign-off command, then the project's own checks and
-# the proof of the final netlist against the RTL, for release 1.3 and then for the change on it (fbc_saturate).
+# the proof of the final netlist against the RTL, for release 1.3, then for the change on it (fbc_saturate), then
+# for the 625 ps grade (fbc_1600).
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
@@ -189,6 +193,7 @@ signoff: views
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory equiv-final || status=1; \
 	$(MAKE) --no-print-directory saturate-signoff || status=1; \
+	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	exit $$status
 
 # release 1.3.1, the metal-only change on this layout

@@ -157,11 +157,13 @@ saturate-ci-checks: saturate-src
 
 # The saturation runs of the patched gating bench on a netlist, PIX_ERRORS and LOCKED_WRITES preloaded by name
 SAT_NETLIST ?= $(SAT_BUILD)/6_final.v
+SAT_NETLIST_DESIGN ?= $(SAT_DESIGN)
+SAT_NETLIST_WORK ?= $(SAT_BUILD)/own_checks/saturate_$(basename $(notdir $(SAT_NETLIST)))
 .PHONY: saturate-netlist-preload
 saturate-netlist-preload: saturate-src
-	$(PYTHON) scripts/saturate_netlist_test --netlist $(SAT_NETLIST) --design $(SAT_DESIGN) --cells $(CHECK_CELLS) \
+	$(PYTHON) scripts/saturate_netlist_test --netlist $(SAT_NETLIST) --design $(SAT_NETLIST_DESIGN) --cells $(CHECK_CELLS) \
 		$(CHECK_MODELS) --package $(SAT_SRC)/rtl/fbc_pkg.sv --inc $(SAT_SRC)/tests/cases \
 		$(foreach file,fbc_gate_probe.sv fbc_regs_probe.sv fbc_gating_tb.sv,--bench $(SAT_SRC)/tb/$(file)) \
-		--work $(SAT_BUILD)/own_checks/saturate_$(basename $(notdir $(SAT_NETLIST))) --simulator "$(CHECK_SIM_NETLIST)"
+		--work $(SAT_NETLIST_WORK) --simulator "$(CHECK_SIM_NETLIST)"
 
 endif

@@ -48,3 +48,8 @@ set spare_channel_width 10.0
 set spare_gate_clearance 3.0
 # The cells of a group may land at most this far from their grid point (um)
 set spare_max_displacement 6.0
+
+# A grade's settings (FBC_GRADE_SETTINGS) take the place of these, where its placement moves the control units
+if {[info exists ::env(FBC_GRADE_SETTINGS)] && $::env(FBC_GRADE_SETTINGS) ne ""} {
+  source [file join $root_dir $::env(FBC_GRADE_SETTINGS)]
+}

@@ -310,12 +310,11 @@ foreach point $points {
   if {$grid eq "band"} {
     set mix [concat $mix $spare_band_extra]
   }
+  # The gates are counted over the groups that are placed: a point left out for want of room counts for none.
   set unit [nearest_unit $x $y]
-  if {$unit in $spare_gated_units} {
-    if {$gated_groups % $spare_gate_every == 0} {
-      lappend mix $spare_gate 1
-    }
-    incr gated_groups
+  set gated [expr {$unit in $spare_gated_units}]
+  if {$gated && $gated_groups % $spare_gate_every == 0} {
+    lappend mix $spare_gate 1
   }
   # the widest cells first, each on the free place nearest to the point
   set cells {}
@@ -352,6 +351,9 @@ foreach point $points {
     }
     puts "spares: no room for a group at ([um $x], [um $y]), left out"
     continue
+  }
+  if {$gated} {
+    incr gated_groups
   }
   set prefix [format "spare_g%03d" $group]
   set net [odb::dbNet_create $block ${prefix}_lo]

@@ -15,3 +15,8 @@ set pin_reference build/fbc/2_floorplan.def
 set slvt_target 26.5
 # The route leaves setup a few ps short at SS on extracted wires: the eco stage resizes those paths
 set eco_setup_repair 1
+
+# Spares
+# Placement at 625 ps puts the ring node and the register unit near the ring pins, at about (58, 23) and (66, 21)
+# um, where release 1.3 had them at (142, 6) and (152, 12). The band of the fine grid follows them.
+set spare_band {30.0 0.0 100.0 60.0}
