@@ -10,3 +10,9 @@ proc hold_net_layers {layers nets} {
 proc repair_design_with_case_ports {args} {
   repair_design -case_ports {*}$args
 }
+
+# Times the inputs of a gate that carry one signal one at a time, as OpenSTA does, rather than as switching
+# together
+proc time_inputs_apart {} {
+  set_joint_inputs 0
+}
