@@ -231,9 +231,9 @@ proc report_clock_figures {macro_clock_pins macro_launch hold_area hold_count} {
   foreach corner $corners {
     puts "cts: $corner setup WNS [worst_slack max $corner] ps, hold WNS [worst_slack min $corner] ps"
   }
-  unset_case_analysis [get_ports scan_en]
+  each_mode {unset_case_analysis [get_ports scan_en]}
   foreach corner $corners {
     puts "cts: $corner hold WNS with scan_en free [worst_slack min $corner] ps"
   }
-  set_case_analysis 0 [get_ports scan_en]
+  each_mode {set_case_analysis 0 [get_ports scan_en]}
 }

@@ -220,9 +220,12 @@ foreach port {read write} {
 
 # Port budgets follow the tree
 set ::clock_tree_built 1
-read_sdc $sdc_func
-set_propagated_clock [all_clocks]
+each_mode {
+  read_sdc $sdc_func
+  set_propagated_clock [all_clocks]
+}
 estimate_parasitics -placement
+port_budgets
 set tee $reports/4_cts_clock.rpt
 tee -quiet -file $tee {report_clock_latency -digits 1}
 tee -quiet -append -file $tee {report_clock_skew -setup -digits 1}
@@ -235,9 +238,9 @@ set before_hold [dict create]
 foreach inst [$block getInsts] {
   dict set before_hold [$inst getName] 1
 }
-unset_case_analysis [get_ports scan_en]
+each_mode {unset_case_analysis [get_ports scan_en]}
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
-set_case_analysis 0 [get_ports scan_en]
+each_mode {set_case_analysis 0 [get_ports scan_en]}
 set hold_area 0.0
 set hold_count 0
 foreach inst [$block getInsts] {

@@ -75,6 +75,7 @@ proc nets_near {boxes reach} {
 # alone, so those endpoints get buffers here. Only new cells move, and only the nets on their pins are routed
 # again.
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+port_budgets
 
 # SLVT share
 # A grade whose repairs left SLVT over its share turns SLVT logic back to LVT, the widest setup slack first, while
@@ -109,6 +110,9 @@ proc slvt_count {} {
 
 if {$slvt_target > 0} {
   set db [ord::get_db]
+  set start_wns [worst_slack max slow]
+  puts "eco: slow setup WNS before the SLVT turns $start_wns ps"
+  set swapped [dict create]
   for {set round 1} {$round <= 8} {incr round} {
     lassign [slvt_count] slvt cells
     set excess [expr {$slvt - int(floor($slvt_target / 100.0 * $cells))}]
@@ -139,23 +143,54 @@ if {$slvt_target > 0} {
       if {[output_slack $inst] < $slvt_floor} {
         $inst swapMaster [$db findMaster $name]
         incr restored
+      } else {
+        dict set swapped [$inst getName] $name
       }
     }
     puts "eco: SLVT round $round turns [expr {[llength $batch] - $restored}] cells LVT, [llength $batch] tried"
+  }
+
+  # An LVT cell loads its driver a little differently, which can slow a path that only passes its driver. Every
+  # turned cell on or beside a path now under the slack before the turns, or under the floor, goes back.
+  set limit [expr {min($start_wns, $slvt_floor)}]
+  for {set round 1} {$round <= 4} {incr round} {
+    set back {}
+    foreach path [find_timing_paths -path_delay max -group_path_count 10000 -endpoint_path_count 1 -slack_max $limit] {
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set net [get_nets -quiet -of_objects $pin]
+        if {$net eq ""} continue
+        foreach load [get_pins -quiet -of_objects $net] {
+          set name [get_full_name [get_cells -of_objects $load]]
+          if {[dict exists $swapped $name]} {
+            lappend back $name
+          }
+        }
+      }
+    }
+    set back [lsort -unique $back]
+    if {$back eq ""} break
+    foreach name $back {
+      [$block findInst $name] swapMaster [$db findMaster [dict get $swapped $name]]
+      dict unset swapped $name
+    }
+    puts "eco: SLVT $round [llength $back] cells back on paths under $limit ps, slow setup WNS [worst_slack max slow] ps"
   }
   lassign [slvt_count] slvt cells
   puts [format "eco: SLVT %d of %d cells, %.2f%%, slow setup WNS %s ps" $slvt $cells [expr {100.0 * $slvt / $cells}] \
     [worst_slack max slow]]
 }
 
-unset_case_analysis [get_ports scan_en]
+each_mode {unset_case_analysis [get_ports scan_en]}
 foreach corner $corners {
   puts "eco: $corner extracted hold WNS [worst_slack min $corner] ps, setup WNS [worst_slack max $corner] ps"
 }
 proc hold_endpoints {margin} {
   set pins {}
-  foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
-    lappend pins [get_full_name [get_property $path endpoint]]
+  each_mode {
+    foreach path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 -slack_max $margin] {
+      lappend pins [get_full_name [get_property $path endpoint]]
+    }
   }
   return [lsort -unique $pins]
 }
@@ -183,9 +218,9 @@ if {$endpoints ne "" || $eco_setup_repair} {
   # Setup on extracted wires. A grade that still misses by a few ps resizes the cells of its failing paths here;
   # each resized cell is legalized with the hold cells, and the other cells stay.
   if {$eco_setup_repair} {
-    set_case_analysis 0 [get_ports scan_en]
+    each_mode {set_case_analysis 0 [get_ports scan_en]}
     repair_timing -setup -setup_margin $eco_setup_margin -skip_cell_moves
-    unset_case_analysis [get_ports scan_en]
+    each_mode {unset_case_analysis [get_ports scan_en]}
     set resized 0
     foreach inst $locked {
       if {[[$inst getMaster] getName] ne [dict get $before [$inst getName]]} {
@@ -253,7 +288,7 @@ if {$endpoints ne "" || $eco_setup_repair} {
     puts "eco: $corner after hold repair hold WNS [worst_slack min $corner] ps, setup WNS [worst_slack max $corner] ps"
   }
 }
-set_case_analysis 0 [get_ports scan_en]
+each_mode {set_case_analysis 0 [get_ports scan_en]}
 
 set reach [expr {round($eco_reach * $units)}]
 for {set round 1} {$round <= $eco_rounds} {incr round} {

@@ -24,15 +24,16 @@ puts "route: global route without overflow"
 
 # Repair on the global routes, hold with scan_en free so that the shift paths stay repaired
 estimate_parasitics -global_routing
+port_budgets
 foreach corner $corners {
   puts "route: $corner before repair setup WNS [worst_slack max $corner] ps, hold WNS [worst_slack min $corner] ps"
 }
 global_route -start_incremental
 repair_design_scan_free -slew_margin $route_slew_margin
 repair_timing -setup -setup_margin $route_setup_margin
-unset_case_analysis [get_ports scan_en]
+each_mode {unset_case_analysis [get_ports scan_en]}
 repair_timing -hold -hold_margin $hold_margin -setup_margin 0
-set_case_analysis 0 [get_ports scan_en]
+each_mode {set_case_analysis 0 [get_ports scan_en]}
 detailed_placement
 global_route -end_incremental -guide_file $build_dir/5_route.guide -congestion_report_file $congestion
 estimate_parasitics -global_routing
@@ -80,6 +81,7 @@ save_stage 5_route
 
 # Timing on extracted wires
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules -for_timing
+port_budgets
 set timing $reports/5_route_timing.rpt
 tee -quiet -file $timing {report_checks -path_delay max -group_path_count 10 -format end}
 tee -quiet -append -file $timing {report_checks -path_delay min -group_path_count 10 -format end}
@@ -89,11 +91,11 @@ foreach corner $corners {
 }
 
 # Limits on extracted wires, with scan_en free as in the repairs
-unset_case_analysis [get_ports scan_en]
+each_mode {unset_case_analysis [get_ports scan_en]}
 set limits $reports/5_route_limits.rpt
 tee -quiet -file $limits {report_check_types -max_slew -max_capacitance -max_fanout -violators -no_line_splits -digits 4}
 set stream [open $limits]
 set over_limit [regexp -all -line {\(VIOLATED\)$} [read $stream]]
 close $stream
 puts "route: $over_limit pins over their slew, capacitance or fanout limit on extracted wires, see $limits"
-set_case_analysis 0 [get_ports scan_en]
+each_mode {set_case_analysis 0 [get_ports scan_en]}

@@ -298,7 +298,7 @@ proc stitch_scan_chains {chain_file core_clock ring_clock core_chains band_rows}
 # Design-rule repair with scan_en free. While case analysis holds the port, the timer gives the nets behind
 # it no slew, and the repair would pass over the scan enable tree, whose slews still count in both modes.
 proc repair_design_scan_free {args} {
-  unset_case_analysis [get_ports scan_en]
+  each_mode {unset_case_analysis [get_ports scan_en]}
   repair_design_with_case_ports {*}$args
-  set_case_analysis 0 [get_ports scan_en]
+  each_mode {set_case_analysis 0 [get_ports scan_en]}
 }

@@ -148,6 +148,13 @@ set eco_setup_repair 0
 set eco_setup_margin 5.0
 set fill_cells {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
 
+# Timing
+# Port budgets under one set of constraints for both corners (shared), or a mode for each corner (corner),
+# whose budgets count from that corner's register nearest the mean, as sign-off times one corner a session
+set port_timing shared
+# A gate's inputs that carry one signal switch together (the router's default), or apart as sign-off times them
+set gate_inputs together
+
 # Grade
 # A faster grade's settings, from the file that FBC_GRADE_SETTINGS names, take the place of those above
 if {[info exists ::env(FBC_GRADE_SETTINGS)] && $::env(FBC_GRADE_SETTINGS) ne ""} {
@@ -156,11 +163,26 @@ if {[info exists ::env(FBC_GRADE_SETTINGS)] && $::env(FBC_GRADE_SETTINGS) ne ""}
 
 # Session
 proc open_stage {previous} {
-  global tech_lef cell_lefs macro_lefs corners corner_libs build_dir netlist top dont_use
-  define_corners {*}$corners
-  foreach corner $corners {
-    foreach lib $corner_libs($corner) {
-      read_liberty -corner $corner $lib
+  global tech_lef cell_lefs macro_lefs corners corner_libs build_dir netlist top dont_use port_timing gate_inputs
+  if {$port_timing eq "corner"} {
+    foreach corner $corners {
+      set_mode $corner
+    }
+    set read {}
+    foreach corner $corners {
+      foreach lib $corner_libs($corner) {
+        if {$lib ni $read} {
+          read_liberty $lib
+          lappend read $lib
+        }
+      }
+    }
+  } else {
+    define_corners {*}$corners
+    foreach corner $corners {
+      foreach lib $corner_libs($corner) {
+        read_liberty -corner $corner $lib
+      }
     }
   }
   if {$previous eq ""} {
@@ -173,16 +195,142 @@ proc open_stage {previous} {
   } else {
     read_db $build_dir/$previous.odb
   }
+  if {$port_timing eq "corner"} {
+    foreach corner $corners {
+      define_scene $corner -mode $corner -liberty $corner_libs($corner)
+    }
+    main_mode
+  }
+  if {$gate_inputs eq "apart"} {
+    time_inputs_apart
+  }
   set_dont_use $dont_use
 }
 
 proc read_constraints {} {
-  global sdc_func platform_dir mesh_layer_rc
-  read_sdc $sdc_func
+  global sdc_func platform_dir mesh_layer_rc port_timing corners
+  if {$port_timing eq "corner"} {
+    foreach corner $corners {
+      read_sdc -mode $corner $sdc_func
+      if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+        set_mode $corner
+        set_propagated_clock [all_clocks]
+      }
+    }
+    main_mode
+  } else {
+    read_sdc $sdc_func
+  }
   source $platform_dir/setRC.tcl
   foreach {layer resistance} $mesh_layer_rc {
     set_layer_rc -layer $layer -resistance $resistance -capacitance 0.15
   }
+}
+
+# Runs a script in each corner's mode, or once where the corners share the constraints
+proc each_mode {script} {
+  global port_timing corners
+  if {$port_timing ne "corner"} {
+    uplevel 1 $script
+    return
+  }
+  foreach corner $corners {
+    set_mode $corner
+    uplevel 1 $script
+  }
+  main_mode
+}
+
+# Queries without a corner (find_timing_paths, pin slacks) read the current mode, which is the slow corner's
+# between steps
+proc main_mode {} {
+  global port_timing corners
+  if {$port_timing eq "corner"} {
+    set_mode [lindex $corners 0]
+  }
+}
+
+# The register nearest the mean arrival of a clock at one corner, {pin early late}. Macros and clock gates
+# are no sinks of the tree and are left out.
+proc nearest_mean_arrival {clock corner} {
+  set arrivals {}
+  foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+    set cell [get_cells -of_objects $pin]
+    if {[get_property $cell is_macro] || [get_property [get_lib_cells -of_objects $cell] is_clock_gate]} continue
+    with_output_to_variable text [list report_arrival -scene $corner -digits 6 $pin]
+    if {[regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+      lappend arrivals [list [get_full_name $pin] $early $late]
+    }
+  }
+  if {[llength $arrivals] == 0} {
+    error "port budgets: $clock reaches no register at $corner"
+  }
+  set sum 0.0
+  foreach item $arrivals {
+    lassign $item pin early late
+    set sum [expr {$sum + ($early + $late) / 2}]
+  }
+  set mean [expr {$sum / [llength $arrivals]}]
+  set ranked [lmap item [lsort -index 0 $arrivals] {
+    lassign $item pin early late
+    list [expr {abs(($early + $late) / 2 - $mean)}] $pin $early $late
+  }]
+  lrange [lindex [lsort -real -index 0 $ranked] 0] 1 end
+}
+
+# Port budgets against the reference that sign-off takes. In a mode a corner, each port delay is set again
+# against the register nearest the mean arrival at that corner, as at_mean_arrival picks it in sign-off's
+# session of one corner. In the router at_mean_arrival picks one register for both corners, and the stages
+# read the constraints before any extraction. Call this after the tree, each time the parasitics change.
+# The router still times an output's reference pin as a capturing clock pin (late for hold, early for setup,
+# with reconvergence credit), while sign-off takes its arrival on the data's side. Output paths therefore read
+# 12 to 26 ps worse than at sign-off (run 026).
+proc port_budgets {} {
+  global port_timing corners
+  if {$port_timing ne "corner"} {
+    return
+  }
+  foreach corner $corners {
+    set_mode $corner
+    set stream [file tempfile path .sdc]
+    close $stream
+    write_sdc -no_timestamp $path
+    set stream [open $path]
+    set lines [split [read $stream] \n]
+    close $stream
+    file delete $path
+
+    # {command side clock value} -> ports
+    set delays {}
+    set seen {}
+    foreach line $lines {
+      if {![regexp {^set_(input|output)_delay } $line]} continue
+      if {![regexp {^(set_input_delay|set_output_delay) (-?[0-9.]+) -clock \[get_clocks \{([^\}]+)\}\] -(min|max) -add_delay(?: -reference_pin \[get_pins \{[^\}]+\}\])? \[get_ports \{([^\}]+)\}\]$} \
+          $line -> command value clock side port]} {
+        error "port budgets: can't read '$line'"
+      }
+      if {[dict exists $seen $command $side $port]} {
+        error "port budgets: $port has a delay on more than one clock"
+      }
+      dict set seen $command $side $port 1
+      dict lappend delays [list $command $side $clock $value] $port
+    }
+    if {[dict size $delays] == 0} {
+      error "port budgets: no port delay in mode $corner"
+    }
+
+    set references {}
+    dict for {key ports} $delays {
+      lassign $key command side clock value
+      if {![dict exists $references $clock]} {
+        lassign [nearest_mean_arrival $clock $corner] pin early late
+        dict set references $clock $pin
+        puts [format "port budgets: %s %s from %s (%.1f to %.1f ps)" $corner $clock $pin $early $late]
+      }
+      $command -clock $clock -$side $value -reference_pin [get_pins [dict get $references $clock]] [get_ports $ports]
+    }
+  }
+  main_mode
 }
 
 proc save_stage {name} {

@@ -20,3 +20,9 @@ set eco_setup_repair 1
 # Placement at 625 ps puts the ring node and the register unit near the ring pins, at about (58, 23) and (66, 21)
 # um, where release 1.3 had them at (142, 6) and (152, 12). The band of the fine grid follows them.
 set spare_band {30.0 0.0 100.0 60.0}
+
+# Timing
+# A gate's inputs timed apart, as sign-off times them (run 026). A mode for each corner (port_timing corner) put
+# the input ports within 1 ps of sign-off, but the eco stage's slack queries then disagreed with its worst slack
+# by 4 ps, so the grade keeps the shared constraints.
+set gate_inputs apart
