@@ -9,6 +9,12 @@ set synth_effort high
 # release 1.3's pins, shape for shape
 set pin_reference build/fbc/2_floorplan.def
 
+# Clock tree
+# The read clocks lead the coder's capturing flops by 40 ps in the base grade. Here the coder's address
+# registers, which launch into the read ports, come 58 to 64 ps after the routed read clocks of banks 4 and 5
+# (pair limit 60 ps), while the worst register file read keeps 29 ps, so the lead is 30 ps.
+set macro_read_lead 30.0
+
 # Routing
 # The repairs at 625 ps leave about a third of the cells SLVT. The eco stage brings the share under 28% with
 # a margin.
