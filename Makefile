@@ -108,11 +108,12 @@ check-floorplan: $(B)/3_place.odb
 # groups are those that the spare stage finds room for on the layout.
 SPARE_GROUPS ?= 73
 SPARE_BAND ?= 110 0 180 60
+SPARE_GATE ?= ICGx4DC_ASAP7_75t_SL
 SPARE_PLAN = --tie TIELOx1_ASAP7_75t_R \
 	$(foreach cell,INVx1=5 NAND2x1=2 NOR2x1=2 NAND3x1=1 NOR3x1=1 AOI21x1=1 OAI21x1=1 AOI22x1=1 AO32x1=1 OA211x2=1 \
 		XOR2x2=1 BUFx4=1 HB1xp67=1 SDFHx1=1 TIELOx1=1,--mix $(subst =,_ASAP7_75t_R=,$(cell))) \
 	--grid 20 --band $(SPARE_BAND) --band-grid 10 --band-extra SDFHx1_ASAP7_75t_R=1 --max-displacement 6 \
-	--gate ICGx4DC_ASAP7_75t_SL --gate-every 4 \
+	--gate $(SPARE_GATE) --gate-every 4 \
 	$(foreach unit,u_trial u_color u_grouper u_slot_ctrl u_packer u_out_buffer u_regs,--gated-unit $(unit)) \
 	--groups $(SPARE_GROUPS) --radius 30 --near-unit u_regs --near-unit u_ring_node \
 	$(foreach need,inv=56 nand2=24 nor2=15 nand3=12 ao32=9 sdfh=6 aoi21=3 buf=3 nor3=2 aoi22=1 oa211=1,--need $(need)) \

@@ -20,12 +20,14 @@ GRADE_CONFIG := signoff/fbc_1600.toml
 # specification's section on the grade; the band is grade/settings.tcl's)
 GRADE_SPARE_GROUPS := 70
 GRADE_SPARE_BAND := $(shell sed -n 's/^set spare_band {\(.*\)}/\1/p' $(GRADE_SETTINGS) | sed 's/\.0//g')
+GRADE_SPARE_GATE := $(shell sed -n 's/^set spare_gate //p' $(GRADE_SETTINGS))
 
 # The floorplan takes its pins from release 1.3's floorplan, which the settings name, and waits for it
 GRADE_PIN_REFERENCE := $(shell sed -n 's/^set pin_reference //p' $(GRADE_SETTINGS))
 GRADE_MAKE = $(MAKE) --no-print-directory FBC_GRADE=fbc_1600 FBC_BUILD=$(GRADE_BUILD) FBC_DESIGN_FILE=$(GRADE_DESIGN) \
 	FBC_GRADE_SETTINGS=$(GRADE_SETTINGS) FLOORPLAN_REFERENCE=$(GRADE_PIN_REFERENCE) SPARE_GROUPS=$(GRADE_SPARE_GROUPS) \
-	SPARE_BAND="$(GRADE_SPARE_BAND)"
+	SPARE_BAND="$(GRADE_SPARE_BAND)" \
+	SPARE_GATE=$(GRADE_SPARE_GATE)
 
 ifndef FBC_GRADE
 

@@ -26,6 +26,9 @@ set eco_setup_repair 1
 # Placement at 625 ps puts the ring node and the register unit near the ring pins, at about (58, 23) and (66, 21)
 # um, where release 1.3 had them at (142, 6) and (152, 12). The band of the fine grid follows them.
 set spare_band {30.0 0.0 100.0 60.0}
+# The repairs here size one bank gate to ICGx4DC in SLVT, which the gating bench's probe then binds into, so the
+# spare clock gate is its LVT twin, of the same footprint and pins
+set spare_gate ICGx4DC_ASAP7_75t_L
 
 # Timing
 # A gate's inputs timed apart, as sign-off times them (run 026). A mode for each corner (port_timing corner) put
