@@ -16,9 +16,12 @@ against the requirements, the plan and the built release 1.2.1 design, with
 nothing run, which gave Q1 to Q9. The plan for release 1.3.1 (error counters
 that stop at their maximum, made from the spares in the metal layers alone)
 was read against the requirements, the plan and the built release 1.3 design,
-with nothing run and no netlist at hand, which gave T1 to T5. Every finding is
-below with the fix now in the specification and the bench run, flow step or
-check that covers it.
+with nothing run and no netlist at hand, which gave T1 to T5. The plan for
+release 2.0 (a 625 ps grade beside the 680 ps grade) was read against the
+requirements, the plan, the new grade's limits and the built release 1.3.1
+design, with nothing run, which gave U1 to U5. Every finding is below with
+the fix now in the specification and the bench run, flow step or check that
+covers it.
 
 .. list-table::
    :header-rows: 1
@@ -415,3 +418,46 @@ check that covers it.
      - "The other nine core counters" are ten with six steps.
      - Count corrected to ten.
      - counter_wrap checks that all ten still wrap
+   * - U1
+     - serious
+     - The plan let the 625 ps grade add one clock of latency (25 to 26). The
+       bench's latency run fails any count but the specified 25, so the
+       bench, gate simulation and every mutant run would fail on fbc_1600.
+     - The latency stays at 25 clocks on both grades. A register added on the
+       path from the last input beat to the first output beat is paid back by
+       one removed on it, and none goes into a loop that runs once a group.
+       No RTL was changed for the grade.
+     - the latency and workload runs on fbc_1600 in sign-off's bench check,
+       bench_latency_cycles 25 and bench_cycles_per_tile 80 (run 027)
+   * - U2
+     - serious
+     - A power limit of 72.9 mW scaled all of 67.0 mW by 680/625, although
+       35.2 mW of sign-off's figure are the fixed register file estimates.
+       The logic could then spend 9% more energy a tile and still pass.
+     - The limit is 35.2 + 31.8 x 680/625 = 69.8 mW, derived in the
+       specification's section on the 625 ps grade and held by the limits.
+     - sign-off's power goal on fbc_1600 from the workload run at 625 ps
+       (run 027)
+   * - U3
+     - serious
+     - Laying out the 680 ps grade again from folded sources risks its 67.0 mW
+       goal, which it meets by 0.07 mW.
+     - Releases 1.3 and 1.3.1 stay as they are. The grade takes rtl/ with
+       eco/patches and its own settings. Release 1.3's synthesis and every
+       DEF of 1.3 and 1.3.1 must equal run 024's by checksum.
+     - the checksums in the release record (run 028); sign-off of fbc and
+       fbc_saturate in the same make signoff
+   * - U4
+     - serious
+     - Folding release 1.3.1 and removing eco/ would drop locked_saturate and
+       the netlist preload runs, which sign-off's bench can't reach.
+     - eco/ stays. The saturation runs run on fbc_1600 as on fbc_saturate.
+     - make grade-saturate-bench (counter_wrap and locked_saturate at 625
+       ps) and make grade-saturate-netlist, in grade-checks and in CI
+   * - U5
+     - minor
+     - A fallback that let CI route only the 625 ps grade could let a landing
+       break the 680 ps grade's routed slack or proof unseen.
+     - No fallback. CI builds both flows side by side and runs every layout's
+       checks, with the routing checks one at a time.
+     - CI's steps and time in the release record (run 028)

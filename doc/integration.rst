@@ -388,6 +388,52 @@ NAND3 against the 12 that release 1.1's cones would need, and 2 NOR3, their
 need. Every other kind stays above the mapping near both units, and the reach
 elsewhere is release 1.3's (run 024).
 
+The 625 ps grade
+----------------
+
+Release 2.0 adds fbc_1600, the block closed at 625 ps at SS, for GPUs whose
+render backends and L2 run at 1.6 GHz. It has release 1.3.1's function and
+the 680 ps grade's outline, pins, pin order, register file places and power
+grid, which a drop-in check holds against release 1.3's final layout (make
+grade-dropin), so the chip can place either grade in the same slot with the
+same LEF abstract. Nothing differs at the pins. These differ:
+
+================================  ===========================  ===========================
+item                              680 ps grade (fbc,           625 ps grade (fbc_1600)
+                                  fbc_saturate)
+================================  ===========================  ===========================
+core_clk in functional mode       680 ps                       625 ps
+crossing and reset bounds         680 ps                       625 ps
+scan chains 0 to 7, func          204 ps outside               187.5 ps outside
+pixel, compressed, ring budgets   270 ps, 340 ps, 2.2 ns       the same, in ps
+timing views, SPEF, netlist, GDS  build/fbc/, build/           build/fbc_1600/
+                                  fbc_saturate/
+power on the workload             66.93 mW at 680 ps           68.76 mW at 625 ps
+cells, SLVT share                 about 66,000, 24.9%          about 67,000, 25.0%
+spare groups                      73 (release 1.3)             70, with the fine grid over
+                                                               the register unit's place
+                                                               and LVT spare clock gates
+hold at FF, sign-off              +9.3 ps                      +5.6 ps
+================================  ===========================  ===========================
+
+The grade's layout is its own, so its timing views, SPEF, netlist, GDS,
+scan chain order and spare list differ from the 680 ps grade's throughout,
+and its register unit and ring node lie near the ring pins, west of release
+1.3's. The chip's clock spine must deliver 625 ps at the same pin. The port
+budgets were kept in ps, so the neighbours' flops and wires need no more
+margin than for the 680 ps grade.
+
+``make views`` writes the grade's views in build/fbc_1600 under the names of
+release 1.3's (6_final.gds, fbc_top.lef, fbc_top_slow.lib, fbc_top_fast.lib,
+6_final.v, 6_final_slow.spef, 6_final_fast.spef, fbc_top_func.sdc and
+fbc_top_shift.sdc at 625 ps, scan_chains.txt and spares.txt), and ``make
+grade-views`` writes them alone. ``make grade-check-clocks`` writes its
+hand-back clock tables in build/fbc_1600/reports, as for release 1.3. On
+the grade's layout the clock reaches every flop and register file clock pin
+within 268.0 ps at SS and 188.1 ps at FF, and the worst pair is 51.8 ps at SS
+(u_coder.rd_group[3] against u_tile_buffer.C5a's rclk) and 36.5 ps at FF
+(run 027; runs/027-clock-table-slow.txt and runs/027-clock-table-fast.txt).
+
 Scan
 ----
 

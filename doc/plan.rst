@@ -775,3 +775,119 @@ drives an inverter, and an AOI21 of the two halves and the inverted enable,
 behind a BUFx4, drives the net, so the new enable is (old enable and not full
 outside reset). The change takes 40 spares, 19 for PIX_ERRORS and 21 for
 LOCKED_WRITES, all near the register unit (run 024).
+
+The 625 ps grade
+----------------
+
+Release 2.0 adds a second speed grade of the block, fbc_1600, closed at 625
+ps at SS (0.63 V, 100 C) for a GPU bin that runs its render backends and L2
+at 1.6 GHz. It has release 1.3.1's function and is a drop-in for the 680 ps
+grade: the same outline, pins, pin order, macro places and power grid, so the
+chip can take either GDS in the same slot. The 680 ps grade stays the base
+grade, and its layouts (release 1.3 and the 1.3.1 change on it) are not laid
+out again.
+
+The grade builds from the same sources and scripts. Its design description
+(grade/design.json) lists release 1.3.1's patched RTL, which make writes into
+build/fbc_saturate/src, with a 625 ps core clock, and its benches run at
+``+period_ns=0.625``. The constraints take the core period from the grade
+(constraints/fbc_grade.tcl), and the flow takes the few settings in
+grade/settings.tcl over its own. No RTL was changed for the grade, so the
+pipeline, the latency table above (25 clocks) and the throughput of 80 clocks
+a tile hold as they are, and no package setting was needed.
+
+Timing budget at 625 ps
+~~~~~~~~~~~~~~~~~~~~~~~
+
+The port budgets stay in ps, because the neighbours' wires and flops don't
+get faster with the clock. A register-to-register path at SS has the period
+less the 20 ps of uncertainty, and the 5% derates come on top of the cells and
+wires. The crossing and reset bounds and the scan port budgets follow the
+period.
+
+=====================================  =============  =============
+budget at SS                           680 ps grade   625 ps grade
+=====================================  =============  =============
+register to register                   660 ps         605 ps
+pixel input, inside the block          390 ps         335 ps
+compressed output, inside the block    320 ps         265 ps
+ring (5 ns clock), each way            2.78 ns        2.78 ns
+scan ports in functional mode (30%)    204 ps         187.5 ps
+crossings and resets, set_max_delay    680 ps         625 ps
+=====================================  =============  =============
+
+Hold is judged at FF with 8 ps of uncertainty, as in the base grade. The
+port budgets count from the mean clock arrival at the registers, in the flow
+as in sign-off (see the integration notes on port budgets).
+
+The 55 ps
+~~~~~~~~~
+
+Release 1.3's layout timed at 625 ps misses by 35.2 ps, five in six failing
+endpoints in the trial quantizer (run 025), and the flow keeps about 20 ps
+of margin, so the grade needed about 55 ps of real speed. It came from the
+order that the plan gives, and stopped at step 2:
+
+1. Synthesis at high effort. At medium effort synthesis missed 625 ps by 107
+   ps by its own estimate and relaxed the clock, and the routed layout missed
+   by 6 to 8 ps after every repair. At high effort the estimate misses by 13
+   ps, the tree stage meets setup (+4.5 ps) and the routed layout keeps +4 ps
+   before the eco stage. The netlist is proved equal to the RTL in under a
+   minute.
+2. The clock tree is built by release 1.3's script. The read clocks are
+   aimed 30 ps ahead of the coder's capturing flops, not 40 ps as at 680 ps.
+   With 40 ps the routed read clocks of banks 4 and 5 came 65.4 ps ahead of
+   the coder's address registers (u_coder.rd_group), which launch into those
+   ports, over the 60 ps pair limit, while the worst register file read kept
+   29 ps of setup. No lead for other register groups was needed, so no
+   useful skew is spent and no hold buffer is added for one.
+3. No RTL change.
+
+The flow also times a gate's inputs apart, as sign-off does (run 026). The
+router's default adds delay where a gate's inputs switch together, and with
+it the repairs chased a few ps that sign-off does not see: the routed layout
+read +4 ps of setup before the eco stage with it and +11 ps without.
+
+At 625 ps the repairs choose SLVT for about a third of the cells (33.9% in
+run 025), over the 28% limit, and barring SLVT from them altogether missed
+setup by 71 ps after the tree. The eco stage therefore turns SLVT logic back
+into LVT on the routed database, widest setup slack first, while each cell
+keeps more than 8 ps, until the share is under 26.5%. LVT and SLVT cells have
+the same footprint and pins, so no wire moves. Then the eco stage repairs
+setup once more on the extracted wires, and puts its hold cells in as before.
+
+Pins and spares
+~~~~~~~~~~~~~~~
+
+The pin placer places pins from the netlist, and on the grade's netlist it
+moved 315 of the 352 pins. The grade's floorplan therefore copies every signal
+pin, shape for shape, from release 1.3's floorplan DEF, and a drop-in check
+holds the final layout to release 1.3's die, pins, pin order, macros and
+power grid.
+
+The spare stage places the grade's groups by the rules of the section above.
+At 625 ps placement puts the register unit and the ring node at about
+(65, 21) and (57, 23) um, near the ring pins, where release 1.3 had them at
+(152, 12) and (142, 6). The fine grid's band follows them to the box from 30
+to 100 um in x and 0 to 60 um in y. Five points find too few free sites (two
+in the band, the two at the west end of the tile buffer and the pin channel
+at (52.16, 92.16)), which leaves 70 groups: 40 in the band, 16 of them with a
+clock gate, 1,526 cells. The mapping of release 1.1's change is held within
+30 um of both units. The stage counts the gated groups over those it places,
+so a point left out takes no gate from the count.
+
+The repairs at 625 ps size one bank gate to ICGx4DC in SLVT, the spare gate's
+cell in the base grade, and the benches bind their gate probe into every cell
+that a bank gate uses. The grade's spare gates are therefore the LVT twin,
+ICGx4DC_ASAP7_75t_L, of the same footprint and pins. A change that takes one
+will clock its flops a few ps later than an SLVT gate would.
+
+Power
+~~~~~
+
+The limit of 69.8 mW keeps the 680 ps grade's energy per tile. Sign-off's
+figure holds the specification's fixed register file estimates, 35.2 mW for
+the 34 macros at any clock, so only the other 31.8 mW scale with the clock:
+35.2 + 31.8 x 680/625 = 69.8 mW. The workload run at 625 ps gives 68.76 mW
+(run 027), an estimate like the 680 ps grade's since it rests on the register
+files' typical-only Liberty.

@@ -8,6 +8,23 @@ build folder::
     git checkout COMMIT
     make signoff SIGNOFF_FLAGS=--release
 
+Release 2.0 (de5b09f)
+---------------------
+
+The 625 ps grade, fbc_1600: release 1.3.1's function laid out afresh at 625
+ps at SS, as a drop-in for the 680 ps grade. Its outline, pins, pin order,
+register file places and power grid are release 1.3's, as the drop-in check
+shows. It builds from release 1.3.1's patched RTL with its own design
+description and the settings of grade/settings.tcl: synthesis at high
+effort, release 1.3's pins, a read clock lead of 30 ps, a gate's inputs timed
+apart, and an eco stage that keeps SLVT under 26.5% and repairs setup on
+extracted wires. Setup at SS is +14.3 ps, hold at FF +5.6 ps and the power
+68.76 mW against 69.8 mW. The pipeline and latency are unchanged. Releases
+1.3 and 1.3.1 are not laid out again: their synthesis and every DEF equal run
+024's by checksum, and ``make signoff`` signs off all three. ``make views``
+writes the grade's views in build/fbc_1600. Its record run gave SIGNOFF PASS
+(run 027).
+
 Release 1.3.1 (07f0a4a)
 -----------------------
 

@@ -57,7 +57,7 @@ The flow then ran every stage at 625 ps with release 1.3's settings:
 ===================================  =========  ==========  =================================
 stage and view                       endpoints  WNS (ps)    groups
 ===================================  =========  ==========  =================================
-placement, global route, ideal clock 26         -69.1       register file read 25, other 1
+placement, ideal clock                26         -69.1       register file read 25, other 1
 clock tree, after its repair         272        -17.9       trial quantizer 120 (-17.9),
                                                             port paths 142 (-17.3),
                                                             coder quantizer 10 (-5.7)

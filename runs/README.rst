@@ -269,3 +269,38 @@ DRC the detailed router's violation count. Area is standard-cell area in um2
      - 0 (router), 0 (deck)
      - 67,473 placed (40 spares taken)
      - 10,098
+   * - 025-measure-first
+     - 8b5e615
+     - 625 ps grade measured: release 1.3's layout timed at 625 ps, and
+       release 1.3.1's RTL through the unchanged flow at 625 ps (sign-off's
+       slack check only); SLVT 33.9%, pins moved
+     - -35.2 (release 1.3), +2.3 (flow)
+     - n/a
+     - +3.3
+     - 0
+     - 0 (router)
+     - 68,474 placed
+     - n/a
+   * - 026-port-hold-views
+     - 8b5e615
+     - the flow's view of port timing against sign-off's on release 1.3's
+       layout; gate inputs timed apart in the 625 ps grade
+     - n/a
+     - n/a
+     - +13.06 flow, +13.00 sign-off (worst port)
+     - n/a
+     - n/a
+     - n/a
+     - n/a
+   * - 027-grade-closure
+     - 941172e
+     - 625 ps grade closed (high effort synthesis, SLVT turns, read lead
+       30 ps, gate inputs apart), signoff run --record on fbc_1600, SIGNOFF
+       PASS
+     - +14.3
+     - 0
+     - +5.6
+     - 0
+     - 0 (router), 0 (deck)
+     - 67,058 placed (1,526 spares)
+     - 10,117
