@@ -14,7 +14,7 @@ Ports
 =================  ===  =====  ========  ==========================================
 port               dir  width  clock     function
 =================  ===  =====  ========  ==========================================
-core_clk           in   1                core clock, 680 ps
+core_clk           in   1                core clock, 680 ps (625 ps in fbc_1600)
 core_rst_n         in   1      async     core reset, active low
 pix_valid          in   1      core_clk  a beat is offered
 pix_ready          out  1      core_clk  the block takes the beat
@@ -254,7 +254,7 @@ core_clk as it samples B2. The core copies the addressed register about three
 core clocks later, before the node samples B3, and the acknowledge returns
 through two ring_clk stages in time for B2 to leave with the value. This needs
 about three core_clk cycles within one ring_clk cycle, which the 680 ps period
-gives with room. With core_clk stopped or in reset the answer is 0x02 with zero
+gives with room, and the 625 ps grade with more. With core_clk stopped or in reset the answer is 0x02 with zero
 data.
 
 Clearing PIX_LAST_ERROR
@@ -294,7 +294,7 @@ LOCKED_WRITES wrap at 2^32 like every other counter.
 
 A tile can end with pix_last high on its first beat, so a backend that sends
 malformed tiles can raise PIX_ERRORS on every core clock. The count then wraps
-every 2^32 core clocks, about 2.9 s at 680 ps, and a driver that polls less
+every 2^32 core clocks, about 2.9 s at 680 ps (2.7 s at 625 ps), and a driver that polls less
 often than that reads a small count after a flood of errors. In release 1.3.1
 the two error counters therefore stop at 0xFFFFFFFF and stay there until a
 reset of their own domain. Only the count stops. Every other effect of the
@@ -358,7 +358,10 @@ The minimum lengths cover the release synchronizer, the clock gates, which are
 held open during reset so that the gated registers see it, and the handshake
 flags on the reset side of each crossing. At 680 ps, 16 core_clk cycles
 (10.9 ns) also span two ring_clk edges, so the ring side always sees a core
-reset.
+reset. At 625 ps (fbc_1600) they are exactly 10.0 ns, two ring_clk periods,
+which the reset runs at that period pass but which leaves no room for a ring
+clock that runs slow. A chip should hold the 625 ps grade's core reset for 17
+core_clk cycles or more.
 
 A ring node that leaves reset in the middle of a packet ignores the rest of
 it and passes it on with the frame low, because its frame history resets high
