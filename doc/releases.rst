@@ -22,8 +22,8 @@ extracted wires. Setup at SS is +14.3 ps, hold at FF +5.6 ps and the power
 68.76 mW against 69.8 mW. The pipeline and latency are unchanged. Releases
 1.3 and 1.3.1 are not laid out again: their synthesis and every DEF equal run
 024's by checksum, and ``make signoff`` signs off all three. ``make views``
-writes the grade's views in build/fbc_1600. Its record run gave SIGNOFF PASS
-(run 027).
+writes the grade's views in build/fbc_1600. Signed off at the release bars in
+run 028.
 
 Release 1.3.1 (07f0a4a)
 -----------------------

@@ -304,3 +304,15 @@ DRC the detailed router's violation count. Area is standard-cell area in um2
      - 0 (router), 0 (deck)
      - 67,058 placed (1,526 spares)
      - 10,117
+   * - 028-release-2.0
+     - de5b09f
+     - release 2.0: make signoff --release on a clean checkout, SIGNOFF
+       PASS on fbc, fbc_saturate and fbc_1600; DRC windows of the 625 ps
+       layout (027-drc-windows); CI on f8310b9, 27 of 27 steps
+     - +14.3 (fbc_1600)
+     - 0
+     - +5.6
+     - 0
+     - 0 (router), 0 (deck)
+     - 67,058 placed (1,526 spares)
+     - 10,117
