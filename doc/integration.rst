@@ -113,11 +113,15 @@ Resets
 
 core_rst_n and ring_rst_n are asserted asynchronously and released through a
 synchronizer in the block. core_rst_n must be low for at least 16 core_clk
-cycles and ring_rst_n for at least 8 ring_clk cycles, with the clocks running.
-Both must be applied after scan shift before functional use. Software then
-writes the step table if it differs from the defaults, and sets
-CONTROL.ENABLE. Each reset's assertion also pulls its domain's handshake
+cycles (17 in fbc_1600) and ring_rst_n for at least 8 ring_clk cycles, with
+both clocks running. Both must be applied after scan shift before functional
+use. Software then writes the step table if it differs from the defaults, and
+sets CONTROL.ENABLE. Each reset's assertion also pulls its domain's handshake
 output low through one gate (pix_ready and cmp_valid, ring_out_frame).
+
+A tile cut by a core reset never resumes, and the output has no framing
+besides the beat count. The L2 write port must be reset with core_rst_n, or
+drop a partly received tile when core_rst_n is asserted.
 
 Port budgets
 ------------

@@ -89,10 +89,10 @@ Compressed output
 Tiles leave in the order in which they arrived, as 32 beats each. Beat ``w``
 carries bits ``128w + 127`` to ``128w`` of the compressed tile, bit 0 in
 cmp_data[0]. cmp_tag carries the tile's pix_tag on all 32 beats. The words
-after the end of the tile's code are zero. While cmp_valid is high and
-cmp_ready low, cmp_data and cmp_tag hold. cmp_valid may be low between the
-beats of a tile. There is no other framing, so beat 32 of the output stream is
-beat 0 of the next tile.
+after the end of the tile's code are zero. Once cmp_valid is high, cmp_valid,
+cmp_data and cmp_tag hold until the beat is taken, unless core_rst_n is
+asserted. cmp_valid may be low between the beats of a tile. There is no other
+framing, so beat 32 of the output stream is beat 0 of the next tile.
 
 The latency of a tile is counted from the rising edge that takes its last
 input beat to the rising edge at which its first output beat is first offered
@@ -143,8 +143,10 @@ sender puts out 01 80 01 00 00 00 00. The first node passes on
 passes on FF 80 01 00 00 00 01.
 
 A write takes effect when B6 arrives with the frame still high. A packet whose
-frame falls before B6 has no effect, and a node passes it on cut short as it
-came. Bytes after B6 in a longer frame are passed on unchanged and ignored.
+frame falls before B6 has no effect. A node passes on the bytes that came,
+each handled as in a whole packet (B0 is decremented, and B2 to B5 of a read
+that the node takes are replaced). Bytes after B6 in a longer frame are
+passed on unchanged and ignored.
 
 Status codes:
 
@@ -197,7 +199,8 @@ With NUM_STEPS = 6 the step table entries STEP[0] to STEP[4] are at 0x01 to
      - STEP[last]
      - none
      - RO
-     - the constant coarsest entry, 0x00000001
+     - the constant coarsest entry, 0x00000001. A write answers 0x04,
+       locked or not, and is not counted in LOCKED_WRITES.
    * - 0x08
      - LOCKED
      - ring
@@ -245,9 +248,21 @@ Counters are 32 bits and count up from zero after their domain's reset. Up to
 release 1.3 every counter wraps at 2^32. In release 1.3.1 PIX_ERRORS and
 LOCKED_WRITES stop at 0xFFFFFFFF instead (see `Error counter saturation`_),
 and the other counters still wrap. Reading never changes a register.
+
+A snapshot of a core register includes an event when it is taken three core
+clocks or more after the event's edge (two for IN_STALLS and OUT_STALLS). The
+event is the edge that takes a tile's last beat for TILES_IN, the edge at
+which beat 31 is taken for TILES_OUT, the stalled edge for IN_STALLS and
+OUT_STALLS, the edge that takes a beat with an early pix_last, or beat 63
+without one, for PIX_ERRORS and STATUS.PIX_LAST_ERROR, and the step decision
+(T+13 in the specification's latency table) for STEP_COUNT[i].
+
 STATUS.IDLE is high when the core holds no tile and no configuration copy
 (ACTIVE low). STATUS.ACTIVE is high while the core holds its copy of the step
-table.
+table. A tile's output buffer entry is freed when its beat 31 enters the port
+register, so IDLE can rise, ACTIVE fall and the step table unlock while that
+beat still waits for cmp_ready. Software that must not cut a tile with a core
+reset waits until TILES_OUT equals TILES_IN.
 
 A core register is read as a snapshot. The node sends the read request into
 core_clk as it samples B2. The core copies the addressed register about three
@@ -335,17 +350,20 @@ Resets
 Both resets are active low, asserted asynchronously and released through a
 two-stage synchronizer in their own domain. The registers behind them reset on
 the clock, so a reset must last long enough for the clock edges that clear
-them, with the clocks running:
+them, with both clocks running:
 
 ==========  ==========================  ==============================================
 reset       minimum low time            effect
 ==========  ==========================  ==============================================
 core_rst_n  16 core_clk cycles          pix_ready and cmp_valid fall at once. Every
-                                        tile in flight, the slots, the output buffer,
+            (17 in fbc_1600)            tile in flight, the slots, the output buffer,
                                         the core counters, STATUS and ACTIVE are
                                         cleared. The configuration, CONTROL and the
                                         ring node are kept. Ring accesses to core
-                                        registers answer 0x02.
+                                        registers answer 0x02. A tile cut by the
+                                        reset never resumes. The L2 write port must
+                                        be reset with core_rst_n, or drop a partly
+                                        received tile when core_rst_n is asserted.
 ring_rst_n  8 ring_clk cycles           ring_out_frame falls at once. The ring node,
                                         CONTROL, the step table (to its defaults) and
                                         LOCKED_WRITES are cleared. The core sees
@@ -356,12 +374,9 @@ both        both of the above           the block is empty and disabled
 
 The minimum lengths cover the release synchronizer, the clock gates, which are
 held open during reset so that the gated registers see it, and the handshake
-flags on the reset side of each crossing. At 680 ps, 16 core_clk cycles
-(10.9 ns) also span two ring_clk edges, so the ring side always sees a core
-reset. At 625 ps (fbc_1600) they are exactly 10.0 ns, two ring_clk periods,
-which the reset runs at that period pass but which leaves no room for a ring
-clock that runs slow. A chip should hold the 625 ps grade's core reset for 17
-core_clk cycles or more.
+flags on the reset side of each crossing. The core reset's minimum also spans
+more than two ring_clk periods (10.9 ns at 680 ps, 10.6 ns in fbc_1600), so
+the ring side always sees a core reset.
 
 A ring node that leaves reset in the middle of a packet ignores the rest of
 it and passes it on with the frame low, because its frame history resets high
