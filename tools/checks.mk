@@ -1,5 +1,5 @@
 # The project's own checks, besides sign-off: scan shift, X after reset, clock arrival at the register files,
-# the spares and the design figures. Included by the top Makefile, after tools.mk.
+# the spares, the design figures and the netlist benches. Included by the top Makefile, after tools.mk.
 #
 #   make own-checks                      all nine on the latest stage that exists (OWN_CHECKS names fewer)
 #   make own-checks CHECK_STAGE=4_cts    on a given stage
@@ -9,6 +9,7 @@
 #   make check-xprop-stage               the same on the stage's netlist
 #   make check-whitebox-netlist CHECK_NETLIST=PATH   the white-box bench on a netlist, 6_final.v by default
 #   make check-gating-netlist CHECK_NETLIST=PATH     the gating bench on a netlist, its gate edges against the RTL's
+#   make check-saturation-netlist CHECK_NETLIST=PATH the saturation runs on a netlist, the error counters preloaded
 
 CHECK_THREADS ?= 4
 CHECK_DIR := $(FBC_BUILD)/own_checks
@@ -34,9 +35,10 @@ CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) CHECK
 CLOCK_MACRO_GATES ?= 42
 
 .PHONY: own-checks check-stage check-stage-netlist check-scan-shift check-xprop check-xprop-stage check-clocks \
-	check-clock-tables check-figures check-spares check-whitebox-netlist check-gating-netlist
-OWN_CHECKS ?= check-scan-shift check-xprop check-xprop-stage check-clocks check-clock-tables check-figures \
-	check-spares check-whitebox-netlist check-gating-netlist
+	check-clock-tables check-figures check-spares check-whitebox-netlist check-gating-netlist \
+	check-saturation-netlist
+OWN_CHECKS ?= check-scan-shift check-xprop check-xprop-stage check-clocks check-figures check-spares \
+	check-whitebox-netlist check-gating-netlist check-saturation-netlist
 
 own-checks:
 	@status=0; \
@@ -85,8 +87,9 @@ check-clocks: check-stage
 	done; \
 	exit $$status
 
-# The clock tables against those of the release whose placement and clock tree the stage keeps
-CLOCK_REFERENCE ?= runs/020
+# The clock tables against those of a release whose placement and clock tree the stage keeps (CLOCK_REFERENCE,
+# for example runs/022), which a new layout has not
+CLOCK_REFERENCE ?=
 check-clock-tables:
 	$(PYTHON) scripts/compare_clock_tables.py \
 		$(foreach table,clock-table-slow clock-table-fast clock-banks-slow clock-banks-fast,\
@@ -123,3 +126,10 @@ check-gating-netlist:
 		--bench-top fbc_gating_tb --probes 0 --gates $(CHECK_GATES) $(foreach file,$(filter %_pkg.sv,$(FBC_RTL)),--package $(file)) \
 		--cells $(CHECK_CELLS) $(CHECK_MODELS) --work $(CHECK_DIR)/gating_$(basename $(notdir $(CHECK_NETLIST))) \
 		--simulator "$(CHECK_SIM_NETLIST)" --rtl-simulator "$(CHECK_SIM_RTL)"
+
+# The saturation runs of the gating bench on a netlist, PIX_ERRORS and LOCKED_WRITES preloaded by name
+check-saturation-netlist: bench-src
+	$(PYTHON) scripts/saturate_netlist_test --netlist $(CHECK_NETLIST) --design $(FBC_DESIGN_FILE) --cells $(CHECK_CELLS) \
+		$(CHECK_MODELS) $(foreach file,$(filter %_pkg.sv,$(FBC_RTL)),--package $(file)) --inc tests/cases \
+		$(foreach file,fbc_gate_probe.sv fbc_regs_probe.sv fbc_gating_tb.sv,--bench build/bench/tb/$(file)) \
+		--work $(CHECK_DIR)/saturate_$(basename $(notdir $(CHECK_NETLIST))) --simulator "$(CHECK_SIM_NETLIST)"

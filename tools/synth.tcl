@@ -39,11 +39,17 @@ read_sdc -read_dir /opt/signoff $sdc
 # Medium effort for the 680 ps grade. High effort gave a netlist 3% smaller and about 20 ps faster by the
 # estimate, but the equivalence check of that time left it unproved after 11 minutes. A faster grade sets
 # synth_effort in its settings (FBC_GRADE_SETTINGS).
+# A grade may also ask for several draws (synth_tries), of which synthesis keeps the best by its estimate.
 set synth_effort medium
+set synth_tries 1
 if {[info exists ::env(FBC_GRADE_SETTINGS)] && $::env(FBC_GRADE_SETTINGS) ne ""} {
     source $::env(FBC_GRADE_SETTINGS)
 }
-synthesize -effort $synth_effort -stages $out_dir/synth_stages
+if {$synth_tries > 1} {
+    synthesize -effort $synth_effort -tries $synth_tries -stages $out_dir/synth_stages
+} else {
+    synthesize -effort $synth_effort -stages $out_dir/synth_stages
+}
 
 # reports
 report_results > $out_dir/synth_results.txt

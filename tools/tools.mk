@@ -133,14 +133,21 @@ $(FBC_VERILATED): $(FBC_DESIGN_FILE) $(FBC_BENCH_SOURCES)
 bench-sim: $(FBC_DESIGN_FILE) $(FBC_BENCH_SOURCES)
 	$(call fbc_bench_runs,bench_sim,$(SIM) sim --top $(FBC_BENCH_TOP) --seed 1 $(FBC_BENCH_INC) $(FBC_BENCH_SOURCES))
 
-# The gating bench in Verilator, with the two white-box runs that sign-off's flattened RTL can't carry
+# The gating bench in Verilator, with the white-box runs that sign-off's flattened RTL can't carry: the clear and
+# error in one clock, the counters across bit 31 and the saturation runs. It takes the patched copy of the bench
+# (make bench-src).
 FBC_GATING_TOP := fbc_gating_tb
-FBC_GATING_SOURCES := $(FBC_RTL) $(FBC_MODELS) tb/fbc_gate_probe.sv tb/fbc_regs_probe.sv tb/fbc_gating_tb.sv
-FBC_GATING_RUNS := retable gate_edges gate_discard clear_tie counter_wrap
+FBC_GATING_SOURCES := $(FBC_RTL) $(FBC_MODELS) build/bench/tb/fbc_gate_probe.sv build/bench/tb/fbc_regs_probe.sv \
+	build/bench/tb/fbc_gating_tb.sv
+FBC_GATING_RUNS := retable gate_edges gate_discard clear_tie counter_wrap locked_saturate
 FBC_GATING_VERILATED := $(FBC_BUILD)/verilator_gating/V$(FBC_GATING_TOP)
 
 .PHONY: bench-gating
-bench-gating: $(FBC_GATING_VERILATED)
+bench-gating: bench-src
+	@$(MAKE) --no-print-directory bench-gating-runs
+
+.PHONY: bench-gating-runs
+bench-gating-runs: $(FBC_GATING_VERILATED)
 	@mkdir -p $(FBC_BUILD)/bench_gating
 	@for run in $(FBC_GATING_RUNS); do \
 		log=$(FBC_BUILD)/bench_gating/$$run.log; \
