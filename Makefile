@@ -1,7 +1,7 @@
 # hamartia-fbc: synthesis to GDS
 #
 #   make synth | floorplan | place | cts | route | eco | spares | final   one stage and those before it
-#   make views                                               every hand-off view: releases 1.3, 1.3.1 and 2.0
+#   make views                                               every hand-off view of both grades
 #   make gds | lef | lib | netlist | spef | sdc              one kind of view
 #   make check-floorplan                                     floorplan and scan targets on the placed design
 #   make endpoint-groups [GROUPS_STAGE=4_cts]                failing setup endpoints by path kind and unit
@@ -33,8 +33,7 @@ STAGES := floorplan place cts route eco spares final
 .PHONY: all $(STAGES) gds lef lib netlist spef sdc pictures
 all: final gds
 
-# one stage: name, result, script, inputs. A make call on another build folder (the release 1.3.1 change) sets
-# FBC_NO_FLOW, so that its results are never taken for this flow's stages.
+# one stage: name, result, script, inputs. A make call that must never start a stage sets FBC_NO_FLOW.
 ifndef FBC_NO_FLOW
 define stage
 $(1): $(B)/$(2).odb
@@ -182,23 +181,38 @@ $(eval $(call clean_from,final,7))
 ci:
 	scripts/ci.sh
 
-# The whole sign-off: every stage to the hand-off views, the sign-off command, then the project's own checks and
-# the proof of the final netlist against the RTL, for release 1.3, then for the change on it (fbc_saturate), then
-# for the 625 ps grade (fbc_1600).
+# The whole sign-off: every stage to the hand-off views, the sign-off command, then the project's own checks, the
+# proof of the final netlist against the RTL and the gating bench with the saturation runs, for the 680 ps grade
+# (fbc), then the same for the 625 ps grade (fbc_1600).
 # SIGNOFF_FLAGS=--record writes the figures to runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 .PHONY: signoff
-signoff: views
+signoff: views bench-src
 	status=0; \
 	signoff run signoff/fbc.toml --out build/signoff/fbc $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	$(MAKE) --no-print-directory equiv-final || status=1; \
-	$(MAKE) --no-print-directory saturate-signoff || status=1; \
+	$(MAKE) --no-print-directory bench-gating || status=1; \
 	$(MAKE) --no-print-directory grade-signoff || status=1; \
 	exit $$status
 
-# release 1.3.1, the metal-only change on this layout
-include eco/eco.mk
+# The gating bench and the register probe take eco/patches/bench.patch, which adds the error counter saturation
+# runs, so make applies it to a copy of tb/ in build/bench. The copy is made afresh beside the old one and
+# synchronized by content, so that unchanged files keep their dates, one make call at a time.
+BENCH_SRC := build/bench
+.PHONY: bench-src bench-src-copy
+bench-src:
+	@mkdir -p $(BENCH_SRC)
+	@flock $(BENCH_SRC)/src.lock $(MAKE) --no-print-directory FBC_NO_FLOW=1 bench-src-copy
+
+bench-src-copy:
+	@rm -rf $(BENCH_SRC)/src.new
+	@mkdir -p $(BENCH_SRC)/src.new
+	@tar cf - $$(git ls-files tb) | tar xf - -C $(BENCH_SRC)/src.new
+	@patch -s -p1 -d $(BENCH_SRC)/src.new --no-backup-if-mismatch < eco/patches/bench.patch \
+		|| { echo "eco/patches/bench.patch does not apply"; exit 1; }
+	@rsync -rc --delete $(BENCH_SRC)/src.new/tb/ $(BENCH_SRC)/tb/
+	@rm -rf $(BENCH_SRC)/src.new
 
 # the 625 ps grade
 include grade/grade.mk

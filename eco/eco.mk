@@ -1,6 +1,8 @@
 # Release 1.3.1: the error counters that stop at their maximum, as a metal-only change of release 1.3's layout.
-# Included by the top Makefile. Release 1.3's sources stay as they are; the change lives in eco/patches, which make
-# applies to a copy of rtl/, tb/, tests/ and model/ in the build folder, described by eco/design.json.
+# The RTL and the model now carry the change, and the layouts are built from them, so this file, eco/saturate.tcl,
+# eco/saturate_settings.tcl, eco/design.json, eco/fbc_saturate.toml and the RTL and model patches are outside the
+# build and CI. They run at commit 0fa8daa, where the top Makefile included this file and the sign-off
+# configuration stood in signoff/. eco/patches/bench.patch stays in use (make bench-src).
 #
 #   make saturate-src        the patched copy (rewritten only where its content changes)
 #   make saturate-synth      synthesis of the patched copy, the reference of sign-off's equivalence

@@ -4,6 +4,10 @@
 # At medium effort synthesis missed 625 ps by 107 ps by its own estimate and relaxed the clock; at high effort
 # by 13 ps. The netlist is proved equal to the RTL in under a minute.
 set synth_effort high
+# The netlist hangs on the order in which synthesis meets the gates. After a change of a few gates in the
+# register unit the one draw at high effort came out slower in the trial quantizers (FA chains) and missed
+# the clock at global route by 12 ps, so synthesis draws four times and keeps the best by its estimate.
+set synth_tries 4
 
 # Floorplan
 # release 1.3's pins, shape for shape

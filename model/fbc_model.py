@@ -387,6 +387,21 @@ def point_value(coset, n):
     return [16 * ni + 8 * coset for ni in n]
 
 
+# counters
+
+COUNT_MAX = 0xFFFFFFFF
+
+
+def count_wrapping(count, events=1):
+    """TILES_IN, TILES_OUT, the stall counters and STEP_COUNT after events: they wrap at 2^32."""
+    return (count + events) & COUNT_MAX
+
+
+def count_saturating(count, events=1):
+    """PIX_ERRORS and LOCKED_WRITES after events: they stop at 0xFFFFFFFF."""
+    return min(count + events, COUNT_MAX)
+
+
 # block level
 
 @dataclass
@@ -411,10 +426,14 @@ def pix_last_error_next(bit, error, clear):
     return error or (bit and not clear)
 
 
-def run_block(beats, table, clears=()):
-    """Tiles that leave the block for a stream of (data, tag, last) beats. A clear of PIX_LAST_ERROR lands
-    in the step of each beat index in clears, and index len(beats) clears after the stream."""
+def run_block(beats, table, clears=(), start=None):
+    """Tiles that leave the block for a stream of (data, tag, last) beats. A posted clear of PIX_LAST_ERROR
+    (see status_write) lands in the step of each beat index in clears, and index len(beats) clears after the
+    stream. The counters and
+    PIX_LAST_ERROR go on from start, a BlockResult such as a preload leaves, or from zero as after a core reset."""
     result = BlockResult([], 0, 0, [0] * len(table))
+    if start is not None:
+        result = BlockResult([], start.tiles_in, start.pix_last_errors, list(start.step_counts), start.pix_last_error)
     current = []
     tag = 0
     dropping = False
@@ -433,21 +452,58 @@ def run_block(beats, table, clears=()):
             if last:
                 tile = encode_tile(current, table)
                 result.tiles.append(OutputTile(tag, tile.step, tile.length, tile.words))
-                result.tiles_in += 1
-                result.step_counts[tile.step] += 1
+                result.tiles_in = count_wrapping(result.tiles_in)
+                result.step_counts[tile.step] = count_wrapping(result.step_counts[tile.step])
             else:
-                result.pix_last_errors += 1
+                result.pix_last_errors = count_saturating(result.pix_last_errors)
                 error_steps.add(index)
                 dropping = True
             current = []
         elif last:
-            result.pix_last_errors += 1
+            result.pix_last_errors = count_saturating(result.pix_last_errors)
             error_steps.add(index)
             current = []
 
     for index in range(len(beats) + 1):
         result.pix_last_error = pix_last_error_next(result.pix_last_error, index in error_steps, index in clears)
     return result
+
+
+# ring side
+
+STATUS_OK = 0x01
+STATUS_CORE_RESET = 0x02
+STATUS_LOCKED = 0x03
+
+
+def status_write(data, core_in_reset, clear_open):
+    """Status of a ring write to STATUS, and whether it posts a clear of PIX_LAST_ERROR, at its commit edge. A write
+    that finds the core in reset is dropped with 0x02, and so is a clear (data bit 2) that finds the previous
+    clear's handshake still open, which only a stopped core_clk or a core reset can hold past the next packet."""
+    clear = bool(data & 0x4)
+    if core_in_reset or (clear and clear_open):
+        return STATUS_CORE_RESET, False
+    return STATUS_OK, clear
+
+
+@dataclass
+class RingRegisters:
+    """The step table and LOCKED_WRITES, which only a ring reset restores."""
+    programmed: list = field(default_factory=lambda: list(DEFAULT_PROGRAMMED))
+    locked_writes: int = 0
+
+    def write_step(self, index, value, locked):
+        """Status of a write to STEP[index]. While the table is locked (ENABLE set, or the core not idle) the write
+        is dropped and counted in LOCKED_WRITES."""
+        if locked:
+            self.locked_writes = count_saturating(self.locked_writes)
+            return STATUS_LOCKED
+        self.programmed[index] = Step.from_register(value)
+        return STATUS_OK
+
+    def ring_reset(self):
+        self.programmed = list(DEFAULT_PROGRAMMED[:len(self.programmed)])
+        self.locked_writes = 0
 
 
 # bound checks

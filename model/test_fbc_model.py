@@ -253,6 +253,82 @@ def test_pix_last_error_clear():
     assert fbc.run_block(early + kept, table, clears={0}).pix_last_error
 
 
+def test_status_write():
+    assert fbc.status_write(0x4, False, False) == (fbc.STATUS_OK, True)
+    assert fbc.status_write(0x7, False, False) == (fbc.STATUS_OK, True)
+    assert fbc.status_write(0x3, False, False) == (fbc.STATUS_OK, False)
+    assert fbc.status_write(0x3, False, True) == (fbc.STATUS_OK, False)
+    for data in (0x0, 0x4):
+        assert fbc.status_write(data, True, False) == (fbc.STATUS_CORE_RESET, False)
+        assert fbc.status_write(data, True, True) == (fbc.STATUS_CORE_RESET, False)
+
+    # a clear refused while the previous handshake is open leaves an earlier error set
+    table = fbc.default_table(6)
+    early = [(0, 1, True)]
+    refused_status, posted = fbc.status_write(0x4, False, True)
+    assert refused_status == fbc.STATUS_CORE_RESET and not posted
+    assert fbc.run_block(early, table, clears=set()).pix_last_error
+    assert not fbc.run_block(early, table, clears={1}).pix_last_error
+
+
+def test_counter_limits():
+    assert fbc.count_wrapping(0x7FFFFFFF) == 0x80000000
+    assert fbc.count_wrapping(fbc.COUNT_MAX) == 0
+    assert fbc.count_saturating(0x7FFFFFFF) == 0x80000000
+    assert fbc.count_saturating(0xFFFFFFFE) == fbc.COUNT_MAX
+    assert fbc.count_saturating(fbc.COUNT_MAX) == fbc.COUNT_MAX
+    assert fbc.count_saturating(0xFFFFFFFE, 3) == fbc.COUNT_MAX
+
+
+def test_pix_errors_saturate():
+    table = fbc.default_table(5)
+    beats = image_beats(lambda x, y: (x * 16, y * 16, 0, 255))
+    early = [(beats[0], 0x000C01, True)]
+    kept = [(data, 0x000C02 if i == 0 else 0, i == 63) for i, data in enumerate(beats)]
+    step = fbc.encode_tile(beats, table).step
+
+    # across bit 31, every counter alike
+    preload = fbc.BlockResult([], 0x7FFFFFFF, 0x7FFFFFFF, [0x7FFFFFFF] * len(table))
+    result = fbc.run_block(early + kept, table, start=preload)
+    assert result.tiles_in == 0x80000000 and result.pix_last_errors == 0x80000000
+    assert result.step_counts[step] == 0x80000000
+
+    # PIX_ERRORS stops at its maximum while TILES_IN and STEP_COUNT wrap
+    preload = fbc.BlockResult([], fbc.COUNT_MAX, 0xFFFFFFFE, [fbc.COUNT_MAX] * len(table))
+    first = fbc.run_block(early + kept, table, start=preload)
+    assert first.pix_last_errors == fbc.COUNT_MAX and first.pix_last_error
+    assert first.tiles_in == 0 and first.step_counts[step] == 0
+    assert [tile.tag for tile in first.tiles] == [0x000C02]
+
+    # a clear leaves the count, and another error sets PIX_LAST_ERROR and is discarded as before
+    cleared = fbc.run_block([], table, clears={0}, start=first)
+    assert not cleared.pix_last_error and cleared.pix_last_errors == fbc.COUNT_MAX
+    second = fbc.run_block(early, table, start=cleared)
+    assert second.pix_last_errors == fbc.COUNT_MAX and second.pix_last_error
+    assert second.tiles == [] and second.tiles_in == 0
+
+    # a core reset starts from zero
+    assert fbc.run_block(early, table).pix_last_errors == 1
+
+
+def test_locked_writes_saturate():
+    value = fbc.Step(16, 1, 1, 1).register()
+    ring = fbc.RingRegisters(locked_writes=0x7FFFFFFF)
+    assert ring.write_step(0, value, locked=True) == fbc.STATUS_LOCKED
+    assert ring.locked_writes == 0x80000000
+
+    ring.locked_writes = 0xFFFFFFFE
+    for _ in range(2):
+        assert ring.write_step(0, value, locked=True) == fbc.STATUS_LOCKED
+        assert ring.locked_writes == fbc.COUNT_MAX
+    assert ring.programmed == list(fbc.DEFAULT_PROGRAMMED)
+
+    ring.ring_reset()
+    assert ring.locked_writes == 0
+    assert ring.write_step(0, value, locked=False) == fbc.STATUS_OK
+    assert ring.programmed[0] == fbc.Step(16, 1, 1, 1) and ring.locked_writes == 0
+
+
 def test_registers():
     assert fbc.COARSEST.register() == 0x00000001
     assert fbc.DEFAULT_PROGRAMMED[0].register() == 0x00032380

@@ -6,7 +6,8 @@
 // of the register and toggles its acknowledge, which the ring side must see
 // before the node captures the answer, otherwise the status is 0x02. A write
 // of bit 2 to STATUS raises a clear request, a level that the core takes on
-// its rise and acknowledges, and that falls on the acknowledge.
+// its rise and acknowledges, and that falls on the acknowledge. A clear that
+// meets the previous clear's handshake still open answers 0x02 and is dropped.
 module fbc_regs
   import fbc_pkg::*;
 (
@@ -104,7 +105,8 @@ module fbc_regs
     end else if (write_commit) begin
       if (is_control)
         control_enable <= write_data[0];
-      if (is_step & locked)
+      // LOCKED_WRITES stops at its maximum, and the write is still refused with 0x03
+      if (is_step & locked & ~&locked_writes)
         locked_writes <= locked_writes + 32'd1;
       for (int i = 0; i < NUM_PROG; i++) begin
         if (is_step & ~locked & (step_index == 7'(i))) begin
@@ -152,6 +154,31 @@ module fbc_regs
 
   assign core_answered = (acknowledge_changed | (acknowledge_ring ^ acknowledge_last)) & (acknowledge_ring == request) & ~reset_seen & ~core_reset_ring;
 
+  // ring side: PIX_LAST_ERROR clear request
+  // The request is a level and not a toggle, so that a ring reset can only
+  // withdraw a request and never make one. A clear is posted only with the
+  // previous handshake closed (request and synchronized acknowledge low), so
+  // the core always sees it rise. With both clocks running the handshake ends
+  // before the next packet commits. A stopped core_clk or a core reset can
+  // hold it open, and a clear that could then merge into an acknowledge
+  // already on its way back is refused with 0x02 instead. A core reset
+  // clears the bit itself and withdraws the request.
+  logic clear_request;
+  logic clear_acknowledge_ring;
+  logic clear_open;
+
+  assign clear_open = clear_request | clear_acknowledge_ring;
+
+  always_ff @(posedge ring_clk) begin
+    if (ring_rst) begin
+      clear_request <= 1'b0;
+    end else if (write_commit & is_status & ~core_reset_ring & write_data[2] & ~clear_open) begin
+      clear_request <= 1'b1;
+    end else if (clear_acknowledge_ring | core_reset_ring) begin
+      clear_request <= 1'b0;
+    end
+  end
+
   // ring side: answers
   always_comb begin
     read_data = 32'd0;
@@ -187,26 +214,12 @@ module fbc_regs
       write_status = STATUS_READ_ONLY;
     else if (is_core & core_reset_ring)
       write_status = STATUS_CORE_RESET;
+    else if (is_status & write_data[2] & clear_open)
+      write_status = STATUS_CORE_RESET;
     else if (is_status)
       write_status = STATUS_OK;
     else if (is_core)
       write_status = STATUS_READ_ONLY;
-  end
-
-  // ring side: PIX_LAST_ERROR clear request
-  // The request is a level and not a toggle, so that a ring reset can only
-  // withdraw a request and never make one.
-  logic clear_request;
-  logic clear_acknowledge_ring;
-
-  always_ff @(posedge ring_clk) begin
-    if (ring_rst) begin
-      clear_request <= 1'b0;
-    end else if (write_commit & is_status & ~core_reset_ring & write_data[2]) begin
-      clear_request <= 1'b1;
-    end else if (clear_acknowledge_ring) begin
-      clear_request <= 1'b0;
-    end
   end
 
   // core side: enable, copy and ACTIVE
@@ -333,7 +346,10 @@ module fbc_regs
   fbc_clock_gate #(.BANK(1'b1)) u_tiles_out_gate (.clk(core_clk), .rst(core_rst), .en(tile_out_event), .scan_en(scan_en), .gclk(tiles_out_clk));
   fbc_clock_gate #(.BANK(1'b1)) u_in_stalls_gate (.clk(core_clk), .rst(core_rst), .en(in_stall_event), .scan_en(scan_en), .gclk(in_stalls_clk));
   fbc_clock_gate #(.BANK(1'b1)) u_out_stalls_gate (.clk(core_clk), .rst(core_rst), .en(out_stall_event), .scan_en(scan_en), .gclk(out_stalls_clk));
-  fbc_clock_gate #(.BANK(1'b1)) u_pix_errors_gate (.clk(core_clk), .rst(core_rst), .en(pix_error_event), .scan_en(scan_en), .gclk(pix_errors_clk));
+  // PIX_ERRORS stops at its maximum. Its gate opens on an error only while the counter is below 0xFFFFFFFF.
+  // The gate's own reset term stays outside, so a core reset still clears a saturated counter, and
+  // STATUS.PIX_LAST_ERROR takes every error.
+  fbc_clock_gate #(.BANK(1'b1)) u_pix_errors_gate (.clk(core_clk), .rst(core_rst), .en(pix_error_event & ~&pix_errors), .scan_en(scan_en), .gclk(pix_errors_clk));
 
   always_ff @(posedge tiles_in_clk) begin
     tiles_in <= core_rst ? 32'd0 : tiles_in + 32'd1;

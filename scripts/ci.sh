@@ -2,9 +2,9 @@
 # The checks that run at every landing. Each step is run even when an earlier one failed, so that the log
 # shows every miss; the last line counts them. The model, case and function steps need no layout, so they run
 # beside the layout flow, and the early, layout and equivalence steps run side by side once the flow is done.
-# Release 1.3.1's steps (saturate-*) do the same for the patched design and the change on the final layout, and
-# the 625 ps grade's (grade-*) for its own layout, which is built beside release 1.3's. The routing checks run one
-# at a time, beside the other layout checks. Each step's output is printed whole when it ends.
+# The 625 ps grade's steps (grade-*) do the same for its own layout, which is built beside the 680 ps grade's. The
+# routing checks run one at a time, beside the other layout checks. Each step's output is printed whole when it
+# ends.
 cd "$(dirname "$0")/.."
 build=${FBC_BUILD:-build/fbc}
 out=build/signoff
@@ -26,13 +26,12 @@ step() {
   return $status
 }
 
-steps=(model cases function gating-bench saturate-source saturate-model saturate-function saturate-bench
-  grade-function grade-bench flow grade-flow floorplan-targets grade-floorplan-targets early grade-early layout
-  equivalence netlist-benches saturate-eco saturate-layout saturate-checks grade-layout grade-checks routing
-  saturate-routing grade-routing)
+steps=(bench-source model cases function gating-bench grade-function grade-bench flow grade-flow floorplan-targets
+  grade-floorplan-targets early grade-early layout equivalence netlist-benches grade-layout grade-checks routing
+  grade-routing)
 
-# the release 1.3.1 patches applied to a copy, and its synthesis, which the later saturate steps share
-step saturate-source make saturate-synth
+# the copy of tb/ with the bench patch, which the gating bench and the sign-off configurations take
+step bench-source make bench-src
 
 # reference model, generated cases, sign-off's function checks and the gating bench with its white-box runs,
 # beside the flow
@@ -44,22 +43,14 @@ step saturate-source make saturate-synth
 ) &
 front=$!
 
-# the patched design's sign-off function checks, and the patched gating bench with its saturation runs
-(
-  step saturate-model python3 build/fbc_saturate/src/model/test_fbc_model.py
-  step saturate-function signoff run signoff/fbc_saturate.toml --only lock,design,bench --out "$out/saturate-function"
-  step saturate-bench make saturate-bench-gating
-) &
-saturate_front=$!
-
 # the 625 ps grade's function checks, and its gating bench with the saturation runs at its period
 (
   step grade-function signoff run signoff/fbc_1600.toml --only lock,design,bench --out "$out/grade-function"
-  step grade-bench make grade-saturate-bench
+  step grade-bench make grade-bench-gating
 ) &
 grade_front=$!
 
-# Both flows at full size through detailed routing, side by side once release 1.3's floorplan is there (the
+# Both flows at full size through detailed routing, side by side once the 680 ps grade's floorplan is there (the
 # grade takes its pins), and the placed designs' targets
 make floorplan > "$logs/flow-floorplan.log" 2>&1
 step grade-flow make grade-final &
@@ -69,26 +60,17 @@ wait $grade_flow
 step floorplan-targets make check-floorplan
 step grade-floorplan-targets make grade-check-floorplan
 
-# the release 1.3.1 change on the final database, before the steps below start make calls of their own
-step saturate-eco make saturate build/fbc_saturate/scan_chains.txt
-
 # the early check on the placed DEF, the routed design's constraints, macros, supplies, routes and slack against
-# tb/pending, the last netlist of the flow against the RTL, and the white-box and gating benches on that netlist
+# tb/pending, the last netlist of the flow against the RTL, and the white-box, gating and saturation benches on
+# that netlist
 step early signoff run signoff/fbc.toml --early "$build/3_place.def" --out "$out/early" &
 early=$!
 step grade-early signoff run signoff/fbc_1600.toml --early build/fbc_1600/3_place.def --out "$out/grade-early" &
 grade_early=$!
 step equivalence make equiv-final &
 equivalence=$!
-step netlist-benches make check-whitebox-netlist check-gating-netlist &
+step netlist-benches make check-whitebox-netlist check-gating-netlist check-saturation-netlist &
 netlist=$!
-(
-  step saturate-layout signoff run signoff/fbc_saturate.toml \
-    --only placement,macros,grid,sdc,constrained,exceptions,slack,frozen --out "$out/saturate-layout"
-) &
-saturate_layout=$!
-step saturate-checks make saturate-ci-checks &
-saturate_checks=$!
 step grade-layout signoff run signoff/fbc_1600.toml \
   --only placement,macros,grid,sdc,constrained,exceptions,slack,frozen --out "$out/grade-layout" &
 grade_layout=$!
@@ -98,14 +80,12 @@ grade_checks=$!
 # The routing checks one at a time: two side by side took the machine's memory once another sign-off run was going
 (
   step routing signoff run signoff/fbc.toml --only routing --out "$out/routing"
-  step saturate-routing signoff run signoff/fbc_saturate.toml --only routing --out "$out/saturate-routing"
   step grade-routing signoff run signoff/fbc_1600.toml --only routing --out "$out/grade-routing"
 ) &
 routing=$!
 step layout signoff run signoff/fbc.toml --only placement,macros,grid,sdc,constrained,exceptions,slack \
   --out "$out/layout"
-wait $early $grade_early $equivalence $netlist $front $saturate_front $grade_front $saturate_layout $saturate_checks \
-  $grade_layout $grade_checks $routing
+wait $early $grade_early $equivalence $netlist $front $grade_front $grade_layout $grade_checks $routing
 
 passed=0
 failed=0

@@ -2037,6 +2037,285 @@ module fbc_tb;
     end
   endtask
 
+  // clears that meet an open handshake
+  localparam real RESET_LEAD_NS = 2.0;
+  localparam int MIN_RESET_LENGTH = 16;
+  localparam int MAX_RESET_LENGTH = 80;
+  localparam real ERROR_AFTER_NS = 4.0;
+  localparam real FIRST_STOP_NS = 5.0;
+  localparam real LAST_STOP_NS = 40.0;
+  localparam real STOP_TO_CLEAR_NS = 60.0;
+  localparam real CLEAR_TO_RUN_NS = 20.0;
+
+  // Two clears one frame-low byte apart, so that their commits lie 40 ns apart, and a core reset of length core
+  // clocks asserted 2 ns before the first commit, with a tile with pix_last offered from the release. The ring
+  // side has not seen the reset at the first commit, so the first clear answers 0x01, and the reset may hold
+  // its handshake open at the second. Returns both statuses, the tile's beat counted in core clocks from the
+  // second commit, and the bit.
+  task automatic clears_over_core_reset(input int length, output logic [7:0] first_status,
+                                        output logic [7:0] second_status, output int offset, output bit error);
+    logic [127:0] sent;
+    logic [7:0] status[2];
+    packet_t packet;
+    int sample[2];
+    string where;
+
+    where = $sformatf("clears over a core reset of %0d clocks", length);
+    sent = make_packet(8'h00, 1'b1, REG_STATUS, CLEAR);
+    rx_q.delete();
+    fork
+      for (int n = 0; n < 2; n++) ring_send(sent, 7, sample[n]);
+      begin
+        wait (tx_busy);
+        wait_ring_cycle(tx_sample + COMMIT_EDGE - 1);
+        #(2.0 * RING_HALF_NS - RESET_LEAD_NS - 0.01);
+        core_reset_assert();
+        core_edges(length);
+        core_release();
+        queue_error();
+      end
+      begin
+        wait (tx_busy);
+        wait_ring_cycle(tx_sample + 8 + COMMIT_EDGE);
+        commit_core = core_at_ring;
+      end
+    join
+    ring_edges(NODE_DELAY + 4);
+
+    status[0] = 8'hxx;
+    status[1] = 8'hxx;
+    if (rx_q.size() != 2) fail($sformatf("%s: %0d answers to two packets", where, rx_q.size()));
+    for (int n = 0; n < 2 && rx_q.size() != 0; n++) begin
+      packet = rx_q.pop_front();
+      status[n] = packet.bytes[55:48];
+      if (packet.len != 7 || packet.start != sample[n] + NODE_DELAY)
+        fail($sformatf("%s: answer %0d of %0d bytes after %0d ring cycles", where, n, packet.len,
+                       packet.start - sample[n]));
+    end
+    first_status = status[0];
+    second_status = status[1];
+
+    wait_errors(1, 200);
+    core_edges(ERROR_CLOCKS);
+    offset = int'(error_cycle) - int'(commit_core);
+    read_error_bit(32'h3, STATUS_ACTIVE, error, where);
+  endtask
+
+  // A 0x01 answer must clear every error whose beat comes before the commit, also one closer than ERROR_CLOCKS,
+  // which check_clear_sweep would leave unjudged. Beats from the commit's own clock up to CLEAR_CLOCKS after it
+  // are not judged.
+  task automatic check_clears_over_core_reset();
+    logic [7:0] first_status;
+    logic [7:0] second_status;
+    int offset;
+    bit error;
+    int answered;
+    int refused;
+    int unordered;
+    int earliest;
+    int latest;
+    int last_answered;
+    int first_refused;
+    int broken;
+    int first_broken;
+    int last_broken;
+    string problem;
+    string first_problem;
+
+    answered = 0;
+    refused = 0;
+    unordered = 0;
+    earliest = 1000;
+    latest = -1000;
+    broken = 0;
+    first_problem = "";
+    set_enable(1'b1);
+    wait_status(STATUS_ACTIVE | STATUS_IDLE, STATUS_ACTIVE, 4);
+
+    for (int length = MIN_RESET_LENGTH; length <= MAX_RESET_LENGTH; length++) begin
+      make_error();
+      reg_check(REG_STATUS, STATUS_ACTIVE | STATUS_PIX_LAST_ERROR, "STATUS");
+      clears_over_core_reset(length, first_status, second_status, offset, error);
+
+      problem = "";
+      if (first_status !== ST_OK) begin
+        problem = $sformatf("the first clear answered %02h", first_status);
+      end else if (second_status === ST_CORE_RESET) begin
+        if (refused == 0) first_refused = length;
+        refused++;
+        if (!error) problem = "the second clear answered 02 and cleared the bit";
+      end else if (second_status === ST_OK) begin
+        last_answered = length;
+        answered++;
+        if (offset < earliest) earliest = offset;
+        if (offset > latest) latest = offset;
+        if (offset >= 0 && offset < CLEAR_CLOCKS) unordered++;
+        if (offset < 0 && error)
+          problem = $sformatf("the second clear answered 01 and left an error %0d core clocks before its commit",
+                              -offset);
+        if (offset >= CLEAR_CLOCKS && !error)
+          problem = $sformatf("the second clear answered 01 and removed an error %0d core clocks after its commit",
+                              offset);
+      end else begin
+        problem = $sformatf("the second clear answered %02h", second_status);
+      end
+
+      if (problem != "") begin
+        $display("clears over a core reset of %0d clocks: %s", length, problem);
+        if (broken == 0) begin
+          first_broken = length;
+          first_problem = problem;
+        end
+        last_broken = length;
+        broken++;
+      end
+    end
+
+    $display("clears over a core reset: %0d lengths, second clear 01 for %0d%s, 02 for %0d%s",
+             MAX_RESET_LENGTH - MIN_RESET_LENGTH + 1, answered,
+             answered == 0 ? "" : $sformatf(" (up to %0d clocks, error %0d to %0d core clocks from the commit)",
+                                            last_answered, earliest, latest),
+             refused, refused == 0 ? "" : $sformatf(" (from %0d clocks)", first_refused));
+    if (unordered != 0)
+      $display("clears over a core reset: %0d errors from the second commit's clock to %0d after it, not judged",
+               unordered, CLEAR_CLOCKS - 1);
+    if (broken != 0)
+      fail($sformatf("clears over a core reset: %0d of %0d lengths failed, %0d to %0d clocks (first: %s)", broken,
+                     MAX_RESET_LENGTH - MIN_RESET_LENGTH + 1, first_broken, last_broken, first_problem));
+
+    reg_write(REG_STATUS, CLEAR, ST_OK);
+    read_error_bit(32'h3, STATUS_ACTIVE, error, "clear after the core reset sweep");
+    if (error) fail("a clear after the core reset sweep left PIX_LAST_ERROR set");
+  endtask
+
+  // A clear with an error pending, a tile with pix_last offered 4 ns after its commit and core_clk stopped low
+  // stop_ns after it. A second clear follows about 60 ns after the stop, and core_clk runs again 20 ns after the
+  // second commit. Returns both statuses and the bit.
+  task automatic clears_over_stopped_clock(input real stop_ns, output logic [7:0] first_status,
+                                           output logic [7:0] second_status, output bit error);
+    logic [31:0] answer;
+    int count;
+    int offset;
+    int since_error;
+    realtime stopped;
+    string where;
+
+    where = $sformatf("clears over core_clk stopped %0.1f ns after a commit", stop_ns);
+    count = pix_errors_seen + 1;
+    since_error = -1;
+    fork
+      ring_access(8'h00, 1'b1, REG_STATUS, CLEAR, answer, first_status);
+      watch_commit();
+      begin
+        wait (tx_busy);
+        wait_ring_cycle(tx_sample + COMMIT_EDGE);
+        #(ERROR_AFTER_NS - 0.01);
+        queue_error();
+        #(stop_ns - ERROR_AFTER_NS);
+        if (pix_errors_seen == count) since_error = int'(core_cycle) - int'(error_cycle);
+        core_clk_run = 1'b0;
+        stopped = $realtime;
+      end
+    join
+
+    offset = int'(error_cycle) - int'(commit_core);
+    if (since_error < ERROR_CLOCKS)
+      fail($sformatf("bench: %s, the error was taken only %0d core clocks before the stop", where, since_error));
+    else if (offset < CLEAR_CLOCKS)
+      fail($sformatf("bench: %s, the error came %0d core clocks after the first commit", where, offset));
+
+    if (stopped + STOP_TO_CLEAR_NS > $realtime) #(stopped + STOP_TO_CLEAR_NS - $realtime);
+    fork
+      ring_access(8'h00, 1'b1, REG_STATUS, CLEAR, answer, second_status);
+      begin
+        wait (tx_busy);
+        wait_ring_cycle(tx_sample + COMMIT_EDGE);
+        #(CLEAR_TO_RUN_NS - 0.01);
+        core_clk_run = 1'b1;
+      end
+    join
+    core_edges(ERROR_CLOCKS);
+    read_error_bit(32'h3, STATUS_ACTIVE, error, where);
+  endtask
+
+  // The first stop leaves ERROR_CLOCKS after the latest beat that the driver can give the error, so that the
+  // error has reached the bit when core_clk stops. At 0.68 ns that moves the start from 5 ns to 11 ns.
+  task automatic check_clears_over_stopped_clock();
+    logic [7:0] first_status;
+    logic [7:0] second_status;
+    bit error;
+    real first_stop;
+    real stop_ns;
+    int stops;
+    int answered;
+    int refused;
+    real first_answered;
+    real last_answered;
+    real first_refused;
+    real last_refused;
+    int broken;
+    real first_broken;
+    real last_broken;
+    string problem;
+    string first_problem;
+    string answered_range;
+    string refused_range;
+
+    stops = 0;
+    answered = 0;
+    refused = 0;
+    broken = 0;
+    first_problem = "";
+    first_stop = $ceil(2.0 * (ERROR_AFTER_NS + (ERROR_CLOCKS + 2) * period_ns)) / 2.0;
+    if (first_stop < FIRST_STOP_NS) first_stop = FIRST_STOP_NS;
+
+    for (int half = int'(2.0 * first_stop); half <= int'(2.0 * LAST_STOP_NS); half++) begin
+      stop_ns = half / 2.0;
+      stops++;
+      make_error();
+      clears_over_stopped_clock(stop_ns, first_status, second_status, error);
+
+      problem = "";
+      if (first_status !== ST_OK) begin
+        problem = $sformatf("the first clear answered %02h", first_status);
+      end else if (second_status === ST_CORE_RESET) begin
+        if (refused == 0) first_refused = stop_ns;
+        last_refused = stop_ns;
+        refused++;
+        if (!error) problem = "the second clear answered 02 and cleared the bit";
+      end else if (second_status === ST_OK) begin
+        if (answered == 0) first_answered = stop_ns;
+        last_answered = stop_ns;
+        answered++;
+        if (error) problem = "the second clear answered 01 and left the bit set";
+      end else begin
+        problem = $sformatf("the second clear answered %02h", second_status);
+      end
+
+      if (problem != "") begin
+        $display("clears over core_clk stopped %0.1f ns after a commit: %s", stop_ns, problem);
+        if (broken == 0) begin
+          first_broken = stop_ns;
+          first_problem = problem;
+        end
+        last_broken = stop_ns;
+        broken++;
+      end
+    end
+
+    answered_range = answered == 0 ? "" : $sformatf(" (%0.1f to %0.1f ns)", first_answered, last_answered);
+    refused_range = refused == 0 ? "" : $sformatf(" (%0.1f to %0.1f ns)", first_refused, last_refused);
+    $display("clears over a stopped core_clk: %0d stops, %0.1f to %0.1f ns, second clear 01 for %0d%s, 02 for %0d%s",
+             stops, first_stop, LAST_STOP_NS, answered, answered_range, refused, refused_range);
+    if (broken != 0)
+      fail($sformatf("clears over a stopped core_clk: %0d of %0d stops failed, %0.1f to %0.1f ns (first: %s)", broken,
+                     stops, first_broken, last_broken, first_problem));
+
+    reg_write(REG_STATUS, CLEAR, ST_OK);
+    read_error_bit(32'h3, STATUS_ACTIVE, error, "clear after the stopped clock sweep");
+    if (error) fail("a clear after the stopped clock sweep left PIX_LAST_ERROR set");
+  endtask
+
   task automatic test_clear();
     logic [31:0] data;
     logic [127:0] sent;
@@ -2119,6 +2398,10 @@ module fbc_tb;
     if (error) fail("a clear as the first access after a ring reset left PIX_LAST_ERROR set");
     wait_status(STATUS_ACTIVE | STATUS_IDLE, STATUS_IDLE, 4);
     check_counters(STATUS_IDLE);
+
+    // clears that meet the previous clear's handshake still open
+    check_clears_over_core_reset();
+    check_clears_over_stopped_clock();
   endtask
 
   // ---------------------------------------------------------------------------
