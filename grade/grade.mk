@@ -17,7 +17,7 @@ GRADE_CONFIG := signoff/fbc_1600.toml
 
 # the spare groups that the spare stage finds room for on this layout, and the band of the fine grid (the
 # specification's section on the grade; the band is grade/settings.tcl's)
-GRADE_SPARE_GROUPS := 70
+GRADE_SPARE_GROUPS := 71
 GRADE_SPARE_BAND := $(shell sed -n 's/^set spare_band {\(.*\)}/\1/p' $(GRADE_SETTINGS) | sed 's/\.0//g')
 GRADE_SPARE_GATE := $(shell sed -n 's/^set spare_gate //p' $(GRADE_SETTINGS))
 
