@@ -106,7 +106,7 @@ check-floorplan: $(B)/3_place.odb
 # The spare plan of the specification's section on spare cells, for the count check and the reach report. The
 # groups are those that the spare stage finds room for on the layout.
 SPARE_GROUPS ?= 73
-SPARE_BAND ?= 110 0 180 60
+SPARE_BAND ?= 30 0 100 60
 SPARE_GATE ?= ICGx4DC_ASAP7_75t_SL
 SPARE_PLAN = --tie TIELOx1_ASAP7_75t_R \
 	$(foreach cell,INVx1=5 NAND2x1=2 NOR2x1=2 NAND3x1=1 NOR3x1=1 AOI21x1=1 OAI21x1=1 AOI22x1=1 AO32x1=1 OA211x2=1 \

@@ -4,10 +4,11 @@
 # One group on a grid of this pitch over the standard-cell rows (um), the first point half a pitch in from the
 # core's lower left corner
 set spare_grid 20.0
-# and on a finer grid over the south control band of the ring node, the register unit and slot control, given as
-# {x0 y0 x1 y1} in um on the die; the coarse points inside it are dropped
+# and on a finer grid over the ring node and the register unit, where placement puts them west of the die's middle
+# at about (61, 44) and (67, 65) um, given as {x0 y0 x1 y1} in um on the die; the coarse points inside it are
+# dropped
 set spare_band_grid 10.0
-set spare_band {110.0 0.0 180.0 60.0}
+set spare_band {30.0 0.0 100.0 60.0}
 
 # A group: masters and counts, all RVT, the flavour that synthesis uses most in the control logic. Inverters,
 # NAND2 and NOR2 come twice or more, as the control logic and release 1.1's cones use them most.
