@@ -46,7 +46,7 @@ $(B)/$(2).odb: $(B)/$(1).key
 	@grep -E '^(outline|floorplan|scan|cts|route|eco|spares|final):' $(B)/$(1).log || true
 endef
 
-$(eval $(call stage,floorplan,2_floorplan,flow/floorplan.tcl,$(B)/synth.v flow/pdn.tcl flow/scan.tcl $(FLOORPLAN_REFERENCE)))
+$(eval $(call stage,floorplan,2_floorplan,flow/floorplan.tcl,$(B)/synth.v flow/pdn.tcl flow/scan.tcl constraints/fbc_pins.txt))
 $(eval $(call stage,place,3_place,flow/place.tcl,$(B)/2_floorplan.odb flow/scan.tcl flow/clock.tcl))
 $(eval $(call stage,cts,4_cts,flow/cts.tcl,$(B)/3_place.odb flow/scan.tcl flow/clock.tcl tools/layout_hooks.tcl))
 $(eval $(call stage,route,5_route,flow/route.tcl,$(B)/4_cts.odb flow/scan.tcl flow/clock.tcl tools/layout_hooks.tcl))
@@ -105,7 +105,7 @@ check-floorplan: $(B)/3_place.odb
 
 # The spare plan of the specification's section on spare cells, for the count check and the reach report. The
 # groups are those that the spare stage finds room for on the layout.
-SPARE_GROUPS ?= 73
+SPARE_GROUPS ?= 71
 SPARE_BAND ?= 30 0 100 60
 SPARE_GATE ?= ICGx4DC_ASAP7_75t_SL
 SPARE_PLAN = --tie TIELOx1_ASAP7_75t_R \

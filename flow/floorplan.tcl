@@ -172,37 +172,31 @@ for {set chain 0} {$chain < $scan_core_chains} {incr chain} {
 }
 # The clock pin is moved onto the nearest M7 track and inside the die. At the bare location its shape
 # sat off the M7 grid and across the die edge, and the router left a marker at each.
-if {$pin_reference eq ""} {
+if {$pin_table eq ""} {
   place_pin -pin_name core_clk -layer $clock_pin_layer -location [list [expr {$core_llx + $clock_pin_offset}] 0] \
     -force_to_die_boundary
   place_pins -hor_layers $pin_hor_layers -ver_layers $pin_ver_layers
 } else {
-  # Another grade's pins, shape for shape, so that either layout fits the same slot. The pin placer
-  # places them from the netlist and would move most of them.
-  set stream [open [file join $root_dir $pin_reference]]
-  set text [read $stream]
-  close $stream
-  if {![regexp {\nPINS \d+ ;(.*?)\nEND PINS} $text -> pins_text]} {
-    error "no PINS section in $pin_reference"
-  }
+  # Pins from the pin table, shape for shape, so that every layout fits the same slot. The pin placer places
+  # them from the netlist and would move most of them.
+  set stream [open [file join $root_dir $pin_table]]
   set count 0
-  foreach {all name layer x0 y0 x1 y1 status x y orientation} [regexp -all -inline \
-      {\n\s+- (\S+) \+ NET \S+ \+ DIRECTION \S+ \+ USE SIGNAL\s+\+ PORT\s+\+ LAYER (\S+) \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)\s+\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \) (\S+) ;} \
-      $pins_text] {
-    if {$orientation ne "N"} {
-      error "pin $name in $pin_reference is turned $orientation"
+  foreach line [split [read $stream] "\n"] {
+    if {$line eq "" || [string index $line 0] eq "#"} {
+      continue
     }
+    lassign $line name layer x0 y0 x1 y1 status
     set pin [odb::dbBPin_create [$block findBTerm $name]]
-    odb::dbBox_create $pin [[$block getTech] findLayer $layer] [expr {$x + $x0}] [expr {$y + $y0}] \
-      [expr {$x + $x1}] [expr {$y + $y1}]
+    odb::dbBox_create $pin [[$block getTech] findLayer $layer] $x0 $y0 $x1 $y1
     # DEF's FIXED is the database's FIRM
     $pin setPlacementStatus [string map {FIXED FIRM} $status]
     incr count
   }
+  close $stream
   if {$count != [llength [$block getBTerms]]} {
-    error "$pin_reference places $count pins of [llength [$block getBTerms]]"
+    error "$pin_table places $count pins of [llength [$block getBTerms]]"
   }
-  puts "floorplan: $count pins as in $pin_reference"
+  puts "floorplan: $count pins as in $pin_table"
 }
 set clock_pin_box [lindex [[lindex [[$block findBTerm core_clk] getBPins] 0] getBoxes] 0]
 lassign [lmap side {xMin yMin xMax yMax} {expr {double([$clock_pin_box $side]) / $dbu}}] pin_x0 pin_y0 pin_x1 pin_y1

@@ -82,8 +82,9 @@ set pin_ver_layers {M5 M7}
 set clock_pin_layer M7
 # On an M7 track. The nearest track to 2.0 um routed as clean, but its placement left the SLVT share over its limit.
 set clock_pin_offset 2.080
-# Pins placed by the pin placer, or taken from another layout's DEF (a path from the project's root)
-set pin_reference ""
+# Pins from the pin table (a path from the project's root), which holds release 1.3's pins, or placed by the pin
+# placer if empty
+set pin_table constraints/fbc_pins.txt
 set south_control_span 40.0
 
 # Power grid

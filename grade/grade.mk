@@ -17,14 +17,12 @@ GRADE_CONFIG := signoff/fbc_1600.toml
 
 # the spare groups that the spare stage finds room for on this layout, and the band of the fine grid (the
 # specification's section on the grade; the band is grade/settings.tcl's)
-GRADE_SPARE_GROUPS := 71
+GRADE_SPARE_GROUPS := 72
 GRADE_SPARE_BAND := $(shell sed -n 's/^set spare_band {\(.*\)}/\1/p' $(GRADE_SETTINGS) | sed 's/\.0//g')
 GRADE_SPARE_GATE := $(shell sed -n 's/^set spare_gate //p' $(GRADE_SETTINGS))
 
-# The floorplan takes its pins from the 680 ps grade's floorplan, which the settings name, and waits for it
-GRADE_PIN_REFERENCE := $(shell sed -n 's/^set pin_reference //p' $(GRADE_SETTINGS))
 GRADE_MAKE = $(MAKE) --no-print-directory FBC_GRADE=fbc_1600 FBC_BUILD=$(GRADE_BUILD) FBC_DESIGN_FILE=$(GRADE_DESIGN) \
-	FBC_GRADE_SETTINGS=$(GRADE_SETTINGS) FLOORPLAN_REFERENCE=$(GRADE_PIN_REFERENCE) SPARE_GROUPS=$(GRADE_SPARE_GROUPS) \
+	FBC_GRADE_SETTINGS=$(GRADE_SETTINGS) SPARE_GROUPS=$(GRADE_SPARE_GROUPS) \
 	SPARE_BAND="$(GRADE_SPARE_BAND)" \
 	SPARE_GATE=$(GRADE_SPARE_GATE)
 
@@ -74,7 +72,6 @@ grade-picture: scripts/floorplan_picture.py
 views: grade-views
 
 grade-%:
-	@test -f $(GRADE_PIN_REFERENCE) || $(MAKE) --no-print-directory $(GRADE_PIN_REFERENCE:.def=.odb)
 	$(GRADE_MAKE) $*
 
 endif

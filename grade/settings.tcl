@@ -9,10 +9,6 @@ set synth_effort high
 # the clock at global route by 12 ps, so synthesis draws four times and keeps the best by its estimate.
 set synth_tries 4
 
-# Floorplan
-# release 1.3's pins, shape for shape
-set pin_reference build/fbc/2_floorplan.def
-
 # Clock tree
 # The read clocks lead the coder's capturing flops by 40 ps in the base grade. Here the coder's address
 # registers, which launch into the read ports, come 58 to 64 ps after the routed read clocks of banks 4 and 5

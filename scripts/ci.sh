@@ -50,9 +50,7 @@ front=$!
 ) &
 grade_front=$!
 
-# Both flows at full size through detailed routing, side by side once the 680 ps grade's floorplan is there (the
-# grade takes its pins), and the placed designs' targets
-make floorplan > "$logs/flow-floorplan.log" 2>&1
+# Both flows at full size through detailed routing, side by side, and the placed designs' targets
 step grade-flow make grade-final &
 grade_flow=$!
 step flow make final
