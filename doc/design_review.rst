@@ -210,10 +210,14 @@ covers it.
        resolve a clock before the reset's own. The core then sees a new
        request and clears an error that no write cleared.
      - The request is a level, set at the commit and returned to 0 by the
-       synchronized acknowledge or a ring reset, and the core clears on its
-       rise. No reset can make a request, and two clears can't cancel.
+       synchronized acknowledge, a core reset seen on the ring side or a ring
+       reset, and the core clears on its rise. No reset can make a request.
+       From releases 1.4 and 2.1 a clear that meets the previous clear's
+       handshake still open (held by a stopped core_clk) answers 0x02 and is
+       dropped, so a clear that answers 0x01 is never lost.
      - bench run clear: a ring reset in each ring clock of a clear's transfer
-       and after it, with an error pending
+       and after it, with an error pending; a core reset of 16 to 80 clocks
+       at a clear's commit, and core_clk stopped through its handshake
    * - E4
      - serious
      - Put into the nearest chain, a new ring_clk flop among core_clk flops
@@ -380,9 +384,9 @@ covers it.
      - The preload runs go on the patched RTL copy. On the final netlist the
        two saturation runs preload the 64 counter registers by instance name
        (their flops have only QN, so the stored bit is inverted).
-     - make saturate-bench-gating on the RTL copy; make
-       saturate-netlist-preload on the change's final netlist, seen failing
-       on a copy whose detect lacks bit 31 (run 024)
+     - make bench-gating on the RTL; make check-saturation-netlist on both
+       grades' final netlists, seen failing on a copy of release 1.3.1's
+       netlist whose detect lacked bit 31 (run 024)
    * - T2
      - serious
      - A detect on the carry into bit 31 alone closes PIX_ERRORS at
@@ -442,18 +446,22 @@ covers it.
      - serious
      - Laying out the 680 ps grade again from folded sources risks its 67.0 mW
        goal, which it meets by 0.07 mW.
-     - Releases 1.3 and 1.3.1 stay as they are. The grade takes rtl/ with
-       eco/patches and its own settings. Release 1.3's synthesis and every
-       DEF of 1.3 and 1.3.1 must equal run 024's by checksum.
-     - the checksums in the release record (run 028); sign-off of fbc and
-       fbc_saturate in the same make signoff
+     - Releases 1.3 and 1.3.1 stay as they are, and release 2.0 took rtl/
+       with eco/patches. Releases 1.4 and 2.1, which carry the clear
+       handshake of the interface specification, lay both grades out again
+       from rtl/ with the saturation folded in, and sign-off's power goal
+       holds the 680 ps grade's new layout.
+     - the checksums in release 2.0's record (run 028); the power goal on fbc
+       in the record and release runs of releases 1.4 and 2.1 (run 029)
    * - U4
      - serious
      - Folding release 1.3.1 and removing eco/ would drop locked_saturate and
        the netlist preload runs, which sign-off's bench can't reach.
-     - eco/ stays. The saturation runs run on fbc_1600 as on fbc_saturate.
-     - make grade-saturate-bench (counter_wrap and locked_saturate at 625
-       ps) and make grade-saturate-netlist, in grade-checks and in CI
+     - The saturation runs stay, and run on both grades. eco/patches'
+       bench patch stays in use.
+     - make bench-gating (counter_wrap and locked_saturate, at 680 ps and
+       625 ps) and make check-saturation-netlist on both final netlists, in
+       make signoff and in CI
    * - U5
      - minor
      - A fallback that let CI route only the 625 ps grade could let a landing

@@ -251,10 +251,10 @@ final database.
      - build/fbc/spares.txt, with the reach report in build/fbc/spare_reach.txt
      - ``make views``: every spare's instance, kind, group, master and lower
        left corner, from the final DEF (see `Spare cells`_)
-   * - release 1.3.1
-     - build/fbc_saturate/, the same names
-     - ``make views`` or ``make saturate-views``: the same views of the
-       change's layout, and taken_spares.txt (see `Release 1.3.1`_)
+   * - the 625 ps grade
+     - build/fbc_1600/, the same names
+     - ``make views`` or ``make grade-views``: the same views of the
+       grade's layout (see `The 625 ps grade`_)
 
 The Liberty's clock-to-output was within 0.5 ps of the routed block's at both
 corners, with derates removed, for all 172 outputs, the LEF's pins equal the
@@ -286,59 +286,58 @@ layout are kept in runs/.
 build/fbc/reports/clock_banks_slow.txt and clock_banks_fast.txt list every
 bank gate with the earliest, mean and latest arrival of its registers.
 
-On release 1.3's layout the tables equal run 020's within 0.1 ps
-(runs/022-clock-table-slow.txt and the three others), since the spares took
-no clock. On release 1.2.1's layout (run 020, whose clock tables equal run 018's) the
-register file clock pins saw the clock 207.6 to 237.3 ps after the pin at SS
-and 136.8 to 154.8 ps at FF, each behind one of the 42 gates
-(runs/020-clock-table-slow.txt, runs/020-clock-table-fast.txt and
-runs/020-clock-banks-slow.txt). Over all 6,178 pairs, a register file clock
-pin led the registers that launch into it by 10.0 to 58.1 ps at SS and 11.3
-to 41.3 ps at FF. A read clock led the registers that capture its data by
-32.3 to 55.0 ps at SS and 17.2 to 40.6 ps at FF. The worst pair is
-u_tile_buffer.C5a's wclk against u_grouper.ch_write_half, 58.1 ps at SS and
-41.3 ps at FF, against the limit of 60 ps. The check fails when the number of clock gates at the register file
+On release 1.4's layout the register file clock pins see the clock 206.9 to
+236.4 ps after the pin at SS and 134.0 to 161.8 ps at FF, each behind one of
+the 42 gates (runs/029-clock-table-slow.txt and runs/029-clock-table-fast.txt).
+Over all 6,234 pairs, a register file clock pin leads the registers that
+launch into it by 22.8 to 57.5 ps at SS and 13.3 to 47.9 ps at FF, and a read
+clock leads the registers that capture its data by 33.5 to 60.0 ps at SS and
+24.9 to 49.8 ps at FF. The worst pair is u_tile_buffer.C4b's rclk against
+u_coder.sample_data[4][5], 60.0 ps at SS and 49.8 ps at FF, against the limit
+of 60 ps. The check fails when the number of clock gates at the register file
 clock pins differs from CLOCK_MACRO_GATES (42 by default), or, with a count
 above 0, when a pin has none in its path.
 
 Spare cells
 -----------
 
-The block holds 73 groups of spare cells, 1,590 cells in all, for a later fix
-in the metal and via layers alone. The specification's section on spare cells
-gives the mix, the grid and the count. Every spare is named
-``spare_gNNN_KIND_I`` and every group's inputs sit on its tie-low net
-``spare_gNNN_lo``. Every output is open. build/fbc/spares.txt lists them.
+The 680 ps grade holds 71 groups of spare cells, 1,549 cells in all, for a
+later fix in the metal and via layers alone, and the 625 ps grade 72 groups.
+The specification's section on spare cells gives the mix, the grid and the
+count. Every spare is named ``spare_gNNN_KIND_I`` and every group's inputs sit
+on its tie-low net ``spare_gNNN_lo``. Every output is open.
+build/fbc/spares.txt lists them.
 
-The reach on release 1.3's layout (run 022, scripts/spare_reach.py) is the
-distance from each of the design's 65,883 standard cells to the nearest spare
+The reach on release 1.4's layout (run 029, scripts/spare_reach.py) is the
+distance from each of the design's 65,898 standard cells to the nearest spare
 of a kind, between cell centres. The count within 30 um of each unit's mean
-register place is held against the mapping of release 1.1's change:
+register place is held against the mapping of release 1.1's change, for the
+kinds that the mapping uses:
 
 =====  ======  ==========  ===============  ======  ==========  ============
 kind   spares  largest um  95th pct. um     needed  fbc_regs    fbc_ring_node
 =====  ======  ==========  ===============  ======  ==========  ============
-inv    365     48.5        21.4             56      104         80
-nand2  146     49.6        22.3             24      41          32
-nor2   146     49.2        22.0             15      41          31
-nand3  73      49.6        22.5             12      21          16
-nor3   73      49.5        22.3             2       20          16
-aoi21  73      52.0        22.9             3       21          16
-oai21  73      50.4        22.7             0       22          16
-aoi22  73      50.0        22.7             1       21          16
-ao32   73      51.6        22.7             9       19          16
-oa211  73      51.3        23.0             1       20          17
-xor2   73      52.0        22.9             0       21          16
-buf    73      50.5        23.0             3       20          16
-hb1    73      52.4        22.9             0       20          16
-sdfh   115     52.3        22.7             6       41          30
-icg    15      86.0        47.5             0       3           4
+inv    355     50.1        22.6             56      80          127
+nand2  142     51.4        23.5             24      33          53
+nor2   142     51.7        23.6             15      33          53
+nand3  71      51.6        24.0             12      16          26
+nor3   71      52.6        23.9             2       16          28
+aoi21  71      52.9        24.2             3       17          26
+oai21  71      51.3        25.7             0       -           -
+aoi22  71      51.7        23.5             1       17          25
+ao32   71      51.3        24.0             9       15          26
+oa211  71      51.5        24.2             1       16          26
+xor2   71      51.3        23.6             0       -           -
+buf    71      51.2        24.1             3       18          25
+hb1    71      51.8        24.0             0       -           -
+sdfh   113     52.1        23.7             6       28          51
+icg    16      78.3        52.3             0       -           -
 =====  ======  ==========  ===============  ======  ==========  ============
 
 The largest distances lie along the north edge, between the register files of
 the tile buffer, where grid points fell on macros and two points at the west
-end found no free sites. A change there reaches about 50 um for a gate and
-86 um for a clock gate.
+end found no free sites. A change there reaches about 52 um for a gate and
+78 um for a clock gate.
 
 A metal-only change takes a spare over as follows:
 
@@ -365,78 +364,60 @@ The spare cells draw only leakage.
 Release 1.3.1
 -------------
 
-Release 1.3.1 is release 1.3's layout with PIX_ERRORS and LOCKED_WRITES
-stopping at 0xFFFFFFFF (see the interface specification). It changes the
-metal and via layers alone. Every base layer, the fill, the clock tree, the
-pins and the outline are release 1.3's, as sign-off's frozen check on
-fbc_saturate shows, so a chip that placed release 1.3 takes 1.3.1 as a new
-GDS, netlist, SPEF and set of timing views with the same LEF and pins.
-
-``make views`` (or ``make saturate-views`` alone) writes the views in
-build/fbc_saturate, under the
-names that release 1.3's have in build/fbc (6_final.gds, fbc_top.lef,
-fbc_top_slow.lib, fbc_top_fast.lib, 6_final.v, 6_final_slow.spef,
-6_final_fast.spef, fbc_top_func.sdc, fbc_top_shift.sdc, scan_chains.txt and
-spares.txt). build/fbc_saturate/taken_spares.txt lists the 40 taken spares,
-each with the net that it drives, and spares.txt marks them. The taken spares
-keep their names and are no longer dont_touch, and their groups' tie nets are
-no longer dont_touch either.
-
-The clock tables at SS and FF equal release 1.3's within the 0.1 ps that
-they are written to (run 024). The timing views were written again and not
-compared arc by arc with release 1.3's. The chain order is unchanged, and no
-taken spare is a flop.
-
-After the change, the untaken spares within 30 um of the ring node hold 10
-NAND3 against the 12 that release 1.1's cones would need, and 2 NOR3, their
-need. Every other kind stays above the mapping near both units, and the reach
-elsewhere is release 1.3's (run 024).
+Release 1.3.1 (commit 07f0a4a) is release 1.3's layout with PIX_ERRORS and
+LOCKED_WRITES stopping at 0xFFFFFFFF (see the interface specification),
+changed in the metal and via layers alone, so a chip that placed release 1.3
+took it as a new GDS, netlist, SPEF and set of timing views with the same LEF
+and pins. Its change script and patches stay in eco/ and run at commit
+0fa8daa. Releases 1.4 and 2.1 carry the change in the RTL and lay both grades
+out again, so their views replace release 1.3.1's and release 1.3's as a
+whole. The outline, pins, pin order, register file places and power grid are
+unchanged, and the grades share one LEF abstract.
 
 The 625 ps grade
 ----------------
 
-Release 2.0 adds fbc_1600, the block closed at 625 ps at SS, for GPUs whose
-render backends and L2 run at 1.6 GHz. It has release 1.3.1's function and
-the 680 ps grade's outline, pins, pin order, register file places and power
-grid, which a drop-in check holds against release 1.3's final layout (make
-grade-dropin), so the chip can place either grade in the same slot with the
-same LEF abstract. Nothing differs at the pins. These differ:
+Release 2.1 is fbc_1600, the block closed at 625 ps at SS, for GPUs whose
+render backends and L2 run at 1.6 GHz. It has the 680 ps grade's function,
+outline, pins, pin order, register file places and power grid, which a
+drop-in check holds against release 1.4's final layout (make grade-dropin),
+so the chip can place either grade in the same slot with the same LEF
+abstract. Both grades take release 1.3's pins from the pin table. Nothing
+differs at the pins. These differ:
 
 ================================  ===========================  ===========================
-item                              680 ps grade (fbc,           625 ps grade (fbc_1600)
-                                  fbc_saturate)
+item                              680 ps grade (fbc)           625 ps grade (fbc_1600)
 ================================  ===========================  ===========================
 core_clk in functional mode       680 ps                       625 ps
+core reset, minimum               16 core_clk cycles           17 core_clk cycles
 crossing and reset bounds         680 ps                       625 ps
 scan chains 0 to 7, func          204 ps outside               187.5 ps outside
 pixel, compressed, ring budgets   270 ps, 340 ps, 2.2 ns       the same, in ps
-timing views, SPEF, netlist, GDS  build/fbc/, build/           build/fbc_1600/
-                                  fbc_saturate/
-power on the workload             66.93 mW at 680 ps           68.76 mW at 625 ps
-cells, SLVT share                 about 66,000, 24.9%          about 67,000, 25.0%
-spare groups                      73 (release 1.3)             70, with the fine grid over
-                                                               the register unit's place
-                                                               and LVT spare clock gates
-hold at FF, sign-off              +9.3 ps                      +5.6 ps
+timing views, SPEF, netlist, GDS  build/fbc/                   build/fbc_1600/
+power on the workload             66.88 mW at 680 ps           68.30 mW at 625 ps
+cells, SLVT share                 about 67,000, 23.0%          about 67,500, 25.2%
+spare groups                      71, with SLVT spare clock    72, with LVT spare clock
+                                  gates                        gates
+hold at FF, sign-off              +7.6 ps                      +9.2 ps
 ================================  ===========================  ===========================
 
-The grade's layout is its own, so its timing views, SPEF, netlist, GDS,
-scan chain order and spare list differ from the 680 ps grade's throughout,
-and its register unit and ring node lie near the ring pins, west of release
-1.3's. The chip's clock spine must deliver 625 ps at the same pin. The port
-budgets were kept in ps, so the neighbours' flops and wires need no more
-margin than for the 680 ps grade.
+Each grade's layout is its own, so its timing views, SPEF, netlist, GDS,
+scan chain order and spare list differ from the other's throughout. The
+chip's clock spine must deliver 625 ps at the same pin. The port budgets were
+kept in ps, so the neighbours' flops and wires need no more margin than for
+the 680 ps grade.
 
 ``make views`` writes the grade's views in build/fbc_1600 under the names of
-release 1.3's (6_final.gds, fbc_top.lef, fbc_top_slow.lib, fbc_top_fast.lib,
-6_final.v, 6_final_slow.spef, 6_final_fast.spef, fbc_top_func.sdc and
-fbc_top_shift.sdc at 625 ps, scan_chains.txt and spares.txt), and ``make
-grade-views`` writes them alone. ``make grade-check-clocks`` writes its
-hand-back clock tables in build/fbc_1600/reports, as for release 1.3. On
-the grade's layout the clock reaches every flop and register file clock pin
-within 268.0 ps at SS and 188.1 ps at FF, and the worst pair is 51.8 ps at SS
-(u_coder.rd_group[3] against u_tile_buffer.C5a's rclk) and 36.5 ps at FF
-(run 027; runs/027-clock-table-slow.txt and runs/027-clock-table-fast.txt).
+the 680 ps grade's (6_final.gds, fbc_top.lef, fbc_top_slow.lib,
+fbc_top_fast.lib, 6_final.v, 6_final_slow.spef, 6_final_fast.spef,
+fbc_top_func.sdc and fbc_top_shift.sdc at 625 ps, scan_chains.txt and
+spares.txt), and ``make grade-views`` writes them alone. ``make
+grade-check-clocks`` writes its hand-back clock tables in
+build/fbc_1600/reports. On the grade's layout the clock reaches every flop and
+register file clock pin within 260.8 ps at SS and 180.0 ps at FF, and the
+worst pair is 53.2 ps at SS and 45.7 ps at FF (run 029;
+runs/029-clock-table-slow.txt and runs/029-clock-table-fast.txt hold release
+1.4's tables).
 
 Scan
 ----

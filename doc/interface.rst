@@ -156,8 +156,9 @@ code   name         meaning
 0x00   none         no node took the packet (the sender's value)
 0x01   ok           read or write done; in release 1.1 also a write to STATUS
 0x02   core reset   a core register was accessed while the core was in reset
-                    or before its answer came back; read data is zero and a
-                    write is dropped
+                    or before its answer came back, or a clear met the
+                    previous clear's handshake still open; read data is zero
+                    and a write is dropped
 0x03   locked       a step table write while locked (see below), dropped and
                     counted in LOCKED_WRITES (in release 1.3.1 only below
                     0xFFFFFFFF)
@@ -275,26 +276,44 @@ data.
 Clearing PIX_LAST_ERROR
 -----------------------
 
-This is release 1.1 behaviour. In release 1.0 STATUS is read only, a write to
-it answers 0x04, and only a core reset clears PIX_LAST_ERROR.
+This is release 1.1 behaviour, with the handshake of releases 1.4 and 2.1. In
+release 1.0 STATUS is read only, a write to it answers 0x04, and only a core
+reset clears PIX_LAST_ERROR.
 
 In release 1.1 a ring write to STATUS with data bit 2 set clears
 PIX_LAST_ERROR. Bits 0 and 1 and the other data bits are ignored, PIX_ERRORS
 still counts every discarded tile, and every other register is unchanged.
 The write answers 0x01 in B6 as it commits, whether or not the bit was set,
-so the clear is posted: the node does not wait for the core. If the ring side
-sees the core in reset when B6 arrives, the write answers 0x02 and is dropped.
+so the clear is posted: the node does not wait for the core. The write
+answers 0x02 and is dropped if, at the commit edge, the ring side sees the
+core in reset or the previous clear's handshake is still open (below).
 
 The write commits at the ring_clk edge after the one that samples B6 from
 ring_in_data, and the times below count from that edge. The ring side sets a
-clear request at the commit and holds it until the core's
-acknowledge comes back through a two-stage synchronizer, or until a ring
-reset. The core takes the request through a two-stage synchronizer and clears
-the bit on its rising edge, within four core clocks of the commit. The whole
-handshake ends five to seven ring clocks after the commit, before the next
-packet can commit a write. A read of STATUS in the next packet takes its
-snapshot three ring clocks (about 22 core clocks) after the commit, so it
-sees the bit cleared unless a new error has come since.
+clear request at the commit and holds it until the core's acknowledge comes
+back through a two-stage synchronizer, until it sees the core in reset, or
+until a ring reset. The core takes the request through a two-stage
+synchronizer and clears the bit on its rising edge, at the third or fourth
+core_clk edge after the commit, so a clear that answers 0x01 removes every
+error that came before its commit and none that comes more than four core
+clocks after it. With core_clk stopped at the commit these are the third or
+fourth edge after it runs again.
+The acknowledge falls once the core sees the request fall, and the handshake
+is closed when the ring side sees it low again, five to seven ring clocks
+after the commit with both clocks running. That is before the next packet can
+commit a write, so with both clocks running every clear answers 0x01. A read
+of STATUS in the next packet takes its snapshot three ring clocks (about 22
+core clocks) after the commit, so it sees the bit cleared unless a new error
+has come since.
+
+A stopped core_clk can hold the handshake open. A clear that commits while it
+is open answers 0x02 and is dropped, because the ring side can't tell whether
+the core has already taken the previous request, so the new clear could not
+be merged into it safely. The previous clear still acts when core_clk runs,
+and a clear written once the handshake has closed answers 0x01. A core reset
+clears the bit itself, and the ring side withdraws the request when it sees
+the reset, so with both clocks running a core reset does not hold the
+handshake open past the next packet either.
 
 For example, after a tile with an early pix_last a read of STATUS returns
 0x00000006 (ACTIVE and PIX_LAST_ERROR). The sender then writes 0x00000004 to
@@ -463,8 +482,15 @@ one resource in the same clock or the same short window.
      - The core sees ENABLE fall and drains with its copy.
    * - STATUS write with data bit 2 set, core running (release 1.1)
      - Status 0x01. PIX_LAST_ERROR is cleared in the core within four core
-       clocks of the commit at B6, and a read of STATUS in any later packet
-       sees it cleared unless a new error came after the clear.
+       clocks of the commit, and a read of STATUS in any later packet sees
+       it cleared unless a new error came after the clear.
+   * - STATUS write with data bit 2 set, core_clk stopped (releases 1.4 and
+       2.1)
+     - Status 0x01 if the previous clear's handshake has closed. The core
+       clears the bit within four core clocks of core_clk running again,
+       before it can take a new error, so the clear removes only errors from
+       before its commit. With the handshake still open, status 0x02 and the
+       write is dropped.
    * - STATUS write with data bit 2 clear (release 1.1)
      - Status 0x01, and nothing changes.
    * - STATUS write while the ring side sees the core in reset (release 1.1)
@@ -476,23 +502,28 @@ one resource in the same clock or the same short window.
    * - new pix_last error in the same core clock as a clear (release 1.1)
      - The error wins. The bit stays set, and PIX_ERRORS counts the tile, so
        no error is lost. An error in any later clock sets the bit again.
-   * - second clear while the first is still crossing (release 1.1)
-     - Both answer 0x01 and the bit ends cleared. A commit while the request
-       is still high leaves it high, and a request that falls and rises again
-       is held for at least one ring_clk cycle, which the core always sees as
-       a new rising edge. Two clears never cancel.
+   * - second clear while the first is still crossing (releases 1.4 and 2.1)
+     - With both clocks running the first clear's handshake closes before the
+       next packet commits, so both answer 0x01 and the bit ends cleared. If
+       a stopped core_clk holds it open, the second answers 0x02 and is
+       dropped, and the first still clears the bit when core_clk runs. A
+       clear that answers 0x01 is never lost.
    * - ring reset against a clear (release 1.1)
      - A ring reset never clears the bit by itself. It returns the request to
        none, and no reset can make a request. A clear whose B6 arrives at or
        after the first ring_clk edge at which the node is in reset is dropped.
-       A clear committed at an earlier edge takes effect: the request stays
-       high at least until the next ring_clk edge, 5 ns, which the core
-       samples about seven times.
-   * - core reset against a clear (release 1.1)
-     - The bit is 0 after the reset. A request left pending across the reset
-       is taken within the first three core clocks after the reset ends. The
-       earliest new error can set the bit 11 core clocks after the reset ends,
-       so such a clear never removes an error that came after the reset.
+       A clear committed at an earlier edge takes effect if core_clk runs:
+       the request stays high at least until the next ring_clk edge, 5 ns,
+       which the core samples about seven times. With core_clk stopped the
+       reset withdraws a request that the core has not taken.
+   * - core reset against a clear (releases 1.4 and 2.1)
+     - The bit is 0 after the reset. The ring side withdraws a pending request
+       when it sees the reset, and the acknowledge falls in the reset. A
+       request that the ring side has not yet withdrawn when the reset ends
+       is taken within the first three core clocks after it. The earliest new
+       error can set the bit 11 core clocks after the reset ends, so such a
+       clear never removes an error that came after the reset. A clear after
+       the reset answers 0x01 once the ring side no longer sees it.
    * - discarded tile with PIX_ERRORS at 0xFFFFFFFE (release 1.3.1)
      - PIX_ERRORS becomes 0xFFFFFFFF.
    * - discarded tile with PIX_ERRORS at 0xFFFFFFFF (release 1.3.1)

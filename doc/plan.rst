@@ -435,7 +435,12 @@ access via inside it had led pin wires along a strap (run 007).
 The pixel ports are on the west edge and the compressed ports on the east
 edge, on M4 and M6, below the tile buffer. The ring, reset and scan ports are
 on the south edge on M5 and M7, with each core chain's scan ports in its own
-strip. core_clk enters on M7 at the west end of the south edge.
+strip. core_clk enters on M7 at the west end of the south edge. The pin
+placer put them there for release 1.3, and every layout since takes release
+1.3's pins shape for shape from the pin table (constraints/fbc_pins.txt,
+written by scripts/pin_table.py from release 1.3's floorplan DEF), so every
+release fits the same slot. On another netlist the pin placer moves most of
+them (309 of 352 pins for release 1.4's).
 
 Clocking
 --------
@@ -520,8 +525,8 @@ fbc_out_buffer  tile tags                          96     out_reserve for that e
 fbc_out_buffer  output queue                       262    a held beat, or a beat arriving  1
                                                           while the port register is full
 fbc_regs        core-side counters                 352    the counter's registered event,  11
-                                                          for PIX_ERRORS in release 1.3.1
-                                                          only while below 0xFFFFFFFF
+                                                          for PIX_ERRORS only while below
+                                                          0xFFFFFFFF (from release 1.3.1)
 ==============  =================================  =====  ===============================  =====
 
 The flop counts are the synthesized netlist's. A gate of the trial or the
@@ -541,7 +546,7 @@ beats queued the gate stays open.
 The core-side counters are the eleven core counters of the register table,
 each behind a gate of its own, and they count only the events that their gates
 pass. Up to release 1.3 every one of them wraps at 2^32 and its gate opens on
-its registered event. In release 1.3.1 PIX_ERRORS stops at 0xFFFFFFFF, for the
+its registered event. From release 1.3.1 PIX_ERRORS stops at 0xFFFFFFFF, for the
 reason given in the interface specification under Error counter saturation.
 Its gate opens on an error only while the count is below all ones, and on a
 core reset as every bank gate does, so a core reset still clears a saturated
@@ -549,7 +554,7 @@ count. The all-ones term is a decode of the counter's own registers, so the
 enable still comes from registers as every gate's must.
 STATUS.PIX_LAST_ERROR is not behind the gate and still takes every error. The
 other ten counters keep their gates and wrap as before.
-LOCKED_WRITES lives on ring_clk with no bank gate, and in release 1.3.1 it
+LOCKED_WRITES lives on ring_clk with no bank gate, and from release 1.3.1 it
 counts a locked step table write only while it is below 0xFFFFFFFF.
 
 Three kinds of bank loaded on every clock before release 1.2 were given a load
@@ -700,9 +705,9 @@ register of a unit with bank gates (fbc_trial, fbc_color, fbc_grouper,
 fbc_slot_ctrl, fbc_packer, fbc_out_buffer, fbc_regs).
 
 The groups lie on a grid of 20 um over the rows, with its first point 10 um in
-from the core's lower left corner. Over the south control band, the box from
-110 to 180 um in x and 0 to 60 um in y that holds the ring node, the register
-unit and slot control, the grid is 10 um and each group has a second flop. A
+from the core's lower left corner. Over the band that holds the ring node and
+the register unit, the box from 30 to 100 um in x and 0 to 60 um in y, the
+grid is 10 um and each group has a second flop. A
 grid point on a macro or within 1 um of one is dropped. A point between two
 register files of a row with less than 10 um between them lies in a pin channel.
 Each channel keeps one group at most, and no spare lands within 3 um of a
@@ -734,11 +739,14 @@ With five inverters a group, twelve groups must lie within that radius of each
 unit, which the 10 um grid of the band gives. Elsewhere the spares come to
 about 1% of the placed cells.
 
-On the release layout the grids give 90 points. Fifteen fall on macros and
-two, at the west end of the tile buffer, find too few free sites, which leaves
-73 groups: 42 in the band and 31 elsewhere, with 15 clock gates and 115 flops,
-1,590 cells in all. The 31 groups outside the band hold 666 cells, 1.0% of the
-65,883 placed cells. Three groups lie in pin channels of the tile buffer.
+On the layout of release 1.4 the grids give 90 points. Fifteen fall on
+macros, and four find too few free sites: the two at the west end of the tile
+buffer and two on the coarse grid at x = 112 um. That leaves 71 groups, 42 in
+the band and 29 elsewhere, with 16 clock gates and 113 flops, 1,549 cells in
+all. The 29 groups outside the band hold 613 cells, 0.9% of the 65,898 placed
+cells. Three groups lie in pin channels of the tile buffer. Release 1.3's
+layout placed 73 groups over the band from 110 to 180 um, where its
+placement had put the two units.
 
 Every spare is named ``spare_gNNN_KIND_I`` (group, kind and index, for example
 ``spare_g012_nand2_1``), and each group's tie net is ``spare_gNNN_lo``. The
@@ -776,21 +784,25 @@ behind a BUFx4, drives the net, so the new enable is (old enable and not full
 outside reset). The change takes 40 spares, 19 for PIX_ERRORS and 21 for
 LOCKED_WRITES, all near the register unit (run 024).
 
+Releases 1.4 and 2.1 lay both grades out again, so the RTL carries the
+change from then on and synthesis builds the two all-ones terms with the rest
+of the logic. Release 1.3.1's change script and its patches stay in eco/,
+outside the build.
+
 The 625 ps grade
 ----------------
 
 Release 2.0 adds a second speed grade of the block, fbc_1600, closed at 625
 ps at SS (0.63 V, 100 C) for a GPU bin that runs its render backends and L2
-at 1.6 GHz. It has release 1.3.1's function and is a drop-in for the 680 ps
-grade: the same outline, pins, pin order, macro places and power grid, so the
-chip can take either GDS in the same slot. The 680 ps grade stays the base
-grade, and its layouts (release 1.3 and the 1.3.1 change on it) are not laid
-out again.
+at 1.6 GHz. It has the 680 ps grade's function and is a drop-in for it: the
+same outline, pins, pin order, macro places and power grid, so the chip can
+take either GDS in the same slot. The 680 ps grade stays the base grade.
+Release 2.1 is the grade laid out again with the clear handshake of releases
+1.4 and 2.1.
 
 The grade builds from the same sources and scripts. Its design description
-(grade/design.json) lists release 1.3.1's patched RTL, which make writes into
-build/fbc_saturate/src, with a 625 ps core clock, and its benches run at
-``+period_ns=0.625``. The constraints take the core period from the grade
+(grade/design.json) lists rtl/ with a 625 ps core clock, and its benches run
+at ``+period_ns=0.625``. The constraints take the core period from the grade
 (constraints/fbc_grade.tcl), and the flow takes the few settings in
 grade/settings.tcl over its own. No RTL was changed for the grade, so the
 pipeline, the latency table above (25 clocks) and the throughput of 80 clocks
@@ -833,7 +845,11 @@ order that the plan gives, and stopped at step 2:
    by 6 to 8 ps after every repair. At high effort the estimate misses by 13
    ps, the tree stage meets setup (+4.5 ps) and the routed layout keeps +4 ps
    before the eco stage. The netlist is proved equal to the RTL in under a
-   minute.
+   minute. One draw at high effort depends on the order in which synthesis
+   meets the gates, and for release 2.1, after a change of a few gates in
+   the register unit, it built the trial quantizers as slower adder chains
+   and the tree stage missed setup by 21.6 ps. The grade therefore takes the
+   best of four draws by synthesis's estimate (run 029).
 2. The clock tree is built by release 1.3's script. The read clocks are
    aimed 30 ps ahead of the coder's capturing flops, not 40 ps as at 680 ps.
    With 40 ps the routed read clocks of banks 4 and 5 came 65.4 ps ahead of
@@ -860,21 +876,19 @@ Pins and spares
 ~~~~~~~~~~~~~~~
 
 The pin placer places pins from the netlist, and on the grade's netlist it
-moved 315 of the 352 pins. The grade's floorplan therefore copies every signal
-pin, shape for shape, from release 1.3's floorplan DEF, and a drop-in check
-holds the final layout to release 1.3's die, pins, pin order, macros and
-power grid.
+moved 315 of the 352 pins. The grade's floorplan therefore takes every signal
+pin from the pin table, as the 680 ps grade's does, and a drop-in check holds
+its final layout to the 680 ps grade's die, pins, pin order, macros and power
+grid.
 
-The spare stage places the grade's groups by the rules of the section above.
-At 625 ps placement puts the register unit and the ring node at about
-(65, 21) and (57, 23) um, near the ring pins, where release 1.3 had them at
-(152, 12) and (142, 6). The fine grid's band follows them to the box from 30
-to 100 um in x and 0 to 60 um in y. Five points find too few free sites (two
-in the band, the two at the west end of the tile buffer and the pin channel
-at (52.16, 92.16)), which leaves 70 groups: 40 in the band, 16 of them with a
-clock gate, 1,526 cells. The mapping of release 1.1's change is held within
-30 um of both units. The stage counts the gated groups over those it places,
-so a point left out takes no gate from the count.
+The spare stage places the grade's groups by the rules of the section above,
+over the same band as the 680 ps grade's: placement puts the register unit
+and the ring node at about (67, 66) and (61, 50) um. Three points find too few
+free sites (the two at the west end of the tile buffer and one at the east
+end of the coarse grid), which leaves 72 groups: 42 in the band, 16 of them
+with a clock gate, 1,570 cells. The mapping of release 1.1's change is held
+within 30 um of both units. The stage counts the gated groups over those it
+places, so a point left out takes no gate from the count.
 
 The repairs at 625 ps size one bank gate to ICGx4DC in SLVT, the spare gate's
 cell in the base grade, and the benches bind their gate probe into every cell
@@ -888,6 +902,6 @@ Power
 The limit of 69.8 mW keeps the 680 ps grade's energy per tile. Sign-off's
 figure holds the specification's fixed register file estimates, 35.2 mW for
 the 34 macros at any clock, so only the other 31.8 mW scale with the clock:
-35.2 + 31.8 x 680/625 = 69.8 mW. The workload run at 625 ps gives 68.76 mW
-(run 027), an estimate like the 680 ps grade's since it rests on the register
-files' typical-only Liberty.
+35.2 + 31.8 x 680/625 = 69.8 mW. The workload run at 625 ps gives 68.30 mW
+on release 2.1 (run 029), an estimate like the 680 ps grade's since it rests
+on the register files' typical-only Liberty.
