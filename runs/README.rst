@@ -316,3 +316,16 @@ DRC the detailed router's violation count. Area is standard-cell area in um2
      - 0 (router), 0 (deck)
      - 67,058 placed (1,526 spares)
      - 10,117
+   * - 029-clear-handshake
+     - 5df8983
+     - STATUS clear that meets an open handshake answers 0x02; both grades
+       laid out again with release 1.3's pins (pin table) and four synthesis
+       draws for 625 ps; make signoff --record, SIGNOFF PASS on fbc and
+       fbc_1600
+     - +26.1 (fbc), +8.5 (fbc_1600)
+     - 0
+     - +7.6, +9.2
+     - 0
+     - 0 (router), 0 (deck)
+     - 67,447 and 67,487 placed (1,549 and 1,570 spares)
+     - 10,102 and 10,132
