@@ -434,15 +434,14 @@ Known limits
   derated by 10% each way at every corner in place of 5%, and their power,
   and so the block's power and drop, rest on that view and on the macro power
   assumed from the specification (35.2 mW of the 72.4 mW).
-- Sign-off's DRC reads 55 of the die's 273 windows a run. 23 draws on
-  release 1.2.1's layout judged 255 of them with no judged marker (run 021),
-  as 23 draws had judged 260 on release 1.0's (run 012). The 18 left lie over
-  the luma and alpha register files and beside the macro rows at the east and
-  west edges. The same 23 draws on release 1.3's layout judged the same 255
-  windows with no judged marker (run 023).
-- Adding the spares rewired 134 of the design's nets near them, three clock
-  leaf nets among them, since the router was not made to hold the other nets.
-  The clock tables moved by 0.1 ps at most and the slack by 0.4 ps (run 022).
+- Sign-off's DRC reads 55 of the die's 273 windows a run. Seven draws judged
+  196 windows of release 1.4's layout and 197 of release 2.1's with no judged
+  marker (run 030). On release 1.3's layout 23 draws had judged 255 (run
+  023).
+- The spare stage does not hold the design's nets near the spares. On release
+  1.3 it rewired 134 of them, three clock leaf nets among them, and the clock
+  tables moved by 0.1 ps at most (run 022). On releases 1.4 and 2.1 this was
+  not counted.
 - The timing models carry no on-chip derate, so the chip applies its own to
   the block's arcs. They leave out exceptions given with -through or -to, so
   the arc from ring_rst_n to ring_out_frame, which the block leaves untimed,

@@ -8,8 +8,8 @@ build folder::
     git checkout COMMIT
     make signoff SIGNOFF_FLAGS=--release
 
-Releases 1.4 and 2.1
---------------------
+Releases 1.4 and 2.1 (e311f9b)
+------------------------------
 
 Both grades laid out again from the RTL, which now carries release 1.3.1's
 error counters that stop at 0xFFFFFFFF, and a STATUS clear that answers 0x02
@@ -22,7 +22,7 @@ power grid, so either fits release 1.3's slot. Release 1.4 has setup at SS
 +26.1 ps, hold at FF +7.6 ps and 66.88 mW, with 71 spare groups. Release 2.1,
 synthesized as the best of four draws, has setup +8.5 ps, hold
 +9.2 ps and 68.30 mW, with 72 spare groups. eco/'s change script no
-longer runs. ``make signoff`` signs off both grades. The record run is run 029.
+longer runs. ``make signoff`` signs off both grades. Signed off at the release bars in run 030, whose figures equal the record run's (run 029).
 
 Release 2.0 (de5b09f)
 ---------------------

@@ -329,3 +329,15 @@ DRC the detailed router's violation count. Area is standard-cell area in um2
      - 0 (router), 0 (deck)
      - 67,447 and 67,487 placed (1,549 and 1,570 spares)
      - 10,102 and 10,132
+   * - 030-release-1.4-2.1
+     - e311f9b
+     - releases 1.4 and 2.1: make signoff --release on a clean checkout,
+       SIGNOFF PASS on fbc and fbc_1600, figures and DEFs equal run 029's;
+       CI 20 of 20 steps; drc seeds 2 to 7 on both layouts
+     - +26.1 (fbc), +8.5 (fbc_1600)
+     - 0
+     - +7.6, +9.2
+     - 0
+     - 0 (router), 0 (deck)
+     - 67,447 and 67,487 placed (1,549 and 1,570 spares)
+     - 10,102 and 10,132
