@@ -259,7 +259,8 @@ without one, for PIX_ERRORS and STATUS.PIX_LAST_ERROR, and the step decision
 (T+13 in the specification's latency table) for STEP_COUNT[i].
 
 STATUS.IDLE is high when the core holds no tile and no configuration copy
-(ACTIVE low). STATUS.ACTIVE is high while the core holds its copy of the step
+(ACTIVE low). IDLE falls one core clock after ACTIVE rises, so a snapshot taken
+as the core takes its copy can read both high. STATUS.ACTIVE is high while the core holds its copy of the step
 table. A tile's output buffer entry is freed when its beat 31 enters the port
 register, so IDLE can rise, ACTIVE fall and the step table unlock while that
 beat still waits for cmp_ready. Software that must not cut a tile with a core
