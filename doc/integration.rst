@@ -434,10 +434,10 @@ Known limits
   derated by 10% each way at every corner in place of 5%, and their power,
   and so the block's power and drop, rest on that view and on the macro power
   assumed from the specification (35.2 mW of the 72.4 mW).
-- Sign-off's DRC reads 55 of the die's 273 windows a run. Seven draws judged
-  196 windows of release 1.4's layout and 197 of release 2.1's with no judged
-  marker (run 030). On release 1.3's layout 23 draws had judged 255 (run
-  023).
+- Sign-off's DRC reads 55 of the die's 273 windows a run. On release 1.4's
+  layout 31 draws judged 265 windows, and on release 2.1's 32 draws judged
+  264, with no judged marker (runs 030 and 031). The other 8 and 9 windows
+  were judged by no draw.
 - The spare stage does not hold the design's nets near the spares. On release
   1.3 it rewired 134 of them, three clock leaf nets among them, and the clock
   tables moved by 0.1 ps at most (run 022). On releases 1.4 and 2.1 this was

@@ -341,3 +341,16 @@ DRC the detailed router's violation count. Area is standard-cell area in um2
      - 0 (router), 0 (deck)
      - 67,447 and 67,487 placed (1,549 and 1,570 spares)
      - 10,102 and 10,132
+   * - 031-drc-windows
+     - 5df8983
+     - drc seeds on run 029's final layouts of both grades, whose DEFs equal
+       release run 030's: 31 and 32 draws judged 265 and 264 of the 273
+       windows with no judged marker; seeds 8 to 95 screened by the windows
+       that they cut
+     - +26.1 (fbc), +8.5 (fbc_1600)
+     - 0
+     - +7.6, +9.2
+     - 0
+     - 0 (router), 0 (deck)
+     - 67,447 and 67,487 placed (1,549 and 1,570 spares)
+     - 10,102 and 10,132
